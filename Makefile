@@ -1,0 +1,31 @@
+# ============================================================================
+# Makefile : build, test, flow and sign-off of ipr
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+BUILD       := build
+SIGNOFF     := signoff run signoff/ipr.toml
+THREADS     ?= 8
+
+.PHONY: all ci signoff signoff-early clean
+
+all: place
+
+include $(sort $(wildcard mk/*.mk))
+
+# Continuous integration
+ci:
+	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/ci_function
+	python3 -m pytest -q tests
+	$(MAKE) place
+	$(SIGNOFF) --early $(BUILD)/flow/3_place.odb
+	$(MAKE) check-floorplan
+
+# Full rebuild to GDS and every check
+signoff: finish
+	$(MAKE) checks
+	signoff run signoff/ipr.toml
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,106 @@
+.. ============================================================================
+.. design_review.rst : findings of the plan's review and their cover
+.. ============================================================================
+
+==================
+IPR design review
+==================
+
+1 Findings
+==========
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it. Each finding below changed the plan, and
+each has a bench run, a model case or a flow run that covers it. Bench runs
+are named by their plusarg (``+test=NAME``) and cases by their folder under
+``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 30 32
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 1
+     - A top field macroblock under a frame pair reads pair row 30, which is
+       row 14 of the bottom frame macroblock. Keeping only block bottom rows
+       left wrong data in the row-30 macros.
+     - High
+     - The W stage also captures luma row 14 and chroma row 6 of a bottom
+       frame macroblock, and the last row of a top field macroblock, into a
+       row-30 staging register written with the pair's column.
+     - Case ``mbaff_edges`` (field pair under a frame pair, every intra kind
+       that reads the above row), run ``+test=mbaff_edges``.
+   * - 2
+     - An 8x8 weight of 150 at QP 29 gives a level scale of 8,700, over the
+       13-bit range. The largest, 255 x 58 = 14,790, needs 14 bits.
+     - High
+     - Quantizer lanes are 16 x 14 bits with a 30-bit product.
+     - Case ``iq_extremes`` (8x8 lists of 255 at QP 29 and 51), run
+       ``+test=iq_extremes``, and the model's level-scale self-check.
+   * - 3
+     - Plane mode in macroblock 5 of a row needs the old last sample of
+       column 4, which macroblock 4 overwrote. The first pair of a row kept a
+       stale column from the previous pair's above-right read.
+     - Medium
+     - Each pair keeps the last samples of the column before its above
+       column as its above-left. The first pair of a row reads columns 0 and
+       1 after the previous pair's write.
+     - Cases ``mbaff_edges`` (widths 1 and 2) and ``wide`` (widths 120 and
+       128), runs ``+test=mbaff_edges`` and ``+test=wide``.
+   * - 4
+     - Blocks 4 and 12 are rebuilt before blocks 3 and 11 in the ten-step
+       order. A select that uses whatever samples exist mispredicts diagonal
+       down-left and vertical-left on blocks 3, 7, 11 and 13.
+     - Medium
+     - Availability follows the standard's rule for the block index in
+       decoding order.
+     - Case ``block_modes`` (modes 3 and 7 on blocks 3, 7, 11, 13 and on
+       8x8 blocks 1 and 3), run ``+test=block_modes``.
+   * - 5
+     - A core reset after 10 of 24 beats of an inter macroblock, with motion
+       compensation not reset, shifted every later inter macroblock.
+     - High
+     - ``inter_mb_start`` and ``inter_pic_start`` frame the inter stream.
+       After a core reset both inputs discard beats up to a picture start.
+     - Run ``+test=core_reset``.
+   * - 6
+     - A matrix write held during a picture blocked the only handshake, and
+       a picture without its last macroblock then deadlocked the port.
+     - High
+     - Every access is acknowledged within a bounded time. A setting write
+       while a picture is open is dropped and sets ``DROPPED``. A header
+       that opens a picture inside an open one ends it and sets
+       ``TRUNCATED``.
+     - Runs ``+test=regs_during_pic`` and ``+test=cfg_reset``.
+   * - 7
+     - Above 8 lanes the residual buffer and the 4x4 transform take 8 levels
+       a cycle, so the extra lanes idle.
+     - Medium
+     - 8 lanes are built. 4 and 16 lanes are accepted and run only to show
+       equal results.
+     - ``make sim-lanes4`` and ``make sim-lanes16`` against the model's
+       cases.
+   * - 8
+     - About 900 macro inputs need 63 ps of hold at FF with no delay cells
+       in the approved list, so 3 to 5 buffers an input.
+     - Medium
+     - The macros are clocked about 40 ps ahead of the registers that drive
+       them. The size estimate carries a line for hold buffers.
+     - Flow run record of the first full pass: hold buffers by class and the
+       macro clock offset.
+   * - 9
+     - Eight 16.72 um macros in back-to-back pairs left pin gaps of 12.25 um,
+       under the 14 um below which rows get no taps.
+     - Medium
+     - Face-to-face pairs share one 14 um channel each, two by two in the
+       south centre.
+     - ``make check-floorplan`` in CI (keep-outs, row lengths, macro
+       orientation) and the placed layout picture in ``runs/``.
+
+One note was recorded without a fault. Between reserved M7 tracks only
+0.032 um straps fit, because the next legal width, 0.16 um, needs 0.072 um of
+spacing. M7 therefore carries only via landings or minimum-width straps.

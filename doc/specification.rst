@@ -1,0 +1,330 @@
+.. ============================================================================
+.. specification.rst : specification of the ipr block
+.. ============================================================================
+
+===================================================
+IPR intra prediction and reconstruction unit
+===================================================
+
+1 Design
+========
+
+The unit ``ipr`` reconstructs H.264 High-profile macroblocks (8-bit, 4:2:0)
+for one half of a broadcast transcoder. It takes coefficient levels from the
+entropy decoder and inter samples from motion compensation, and sends
+reconstructed 4x4 blocks to deblocking. It handles MBAFF frames, whose
+macroblock pairs are coded as frame or field pairs, as well as frames and
+field pictures without MBAFF, whose macroblocks are treated as single
+macroblocks in raster order.
+
+The unit is one flat hardened block on ASAP7 with twelve SRAM macros. The
+core clock is 864 MHz (32 x 27 MHz), timed at SS, 0.63 V, 100 C. The number
+of inverse-quantization lanes is the parameter ``IQ_LANES`` (8 built, 4 to 16
+accepted). Ports, stream formats and registers are specified in
+``doc/interface.rst``, and the findings of the plan's review in
+``doc/design_review.rst``.
+
+2 Performance
+=============
+
+2.1 Required rate
+-----------------
+
+One unit serves 48 interlaced 1080i channels. A 1080i frame holds 120 x 68 =
+8,160 macroblocks at 30 frames a second, so the unit must reconstruct
+
+    48 x 8,160 x 30 = 11.75 million macroblocks a second,
+
+which is one macroblock every 864 MHz / 11.75 M = 73.5 cycles. The design
+target is 64 cycles, which leaves 13% for picture and slice overhead.
+
+2.2 Rate of each stage
+----------------------
+
+The following table gives the cycles that each stage takes for a macroblock
+with every block coded.
+
+========================  ==============================  ============
+Stage                     Work                            Cycles
+========================  ==============================  ============
+Coefficient port          1 header + 384 levels / 8       49
+Inverse quantization      384 levels / 8 lanes            48
+Reconstruction, 4x4       10 steps x 4 cycles             40
+Reconstruction, 8x8       4 steps x 7 cycles              28
+Reconstruction, others    24 blocks, one a cycle          24
+========================  ==============================  ============
+
+Sustained throughput is therefore set by the coefficient port. At 4 lanes
+inverse quantization takes 96 cycles, which serves 36 channels and misses the
+target. Above 8 lanes the residual buffer's two read ports and the 4x4
+transform's input limit quantization to 8 levels a cycle, so lanes 9 to 16
+add area and no throughput. The 16-lane build is run only to show that its
+results match.
+
+3 Clocks, resets and modes
+==========================
+
+The two clock domains are asynchronous in functional mode. The following
+table lists them.
+
+===========  ===========  =======================  ===========================================
+Clock        Port         Period                   Domain
+===========  ===========  =======================  ===========================================
+Core         ``clk``      1157.4 ps (864 MHz)      Datapath, twelve macros, settings, matrices
+Register     ``cfg_clk``  20 ns (50 MHz)           Register-port capture and handshake only
+===========  ===========  =======================  ===========================================
+
+Each domain has its own active-low reset (``rst_n``, ``cfg_rst_n``),
+asserted asynchronously and released through a two-stage reset synchronizer
+in that domain. Every other register uses the synchronized reset
+synchronously, so that every flop but the synchronizers maps to a scan flop,
+because the kit's scan flops have no asynchronous reset. Datapath registers
+that need no reset get none. The only signals that cross between the domains
+are the register request and acknowledge, each through a two-stage
+synchronizer, and the captured address, data and read data, which are
+stable while the synchronized handshake qualifies them.
+
+There are two sign-off modes. In ``func`` the clocks run as above. In
+``shift`` both clock pins carry the 100 MHz scan clock from one tester source,
+``scan_en`` is 1, and both resets are held inactive. Each mode is timed at SS
+for setup and hold and at FF for hold, with 5% on-chip variation, 35 ps setup
+and 8 ps hold uncertainty.
+
+4 Units and pipeline
+====================
+
+4.1 Units
+---------
+
+The datapath has two decoupled halves. The residual half runs up to one
+macroblock ahead of the reconstruction half, which holds the neighbor loop.
+The following table lists the units.
+
+=====================  ==================  ==============================================================
+Unit                   Module              Function
+=====================  ==================  ==============================================================
+Register port          ``ipr_reg_port``    ``cfg_clk`` capture, request and acknowledge synchronizers
+Settings               ``ipr_regs``        Register map, picture control, 224 bytes of scaling lists
+Coefficient input      ``ipr_coef_in``     Skid buffer, header decode, picture control, level writes
+Residual buffer        ``ipr_resid_buf``   Two macroblocks of levels in two two-port macros
+Inverse quantization   ``ipr_iq``          Inverse scan and ``IQ_LANES`` lanes of 16 x 14 multipliers
+DC transforms          ``ipr_dc_xform``    Intra 16x16 luma Hadamard and chroma 2x2, ahead of AC blocks
+Inverse transforms     ``ipr_itx4``,       4x4 in two cycles a block; 8x8 by rows, transpose, columns
+                       ``ipr_itx8``
+Residual FIFO          ``ipr_resid_fifo``  Transformed 4x4 residual blocks in processing order
+Inter buffer           ``ipr_inter_buf``   Five macroblocks of inter samples in two two-port macros
+Above-row memory       ``ipr_above_mem``   Eight single-port macros, access schedule, row-30 staging
+Neighbor network       ``ipr_neighbor``    Left-pair registers, MBAFF remap, edge registers, select
+Intra predictor        ``ipr_intra_pred``  16 lanes, all 4x4, 8x8, 16x16 and chroma modes
+Reconstruction         ``ipr_recon``       Add and clip, edge write-back, output FIFO and port
+Scheduler              ``ipr_sched``       Ten-step issue order, chroma fill, output credits
+=====================  ==================  ==============================================================
+
+SRAMs, clock gates and synchronizers sit behind the wrappers
+``ipr_sp_ram``, ``ipr_tp_ram``, ``ipr_clock_gate``, ``ipr_sync`` and
+``ipr_reset_sync``. The halves are the modules ``ipr_resid_half`` and
+``ipr_recon_half``. They exchange a header queue, with one macroblock
+descriptor (``mb_info_t`` of ``ipr_pkg``) for each accepted header, and the
+residual FIFO, with 24 entries for each macroblock in processing order.
+
+4.2 Processing order
+--------------------
+
+Intra 4x4 luma follows the ten-step order of "Data Parallelism Exploiting for
+H.264 Encoder", section III.B, in which blocks (2, 4), (3, 5), (6, 8), (7, 9),
+(10, 12) and (11, 13) share a step. The eight chroma blocks depend only on
+neighboring macroblocks and fill free issue slots. The following table gives
+the order of the 24 blocks of each macroblock kind, which both halves follow.
+
+==============  ========================================================================
+Kind            Block index in issue order
+==============  ========================================================================
+Intra 4x4       0 16 1 17 2 4 18 3 5 19 6 8 20 7 9 21 10 12 22 11 13 23 14 15
+Intra 8x8       0 1 2 3 16 17 4 5 6 7 18 19 8 9 10 11 20 21 12 13 14 15 22 23
+Other kinds     0 to 23
+==============  ========================================================================
+
+In the ten-step order block 4 is rebuilt before block 3, and block 12 before
+block 11. Availability of every neighbor follows the standard's rule for the
+block index in decoding order, never whether its samples already exist, so
+blocks 3, 7, 11 and 13 keep their above-right samples unavailable.
+
+4.3 Neighbor loop
+-----------------
+
+The neighbor loop has four stages. N selects the block's neighbor samples,
+P computes the prediction (8x8 reference filtering included), R adds the
+residual and clips, and W writes the block's right column and bottom row to
+the edge registers. A block issued in cycle t can feed the select of a
+dependent block in cycle t + 4. Intra 4x4 therefore takes 10 steps of 4
+cycles, intra 8x8 4 steps of 7 cycles (four quadrants issued in 4 cycles,
+then 3 cycles to the last write), and other kinds 24 cycles.
+
+To keep the select small, the 32 left rows of the left pair and the above
+rows read from memory are remapped once per macroblock, at its start, into an
+effective left column and above row for that macroblock. The left pair's
+right column is kept in spatial (pair-row) order. A frame macroblock then
+takes pair rows 0 to 15 (top) or 16 to 31 (bottom), and a field macroblock
+the even (top) or odd (bottom) pair rows, whatever the left pair's kind. Only
+the above-left sample of a bottom frame macroblock beside a field pair
+differs, because the standard takes it from pair row 14 rather than 15.
+Blocks are issued against credits in the output FIFO, so an issued block
+always completes and the loop never stalls mid-flight.
+
+5 Memories
+==========
+
+The twelve macros are listed in the following table. All are on ``clk``. The
+macro models are typical-only views, so every figure that rests on them is an
+estimate.
+
+====================  ========================  =====  =========================================================
+Memory                Macro                     Count  Contents
+====================  ========================  =====  =========================================================
+Above-row memory      ``fakeram7_128x64``       8      Pair rows 30 and 31 of every pair column (128): two macros
+                                                       each for luma row 30, luma row 31, chroma row 30, chroma
+                                                       row 31
+Residual buffer       ``fakeregfile_128x64``    2      Two macroblocks of 384 levels, four levels a word, 96
+                                                       words a macroblock split across both macros
+Inter buffer          ``fakeregfile_128x64``    2      Five macroblocks of 384 samples, eight a word, 240 words
+                                                       split across both macros
+====================  ========================  =====  =========================================================
+
+A frame macroblock takes its above row from pair row 31 of the pair above
+(top macroblock) or from its own top macroblock (bottom macroblock). A field
+pair's top macroblock takes pair row 30 and its bottom macroblock pair row
+31. Pictures without MBAFF keep their last row in the row-31 macros. Pair
+row 30 is row 14 of a bottom frame macroblock, which is no block's bottom
+edge, so the W stage also captures luma row 14 and chroma row 6 of a bottom
+frame macroblock, and the last row of a top field macroblock, into a row-30
+staging register that is written with the pair's column.
+
+Each pair reads the above-right column once, keeps the above column from the
+previous pair's read, keeps the last samples of the column before that as its
+above-left, and writes its own column once at its end. The first pair of a
+row reads columns 0 and 1 instead, after the previous pair's write, because
+no earlier pair has read them. At most three accesses fall in a pair's 128
+cycles, so the single port is never contended. The two-port macros write one
+word and read one word a cycle, which matches 8 levels a cycle in and out.
+
+6 Timing budget
+===============
+
+6.1 Core clock
+--------------
+
+The period is 1157.4 ps. With 35 ps of setup uncertainty and a 5% late
+derate on cells and nets, a register-to-register path has about
+(1157.4 - 35) / 1.05 = 1069 ps of logic and wire delay before derating, flop
+clock-to-output and setup included.
+
+6.2 Ports
+---------
+
+Every port is registered, so each budget covers only a wire, the port
+buffer and the flop's setup or clock-to-output. The budgets count from the
+mean clock arrival at the registers. The following table lists them.
+
+==============================  ==========  ==========  ================================
+Interface                       Clock       Delay       Inside the block
+==============================  ==========  ==========  ================================
+Coefficients in (west)          ``clk``     465 ps      692 ps less uncertainty
+Inter samples in (north)        ``clk``     580 ps      577 ps less uncertainty
+Reconstructed blocks out (east) ``clk``     465 ps      692 ps less uncertainty
+Register port (south)           ``cfg_clk`` 9 ns        11 ns less uncertainty
+==============================  ==========  ==========  ================================
+
+Each input is driven by ``BUFx2_ASAP7_75t_R`` and each output loads 4 fF.
+
+6.3 Macro hold
+--------------
+
+The macros need 50 ps of hold at their typical-only view, 55 ps with its 10%
+derate, and 63 ps with the 8 ps hold uncertainty. An LVT scan flop gives
+about 31 ps, and the approved list has no delay cells, so without help each
+of the about 900 macro inputs would need three or more buffers at FF. The
+macros' clock pins therefore hang on the registers' tree and are clocked
+about 40 ps ahead of the registers that drive them. Their inputs come
+straight from flops and their outputs go straight into flops, so the read
+and write paths can give up the 40 ps.
+
+7 Floorplan
+===========
+
+The outline is a rectangle of about 1.6:1 that is fixed at RTL freeze from
+52% utilization (cells, taps and macros over the core) and does not grow. The
+first estimate, from 8,100 um2 of cells and 4,000 um2 of macros, was
+(8,100 + 4,000) / 0.52 = 23,270 um2, or 195 x 122 um. The units lie along the
+data flow, as listed in the following table.
+
+=====================  ===========================================================  ============================================
+Region                 Contents                                                     Reason
+=====================  ===========================================================  ============================================
+West                   Residual-buffer macros, coefficient input, quantization,     Levels enter from the west and are read by
+                       scaling lists                                                the lanes
+North, centre-east     Inter-buffer macros                                          Inter samples enter from the north and feed
+                                                                                    reconstruction
+Centre                 Transforms, residual FIFO, neighbor network, predictor       Between the residual half and reconstruction
+East                   Reconstruction and output FIFO                               Blocks leave from the east
+South centre           Above-row macros as four face-to-face pairs, two by two,     Fewest pins on the south edge; the neighbor
+                       each pair's pins in one 14 um channel opening north          network lies just north
+South-west             Register port                                                Its pins and the matrix writes are near the
+                                                                                    quantizer
+=====================  ===========================================================  ============================================
+
+Macros are placed by script, found by query, with orientation R0 or MY only,
+so that their M4 pins face the logic or a channel, and with a halo for pin
+access and hold buffers. Every row next to a macro is at least 14 um long or
+blocked, because shorter rows get no taps. Pins sit on M4 (west, east) and M5
+(north, south), each interface centred on its edge, with ``clk`` in the middle
+of the south edge.
+
+Signals route on M1 to M7. Every third M7 track (index 0, 3, 6 and so on from
+the die origin, 0.192 um apart on the 0.064 um M7 pitch) belongs to the
+chip's memory buses and stays empty of the block's wires, and the LEF
+abstract leaves it open. M8 and M9 carry power only.
+
+8 Power grid
+============
+
+VDD and VSS run as M1 and M2 rails, M5 vertical straps, M6 horizontal straps,
+and M8 and M9 straps. M7 takes only the via landings between M6 and M8, on
+the block's own tracks, because between reserved tracks only the minimum
+0.032 um width fits. The supply pins are on M9. Macros join the M5 and M6
+straps over their M4 pins. Static IR drop is at most 3% of the supply on each
+rail, with 3 mW assumed for each macro. The chip's own grid adds its drop to
+the block's, so the 3% is the block's share.
+
+9 Cells
+=======
+
+A build-time script derives the yield-approved cell set from the installed
+kit. It removes every cell below 1x drive (names with ``xp``) in all three
+threshold voltages, and every SLVT flop, latch and clock gate, and it keeps
+SLVT buffers and inverters out of the clock tree. The list is given to
+synthesis, repair, the tree builder, hold fixing and every ECO, and a report
+of the routed netlist shows that none is used. Physical-only cells (taps,
+fillers, decaps) have no drive and are outside the rule. Flops, clock gates
+and clock-tree cells are LVT. SLVT serves combinational cells only, at most
+35% of cells.
+
+10 Scan
+=======
+
+Every flop but the synchronizers is a scan flop on one of 16 chains, stitched
+by placement after the flops are swapped to scan flops. Chains 0 to 14 hold
+core flops. Chain 15 holds the register-port flops followed, through a
+lockup latch, by core flops, so that all chains are of nearly equal length.
+``scan_en`` drives the clock gates' test enable.
+
+11 Verification
+===============
+
+A bit-exact Python model (``model/``) comes first. It generates the cases in
+``tests/cases``, and the self-checking testbench (``tb/``), written from this
+specification, replays them against the RTL at the ports. The bench runs
+are a sustained workload that prints ``FIGURE mb_cycles`` and gives the
+activity for power, each reset alone in mid-traffic with an access in the
+first cycle after it, register writes during a picture, back-pressure on
+every port, and a case for each finding of the plan's review. Separate make
+targets run the bench at 4 and 16 lanes against the same cases.
