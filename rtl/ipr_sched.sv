@@ -1,0 +1,258 @@
+// ============================================================================
+// ipr_sched.sv : block issue, setup timing and output credits
+// ============================================================================
+
+module ipr_sched
+  import ipr_pkg::*;
+#(
+  parameter int CREDITS = 6
+) (
+  input  logic       clk,
+  input  logic       rst_n,
+
+  input  logic       hq_valid,
+  output logic       hq_ready,
+  // Modes and availability are the neighbor network's
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  mb_info_t   hq_info,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  input  logic       rf_valid,
+  output logic       rf_ready,
+  input  logic [4:0] rf_block,
+
+  input  logic       inter_avail,
+  output logic       inter_take,
+
+  output logic       above_prepare,
+  output logic [6:0] above_prepare_column,
+  output logic       above_prepare_row30,
+  input  logic       above_busy,
+  output logic       above_write,
+  output logic [6:0] above_write_column,
+  output logic       above_write_row30,
+
+  output logic       mb_start,
+  output logic       setup_valid,
+  output logic [1:0] setup_comp,
+
+  output logic       issue,
+  output logic [4:0] issue_block,
+  output logic       issue_intra,
+  output logic       issue_inter,
+  output logic       issue_mb_end,
+  output logic       issue_pic_end,
+
+  input  logic       write_valid,
+  input  logic [4:0] write_block,
+  input  logic       out_taken
+);
+
+  localparam int CREDIT_W = $clog2(CREDITS + 1);
+  localparam logic [23:0] ALL_BLOCKS = '1;
+
+  // Luma blocks whose edges a block reads before it may issue. Quadrants 1 to
+  // 3 of an 8x8 block have none, because they reuse the neighbor samples that
+  // quadrant 0 selected.
+  function automatic logic [15:0] block_bit(input logic [1:0] x, input logic [1:0] y);
+    return 16'd1 << {y[1], x[1], y[0], x[0]};
+  endfunction
+
+  function automatic logic [15:0] depends_on(input logic [2:0] kind, input logic [4:0] block);
+    logic [15:0] mask;
+    logic [1:0]  x;
+    logic [1:0]  y;
+    mask = '0;
+    x = {block[2], block[0]};
+    y = {block[3], block[1]};
+    if (!block[4] && kind == KIND_I4X4) begin
+      if (x != 2'd0) begin
+        mask |= block_bit(x - 2'd1, y);
+      end
+      if (y != 2'd0) begin
+        mask |= block_bit(x, y - 2'd1);
+      end
+      if (x != 2'd0 && y != 2'd0) begin
+        mask |= block_bit(x - 2'd1, y - 2'd1);
+      end
+      // Blocks 3 and 11 are decoded before their above-right block
+      if (y != 2'd0 && x != 2'd3 && block != 5'd3 && block != 5'd11) begin
+        mask |= block_bit(x + 2'd1, y - 2'd1);
+      end
+    end
+    if (!block[4] && kind == KIND_I8X8 && block[1:0] == 2'd0) begin
+      case (block[3:2])
+        2'd1:    mask = 16'h000a;
+        2'd2:    mask = 16'h00cc;
+        2'd3:    mask = 16'h0ac8;
+        default: mask = '0;
+      endcase
+    end
+    return mask;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Current macroblock
+  // --------------------------------------------------------------------------
+
+  logic              active;
+  logic [2:0]        kind;
+  logic              mbaff;
+  logic              bottom;
+  logic              pic_last;
+  logic [6:0]        column;
+  logic [4:0]        slot;
+  logic [23:0]       done;
+  logic [2:0]        age;
+  logic [CREDIT_W-1:0] credits;
+  logic [15:0]       candidate_deps;
+  logic              prepared;
+
+  logic kind_intra;
+  logic kind_i16;
+  logic kind_inter;
+
+  assign kind_intra = kind == KIND_I4X4 || kind == KIND_I8X8 || kind == KIND_I16;
+  assign kind_i16   = kind == KIND_I16;
+  assign kind_inter = kind == KIND_INTER || kind == KIND_SKIP;
+
+  // Write-back
+  logic [23:0] written;
+  logic [23:0] done_next;
+  logic        mb_idle;
+
+  assign written   = write_valid ? 24'd1 << write_block : '0;
+  assign done_next = done | written;
+  assign mb_idle   = !active || done == ALL_BLOCKS;
+
+  // --------------------------------------------------------------------------
+  // Macroblock start
+  // --------------------------------------------------------------------------
+
+  // A pair's first macroblock waits for its above-row columns
+  logic next_first;
+
+  assign next_first = !hq_info.mbaff || !hq_info.bottom;
+  assign mb_start   = mb_idle && hq_valid && (!next_first || prepared && !above_busy);
+  assign hq_ready   = mb_start;
+
+  // A row start reads columns 0 and 1, which the last pair may just have written
+  assign above_prepare        = hq_valid && next_first && !prepared && (hq_info.column != 7'd0 || mb_idle);
+  assign above_prepare_column = hq_info.column;
+  assign above_prepare_row30  = hq_info.mbaff;
+
+  // The pair's column is written once its last block has been written back
+  assign above_write        = active && done != ALL_BLOCKS && done_next == ALL_BLOCKS && (!mbaff || bottom);
+  assign above_write_column = column;
+  assign above_write_row30  = mbaff;
+
+  // --------------------------------------------------------------------------
+  // Setup and issue
+  // --------------------------------------------------------------------------
+
+  // Intra 16x16 sets up luma, Cb and Cr in cycles 1 to 3 after the start,
+  // the other intra kinds only Cb and Cr in cycles 1 and 2. A block may
+  // issue four cycles after the setup of its component.
+  logic       candidate_luma;
+  logic       candidate_cr;
+  logic [2:0] ready_age;
+
+  assign candidate_luma = !issue_block[4];
+  assign candidate_cr   = issue_block[4] && issue_block[2];
+
+  always_comb begin
+    ready_age = 3'd1;
+    if (kind_i16) begin
+      ready_age = candidate_luma ? 3'd5 : candidate_cr ? 3'd7 : 3'd6;
+    end else if (kind_intra && !candidate_luma) begin
+      ready_age = candidate_cr ? 3'd6 : 3'd5;
+    end
+  end
+
+  assign setup_valid = active && kind_intra && (age == 3'd1 || age == 3'd2 || kind_i16 && age == 3'd3);
+  assign setup_comp  = kind_i16 ? 2'(age - 3'd1) : 2'(age);
+
+  logic dependencies_met;
+
+  assign dependencies_met = (candidate_deps & ~done[15:0]) == '0;
+
+  assign issue = active && slot != 5'd24 && rf_valid && credits != '0 && dependencies_met &&
+                 age >= ready_age && (!kind_inter || inter_avail);
+
+  assign rf_ready      = issue;
+  assign inter_take    = issue && kind_inter;
+  assign issue_intra   = kind_intra;
+  assign issue_inter   = kind_inter;
+  assign issue_mb_end  = slot == 5'd23;
+  assign issue_pic_end = slot == 5'd23 && pic_last;
+
+  // Next candidate in processing order
+  logic [4:0] next_slot;
+  logic [4:0] next_block;
+
+  assign next_slot  = slot + 5'd1;
+  assign next_block = proc_block(kind, next_slot == 5'd24 ? 5'd0 : next_slot);
+
+  // --------------------------------------------------------------------------
+  // State
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active         <= 1'b0;
+      kind           <= KIND_SKIP;
+      mbaff          <= 1'b0;
+      bottom         <= 1'b0;
+      pic_last       <= 1'b0;
+      column         <= '0;
+      slot           <= '0;
+      done           <= '0;
+      age            <= '0;
+      credits        <= CREDIT_W'(CREDITS);
+      issue_block    <= '0;
+      candidate_deps <= '0;
+      prepared       <= 1'b0;
+    end else begin
+      credits <= credits - CREDIT_W'(issue) + CREDIT_W'(out_taken);
+
+      if (above_prepare) begin
+        prepared <= 1'b1;
+      end
+
+      if (age != 3'd7) begin
+        age <= age + 3'd1;
+      end
+
+      done <= done_next;
+
+      if (issue) begin
+        slot           <= next_slot;
+        issue_block    <= next_block;
+        candidate_deps <= depends_on(kind, next_block);
+      end
+
+      if (mb_start) begin
+        active         <= 1'b1;
+        kind           <= hq_info.kind;
+        mbaff          <= hq_info.mbaff;
+        bottom         <= hq_info.bottom;
+        pic_last       <= hq_info.pic_last;
+        column         <= hq_info.column;
+        slot           <= '0;
+        done           <= '0;
+        age            <= 3'd1;
+        issue_block    <= proc_block(hq_info.kind, 5'd0);
+        candidate_deps <= '0;
+        prepared       <= 1'b0;
+      end
+    end
+  end
+
+  // The residual FIFO holds the blocks in the same processing order
+  always_ff @(posedge clk) begin
+    if (rst_n && issue) begin
+      assert (rf_block == issue_block);
+    end
+  end
+
+endmodule

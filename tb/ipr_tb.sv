@@ -1,0 +1,1124 @@
+// ============================================================================
+// ipr_tb.sv : self-checking top-level testbench of ipr
+// ============================================================================
+
+module ipr_tb #(
+  parameter int IQ_LANES = 8
+);
+
+  // ==========================================================================
+  // Ports and design
+  // ==========================================================================
+
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b1;
+  logic         cfg_clk = 1'b0;
+  logic         cfg_rst_n = 1'b1;
+  logic         coef_valid = 1'b0;
+  logic         coef_ready;
+  logic         coef_header = 1'b0;
+  logic [127:0] coef_data = '0;
+  logic         inter_valid = 1'b0;
+  logic         inter_ready;
+  logic         inter_mb_start = 1'b0;
+  logic         inter_pic_start = 1'b0;
+  logic [127:0] inter_data = '0;
+  logic         recon_valid;
+  logic         recon_ready = 1'b0;
+  logic [4:0]   recon_block;
+  logic         recon_mb_end;
+  logic         recon_pic_end;
+  logic [127:0] recon_data;
+  logic         reg_req = 1'b0;
+  logic         reg_we = 1'b0;
+  logic [7:0]   reg_addr = '0;
+  logic [31:0]  reg_wdata = '0;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic         scan_en = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+
+  // Lane count is passed on only by the sim-lanes builds
+`ifdef IPR_TB_LANES
+  ipr #(.IQ_LANES(IQ_LANES)) dut (.*);
+`else
+  ipr dut (.*);
+`endif
+
+  logic judge = 1'b0;
+  logic cfg_judge = 1'b0;
+  int   protocol_errors;
+
+  ipr_protocol_check check (
+    .clk, .rst_n, .cfg_clk, .cfg_rst_n, .judge, .cfg_judge,
+    .coef_valid, .coef_ready, .coef_header, .coef_data,
+    .inter_valid, .inter_ready, .inter_mb_start, .inter_pic_start, .inter_data,
+    .recon_valid, .recon_ready, .recon_block, .recon_mb_end, .recon_pic_end, .recon_data,
+    .reg_req, .reg_we, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata,
+    .violations (protocol_errors)
+  );
+
+  // ==========================================================================
+  // Interface constants
+  // ==========================================================================
+
+  localparam int          PIC_FIRST_BIT  = 5;
+  localparam int          PIC_LAST_BIT   = 6;
+  localparam logic [2:0]  KIND_INTER     = 3'd4;
+  localparam logic [2:0]  KIND_SKIP      = 3'd5;
+
+  localparam logic [7:0]  ADDR_ID        = 8'h00;
+  localparam logic [7:0]  ADDR_CTRL      = 8'h01;
+  localparam logic [7:0]  ADDR_STATUS    = 8'h02;
+  localparam logic [7:0]  ADDR_PIC_CFG   = 8'h03;
+  localparam logic [7:0]  ADDR_MB_COUNT  = 8'h04;
+  localparam logic [7:0]  ADDR_SL4       = 8'h40;
+  localparam logic [7:0]  ADDR_SL8_INTRA = 8'h58;
+  localparam logic [7:0]  ADDR_SL8_INTER = 8'h68;
+
+  localparam logic [31:0] ID_VALUE       = 32'h4950_5201;
+  localparam logic [31:0] PIC_CFG_RESET  = 32'h0000_0177;
+  localparam logic [31:0] LIST_RESET     = 32'h1010_1010;
+
+  localparam int          PIC_OPEN       = 0;
+  localparam int          START_ARMED    = 1;
+  localparam int          DROPPED        = 4;
+  localparam int          TRUNCATED      = 5;
+  localparam logic [31:0] STATUS_MASK    = 32'h0000_0033;
+
+  // ==========================================================================
+  // Bench limits
+  // ==========================================================================
+
+  localparam int  MAX_LINES       = 1 << 16;
+  localparam int  MAX_WRITES      = 1 << 12;
+  localparam int  WATCHDOG_CYCLES = 50000;
+  localparam int  ERROR_LIMIT     = 30;
+  localparam int  ACK_RISE_LIMIT  = 8;
+  localparam int  ACK_FALL_LIMIT  = 16;
+  localparam real CFG_HALF_NS     = 10.0;
+  localparam real CFG_PHASE_NS    = 7.3;
+
+  // ==========================================================================
+  // Run settings and verdict
+  // ==========================================================================
+
+  string test_name = "";
+  string cases_dir = "tests/cases";
+  string case_name = "";
+  real   period_ns = 0.0;
+  int    errors = 0;
+
+  function automatic void error(input string text);
+    errors++;
+    if (errors <= ERROR_LIMIT) begin
+      $display("ERROR at %0.3f ns: %s", $realtime, text);
+    end
+  endfunction
+
+  function automatic void abort(input string text);
+    $display("ERROR at %0.3f ns: %s", $realtime, text);
+    $display("BENCH FAIL: run %s stopped", test_name);
+    $error("run %s stopped: %s", test_name, text);
+    $finish;
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  initial begin : core_clock
+    wait (period_ns > 0.0);
+    forever begin
+      #(period_ns / 2.0) clk = ~clk;
+    end
+  end
+
+  // Odd phase offset keeps the two clocks from lining up
+  initial begin : register_clock
+    #(CFG_PHASE_NS);
+    forever begin
+      #(CFG_HALF_NS) cfg_clk = ~cfg_clk;
+    end
+  end
+
+  longint cycle = 0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // ==========================================================================
+  // Case files
+  // ==========================================================================
+
+  // One bit above each line format marks a line that the file did not fill
+  localparam logic [135:0] NO_LINE  = {1'b1, 135'd0};
+  localparam logic [47:0]  NO_WRITE = {1'b1, 47'd0};
+  localparam logic [35:0]  NO_COUNT = {1'b1, 35'd0};
+
+  logic [135:0] coef_mem   [MAX_LINES];
+  logic [135:0] inter_mem  [MAX_LINES];
+  logic [135:0] expect_mem [MAX_LINES];
+  logic [47:0]  regs_mem   [MAX_WRITES];
+  logic [35:0]  count_mem  [8];
+  int           coef_lines;
+  int           inter_lines;
+  int           expect_lines;
+  int           regs_lines;
+
+  typedef struct {
+    int         header;
+    int         beats;
+    int         inter_line;
+    int         picture;
+    logic [2:0] kind;
+    bit         field;
+    bit         bottom;
+  } macroblock_t;
+
+  typedef struct {
+    int first;
+    int count;
+    bit settings;
+  } picture_t;
+
+  macroblock_t macroblocks [$];
+  picture_t    pictures [$];
+
+  function automatic string file_of(input string name);
+    return {cases_dir, "/", case_name, "/", name};
+  endfunction
+
+  task automatic need_file(input string name);
+    int handle;
+    handle = $fopen(file_of(name), "r");
+    if (handle == 0) begin
+      abort($sformatf("case file %s is missing", file_of(name)));
+    end
+    $fclose(handle);
+  endtask
+
+  function automatic string kind_name(input logic [2:0] kind);
+    case (kind)
+      3'd0:    return "intra 4x4";
+      3'd1:    return "intra 8x8";
+      3'd2:    return "intra 16x16";
+      3'd3:    return "PCM";
+      3'd4:    return "inter";
+      3'd5:    return "skip";
+      default: return "bad kind";
+    endcase
+  endfunction
+
+  function automatic string mb_name(input int index);
+    macroblock_t mb;
+    string       form;
+    mb = macroblocks[index];
+    form = mb.field ? "field" : "frame";
+    form = {form, mb.bottom ? " bottom" : " top"};
+    return $sformatf("macroblock %0d (picture %0d, number %0d in it, %s, %s, coef.hex line %0d)",
+                     index, mb.picture, index - pictures[mb.picture].first, kind_name(mb.kind), form, mb.header + 1);
+  endfunction
+
+  task automatic load_case();
+    string where;
+
+    foreach (count_mem[i]) count_mem[i] = NO_COUNT;
+    for (int i = 0; i < MAX_LINES; i++) begin
+      coef_mem[i]   = NO_LINE;
+      inter_mem[i]  = NO_LINE;
+      expect_mem[i] = NO_LINE;
+    end
+    foreach (regs_mem[i]) regs_mem[i] = NO_WRITE;
+
+    need_file("count.hex");
+    need_file("coef.hex");
+    need_file("inter.hex");
+    need_file("expect.hex");
+    need_file("regs.hex");
+
+    // Line counts
+    $readmemh(file_of("count.hex"), count_mem);
+    for (int i = 0; i < 4; i++) begin
+      if (count_mem[i][35:32] != 4'd0) begin
+        abort($sformatf("%s has no valid line %0d", file_of("count.hex"), i + 1));
+      end
+    end
+    if (count_mem[4] != NO_COUNT) begin
+      abort($sformatf("%s has more than four lines", file_of("count.hex")));
+    end
+    coef_lines   = int'(count_mem[0][31:0]);
+    inter_lines  = int'(count_mem[1][31:0]);
+    expect_lines = int'(count_mem[2][31:0]);
+    regs_lines   = int'(count_mem[3][31:0]);
+    if (coef_lines >= MAX_LINES || inter_lines >= MAX_LINES || expect_lines >= MAX_LINES || regs_lines >= MAX_WRITES) begin
+      abort($sformatf("case %s is larger than the bench holds", case_name));
+    end
+
+    // Line contents
+    $readmemh(file_of("coef.hex"), coef_mem);
+    $readmemh(file_of("inter.hex"), inter_mem);
+    $readmemh(file_of("expect.hex"), expect_mem);
+    $readmemh(file_of("regs.hex"), regs_mem);
+    for (int i = 0; i <= coef_lines; i++) begin
+      if ((i < coef_lines) ? (coef_mem[i][135:129] != 0) : (coef_mem[i] != NO_LINE)) begin
+        abort($sformatf("%s line %0d does not agree with count.hex or its format", file_of("coef.hex"), i + 1));
+      end
+    end
+    for (int i = 0; i <= inter_lines; i++) begin
+      if ((i < inter_lines) ? (inter_mem[i][135:130] != 0) : (inter_mem[i] != NO_LINE)) begin
+        abort($sformatf("%s line %0d does not agree with count.hex or its format", file_of("inter.hex"), i + 1));
+      end
+    end
+    for (int i = 0; i <= expect_lines; i++) begin
+      if ((i < expect_lines) ? (expect_mem[i][135:134] != 0 || expect_mem[i][132:128] != 5'(i % 24)) : (expect_mem[i] != NO_LINE)) begin
+        abort($sformatf("%s line %0d does not agree with count.hex or its format", file_of("expect.hex"), i + 1));
+      end
+    end
+    for (int i = 0; i <= regs_lines; i++) begin
+      if ((i < regs_lines) ? (regs_mem[i][47:44] != 0) : (regs_mem[i] != NO_WRITE)) begin
+        abort($sformatf("%s line %0d does not agree with count.hex or its format", file_of("regs.hex"), i + 1));
+      end
+    end
+
+    // Macroblocks and pictures
+    macroblocks.delete();
+    pictures.delete();
+    begin
+      int  inter_next = 0;
+      bit  open = 1'b0;
+      bit  inter_seen = 1'b0;
+      for (int i = 0; i < coef_lines; i++) begin
+        logic [127:0] beat;
+        beat = coef_mem[i][127:0];
+        if (!coef_mem[i][128]) begin
+          if (i == 0) begin
+            abort($sformatf("%s does not begin with a header", file_of("coef.hex")));
+          end
+          macroblocks[macroblocks.size() - 1].beats++;
+          continue;
+        end
+        where = $sformatf("%s line %0d", file_of("coef.hex"), i + 1);
+        if (beat[2:0] > 3'd5) begin
+          abort($sformatf("%s: kind %0d is not sent", where, beat[2:0]));
+        end
+        if (beat[PIC_FIRST_BIT]) begin
+          pictures.push_back('{first: macroblocks.size(), count: 0, settings: 1'b0});
+          open = 1'b1;
+          inter_seen = 1'b0;
+        end else if (!open) begin
+          abort($sformatf("%s: header outside a picture, which the bench does not replay", where));
+        end
+        macroblocks.push_back('{header: i, beats: 1, inter_line: -1, picture: pictures.size() - 1,
+                                kind: beat[2:0], field: beat[3], bottom: beat[4]});
+        pictures[pictures.size() - 1].count++;
+        if (beat[PIC_LAST_BIT]) begin
+          open = 1'b0;
+        end
+        if (beat[2:0] == KIND_INTER || beat[2:0] == KIND_SKIP) begin
+          if (inter_next + 24 > inter_lines) begin
+            abort($sformatf("%s: inter.hex ends before this macroblock's 24 beats", where));
+          end
+          for (int k = 0; k < 24; k++) begin
+            if (inter_mem[inter_next + k][128] != (k == 0) || inter_mem[inter_next + k][129] != (k == 0 && !inter_seen)) begin
+              abort($sformatf("%s line %0d: mb_start or pic_start is misplaced", file_of("inter.hex"), inter_next + k + 1));
+            end
+          end
+          macroblocks[macroblocks.size() - 1].inter_line = inter_next;
+          inter_next += 24;
+          inter_seen = 1'b1;
+        end
+      end
+      if (inter_next != inter_lines) begin
+        abort($sformatf("%s has %0d lines, the macroblocks take %0d", file_of("inter.hex"), inter_lines, inter_next));
+      end
+      if (expect_lines != 24 * macroblocks.size()) begin
+        abort($sformatf("%s has %0d lines for %0d macroblocks", file_of("expect.hex"), expect_lines, macroblocks.size()));
+      end
+      for (int m = 0; m < macroblocks.size(); m++) begin
+        for (int k = 1; k < 24; k++) begin
+          if (expect_mem[24 * m + k][133] != expect_mem[24 * m][133]) begin
+            abort($sformatf("%s line %0d: picture end differs within a macroblock", file_of("expect.hex"), 24 * m + k + 1));
+          end
+        end
+      end
+    end
+
+    // Register writes
+    for (int i = 0; i < regs_lines; i++) begin
+      int picture;
+      picture = int'(regs_mem[i][43:40]);
+      if (picture >= pictures.size()) begin
+        abort($sformatf("%s line %0d names picture %0d of %0d", file_of("regs.hex"), i + 1, picture, pictures.size()));
+      end
+      pictures[picture].settings = 1'b1;
+    end
+
+    $display("case %s: %0d pictures, %0d macroblocks, %0d coefficient beats, %0d inter beats, %0d register writes",
+             case_name, pictures.size(), macroblocks.size(), coef_lines, inter_lines, regs_lines);
+  endtask
+
+  // ==========================================================================
+  // Replay plan
+  // ==========================================================================
+
+  typedef struct {
+    int mb;
+    bit truncated;
+  } expected_t;
+
+  typedef struct {
+    int picture;
+    bit settings;
+    int first_expected;
+  } slot_t;
+
+  int        coef_plan [$];
+  int        inter_plan [$];
+  expected_t expected [$];
+  slot_t     slots [$];
+  longint    first_block_cycle [];
+
+  // Without its last macroblock a picture is truncated, and no block of it carries recon_pic_end
+  function automatic void plan_picture(input int picture, input bit settings, input bit drop_last);
+    int last;
+    slots.push_back('{picture: picture, settings: settings, first_expected: expected.size()});
+    last = pictures[picture].first + pictures[picture].count - (drop_last ? 2 : 1);
+    for (int m = pictures[picture].first; m <= last; m++) begin
+      for (int i = 0; i < macroblocks[m].beats; i++) begin
+        coef_plan.push_back(macroblocks[m].header + i);
+      end
+      if (macroblocks[m].inter_line >= 0) begin
+        for (int i = 0; i < 24; i++) begin
+          inter_plan.push_back(macroblocks[m].inter_line + i);
+        end
+      end
+      expected.push_back('{mb: m, truncated: drop_last});
+    end
+  endfunction
+
+  function automatic void plan_case();
+    foreach (pictures[p]) begin
+      plan_picture(p, pictures[p].settings, 1'b0);
+    end
+  endfunction
+
+  // ==========================================================================
+  // Sources
+  // ==========================================================================
+
+  bit sources_on  = 1'b0;
+  int coef_sent   = 0;
+  int inter_sent  = 0;
+  int inter_limit = 0;
+
+  // Gap rates are per mille of the cycles where a beat could be offered
+  int coef_gap_rate  = 0;
+  int coef_gap_max   = 1;
+  int coef_idle      = 0;
+  int inter_gap_rate = 0;
+  int inter_gap_max  = 1;
+  int inter_idle     = 0;
+
+  function automatic bit roll(input int per_mille);
+    return per_mille > 0 && $urandom_range(999) < per_mille;
+  endfunction
+
+  always @(posedge clk) begin : coef_source
+    if (coef_valid && coef_ready) begin
+      coef_sent++;
+    end
+    if (!coef_valid || coef_ready) begin
+      if (coef_idle > 0) begin
+        coef_idle--;
+        coef_valid <= 1'b0;
+      end else if (roll(coef_gap_rate)) begin
+        coef_idle = $urandom_range(coef_gap_max - 1);
+        coef_valid <= 1'b0;
+      end else if (sources_on && coef_sent < coef_plan.size()) begin
+        coef_valid  <= 1'b1;
+        coef_header <= coef_mem[coef_plan[coef_sent]][128];
+        coef_data   <= coef_mem[coef_plan[coef_sent]][127:0];
+      end else begin
+        coef_valid <= 1'b0;
+      end
+    end
+  end
+
+  always @(posedge clk) begin : inter_source
+    if (inter_valid && inter_ready) begin
+      inter_sent++;
+    end
+    if (!inter_valid || inter_ready) begin
+      if (inter_idle > 0) begin
+        inter_idle--;
+        inter_valid <= 1'b0;
+      end else if (roll(inter_gap_rate)) begin
+        inter_idle = $urandom_range(inter_gap_max - 1);
+        inter_valid <= 1'b0;
+      end else if (sources_on && inter_sent < inter_plan.size() && inter_sent < inter_limit) begin
+        inter_valid     <= 1'b1;
+        inter_pic_start <= inter_mem[inter_plan[inter_sent]][129];
+        inter_mb_start  <= inter_mem[inter_plan[inter_sent]][128];
+        inter_data      <= inter_mem[inter_plan[inter_sent]][127:0];
+      end else begin
+        inter_valid <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Output sink and scoreboard
+  // ==========================================================================
+
+  bit          ready_hold     = 1'b0;
+  int          ready_gap_rate = 0;
+  int          ready_gap_max  = 1;
+  int          ready_idle     = 0;
+  int          out_index      = 0;
+  int          resume_index   = 0;
+  logic [23:0] out_seen       = '0;
+  int          blocks_taken   = 0;
+  int          mbs_done       = 0;
+  int          mbs_compared   = 0;
+  int          mismatches     = 0;
+
+  always @(posedge clk) begin : sink
+    if (ready_hold || !judge) begin
+      recon_ready <= 1'b0;
+    end else if (ready_idle > 0) begin
+      ready_idle--;
+      recon_ready <= 1'b0;
+    end else if (roll(ready_gap_rate)) begin
+      ready_idle = $urandom_range(ready_gap_max - 1);
+      recon_ready <= 1'b0;
+    end else begin
+      recon_ready <= 1'b1;
+    end
+  end
+
+  function automatic void compare_block();
+    int           mb;
+    int           block;
+    logic [127:0] want;
+    bit           last;
+    bit           want_end;
+
+    blocks_taken++;
+    if (out_index >= expected.size()) begin
+      error($sformatf("block %0d left after the last expected macroblock", recon_block));
+      return;
+    end
+    mb = expected[out_index].mb;
+    block = int'(recon_block);
+    if (out_seen == 0) begin
+      first_block_cycle[out_index] = cycle;
+    end
+    if (block > 23) begin
+      error($sformatf("%s: block index %0d is out of range", mb_name(mb), block));
+      return;
+    end
+    if (out_seen[block]) begin
+      error($sformatf("%s: block %0d left twice", mb_name(mb), block));
+      return;
+    end
+    out_seen[block] = 1'b1;
+    want = expect_mem[24 * mb + block][127:0];
+    if (recon_data != want) begin
+      mismatches++;
+      for (int s = 0; s < 16; s++) begin
+        if (recon_data[8 * s +: 8] != want[8 * s +: 8]) begin
+          error($sformatf("%s block %0d: expected %032h got %032h, first at sample (%0d,%0d): expected %0d got %0d",
+                          mb_name(mb), block, want, recon_data, s % 4, s / 4, want[8 * s +: 8], recon_data[8 * s +: 8]));
+          break;
+        end
+      end
+    end
+    last = (out_seen == 24'hff_ffff);
+    want_end = last && expect_mem[24 * mb][133] && !expected[out_index].truncated;
+    if (recon_mb_end != last) begin
+      error($sformatf("%s block %0d: recon_mb_end is %b after %0d of 24 blocks", mb_name(mb), block, recon_mb_end, $countones(out_seen)));
+    end
+    if (recon_pic_end != want_end) begin
+      error($sformatf("%s block %0d: recon_pic_end is %b, expected %b", mb_name(mb), block, recon_pic_end, want_end));
+    end
+    if (last) begin
+      out_index++;
+      out_seen = '0;
+      mbs_done++;
+      mbs_compared++;
+    end
+  endfunction
+
+  // A core reset drops a partly sent macroblock, and the unit restarts at the next picture
+  always @(posedge clk) begin : scoreboard
+    if (judge && recon_valid && recon_ready) begin
+      compare_block();
+    end
+    if (!rst_n) begin
+      out_index = resume_index;
+      out_seen  = '0;
+      mbs_done  = 0;
+    end
+  end
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+
+  bit     watching = 1'b0;
+  bit     watchdog_kick = 1'b0;
+  int     quiet_cycles = 0;
+  longint cycle_limit = 0;
+
+  always @(posedge clk) begin : watchdog
+    if ((coef_valid && coef_ready) || (inter_valid && inter_ready) || (recon_valid && recon_ready) || watchdog_kick || !watching) begin
+      quiet_cycles = 0;
+    end else begin
+      quiet_cycles++;
+    end
+    if (quiet_cycles > WATCHDOG_CYCLES || (watching && cycle > cycle_limit)) begin
+      abort($sformatf("time-out after %0d quiet cycles at cycle %0d: waiting for %s, blocks seen %06h; coefficient beat %0d of %0d and inter beat %0d of %0d sent",
+                      quiet_cycles, cycle, out_index < expected.size() ? mb_name(expected[out_index].mb) : "nothing",
+                      out_seen, coef_sent, coef_plan.size(), inter_sent, inter_plan.size()));
+    end
+    if (errors + protocol_errors > ERROR_LIMIT) begin
+      abort($sformatf("more than %0d errors", ERROR_LIMIT));
+    end
+  end
+
+  // ==========================================================================
+  // Register host
+  // ==========================================================================
+
+  realtime request_rise_ns = 0.0;
+  realtime ack_rise_ns = 0.0;
+  realtime cfg_release_ns = 0.0;
+  realtime core_reset_ns = 0.0;
+
+  always @(posedge reg_ack) begin
+    ack_rise_ns = $realtime;
+  end
+
+  always @(posedge cfg_rst_n) begin
+    cfg_release_ns = $realtime;
+  end
+
+  always @(negedge rst_n) begin
+    core_reset_ns = $realtime;
+  end
+
+  // Raised just after a cfg_clk edge, sampled at the falling edge
+  task automatic raise_request(input bit write, input logic [7:0] address, input logic [31:0] data);
+    @(posedge cfg_clk);
+    if (reg_ack) begin
+      error($sformatf("reg_ack is still 1 before an access of 0x%02h", address));
+    end
+    reg_we    <= write;
+    reg_addr  <= address;
+    reg_wdata <= data;
+    reg_req   <= 1'b1;
+    request_rise_ns = $realtime;
+  endtask
+
+  task automatic await_ack(input logic [7:0] address, output logic [31:0] value);
+    realtime bound;
+    int      waited;
+    bit      timed;
+    // The bound holds without a core reset, once a register-port release has passed its synchronizer
+    timed = rst_n && core_reset_ns < request_rise_ns && request_rise_ns - cfg_release_ns > 6.0 * CFG_HALF_NS;
+    waited = 0;
+    @(negedge cfg_clk);
+    while (!reg_ack) begin
+      waited++;
+      if (waited > ACK_RISE_LIMIT) begin
+        abort($sformatf("no reg_ack within %0d cfg_clk cycles of an access of 0x%02h", ACK_RISE_LIMIT, address));
+      end
+      @(negedge cfg_clk);
+    end
+    value = reg_rdata;
+    bound = 4.0 * 2.0 * CFG_HALF_NS + 4.0 * period_ns + 0.01;
+    if (timed && ack_rise_ns - request_rise_ns > bound) begin
+      error($sformatf("access of 0x%02h took %0.2f ns from reg_req to reg_ack, over %0.2f ns",
+                      address, ack_rise_ns - request_rise_ns, bound));
+    end
+  endtask
+
+  task automatic drop_request(input logic [7:0] address);
+    int waited;
+    @(posedge cfg_clk);
+    reg_req <= 1'b0;
+    waited = 0;
+    @(negedge cfg_clk);
+    while (reg_ack) begin
+      waited++;
+      if (waited > ACK_FALL_LIMIT) begin
+        abort($sformatf("reg_ack stays 1 after the request of 0x%02h fell", address));
+      end
+      @(negedge cfg_clk);
+    end
+  endtask
+
+  task automatic access(input bit write, input logic [7:0] address, input logic [31:0] data, output logic [31:0] value);
+    raise_request(write, address, data);
+    await_ack(address, value);
+    drop_request(address);
+  endtask
+
+  task automatic write_reg(input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    access(1'b1, address, data, ignored);
+  endtask
+
+  task automatic read_reg(input logic [7:0] address, output logic [31:0] value);
+    access(1'b0, address, '0, value);
+  endtask
+
+  task automatic check_reg(input logic [7:0] address, input logic [31:0] mask, input logic [31:0] want, input string why);
+    logic [31:0] value;
+    read_reg(address, value);
+    if ((value & mask) != (want & mask)) begin
+      error($sformatf("%s: register 0x%02h reads 0x%08h, expected 0x%08h under mask 0x%08h", why, address, value, want, mask));
+    end
+  endtask
+
+  // Settings of one picture, or of every picture up to it after a core reset
+  task automatic write_settings(input int picture, input bit earlier_too);
+    for (int i = 0; i < regs_lines; i++) begin
+      int owner;
+      owner = int'(regs_mem[i][43:40]);
+      if (owner == picture || (earlier_too && owner < picture)) begin
+        write_reg(regs_mem[i][39:32], regs_mem[i][31:0]);
+      end
+    end
+  endtask
+
+  task automatic wait_start_taken();
+    logic [31:0] value;
+    do begin
+      read_reg(ADDR_CTRL, value);
+    end while (value[0]);
+  endtask
+
+  task automatic wait_closed();
+    logic [31:0] value;
+    do begin
+      read_reg(ADDR_STATUS, value);
+    end while (value[PIC_OPEN]);
+  endtask
+
+  // A picture's START is written once the previous header has taken the last one
+  task automatic host_slot(input int slot);
+    if (slot > 0) begin
+      wait_start_taken();
+    end
+    if (slots[slot].settings) begin
+      wait_closed();
+      write_settings(slots[slot].picture, 1'b0);
+    end
+    write_reg(ADDR_CTRL, 32'h1);
+  endtask
+
+  bit host_done = 1'b0;
+
+  task automatic host_slots(input int first, input int last);
+    for (int q = first; q <= last; q++) begin
+      host_slot(q);
+    end
+    host_done = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Run steps
+  // ==========================================================================
+
+  task automatic power_on();
+    #0.1;
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    repeat (4) @(posedge clk);
+    judge = 1'b1;
+    repeat (2) @(posedge cfg_clk);
+    cfg_judge = 1'b1;
+    repeat (2) @(posedge cfg_clk);
+    #3.1;
+    cfg_rst_n = 1'b1;
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    repeat (4) @(posedge clk);
+  endtask
+
+  task automatic begin_stream();
+    first_block_cycle = new[expected.size()];
+    foreach (first_block_cycle[i]) first_block_cycle[i] = -1;
+    cycle_limit = cycle + 4000 * expected.size() + 200000;
+    inter_limit = inter_plan.size();
+    watching = 1'b1;
+    sources_on = 1'b1;
+  endtask
+
+  task automatic await_output();
+    wait (out_index == expected.size());
+  endtask
+
+  // Nothing more may leave, every beat must have been taken, and the status must have settled
+  task automatic end_stream(input bit truncated);
+    int taken;
+    taken = blocks_taken;
+    repeat (400) @(posedge clk);
+    if (blocks_taken != taken) begin
+      error($sformatf("%0d blocks left after the last expected macroblock", blocks_taken - taken));
+    end
+    if (coef_sent != coef_plan.size()) begin
+      error($sformatf("the unit took %0d of %0d coefficient beats", coef_sent, coef_plan.size()));
+    end
+    if (inter_sent != inter_plan.size()) begin
+      error($sformatf("the unit took %0d of %0d inter beats", inter_sent, inter_plan.size()));
+    end
+    check_reg(ADDR_STATUS, STATUS_MASK, truncated ? (32'h1 << TRUNCATED) : 32'h0, "status at the end");
+    check_reg(ADDR_MB_COUNT, 32'h0000_ffff, 32'(mbs_done), "macroblock count at the end");
+    watching = 1'b0;
+  endtask
+
+  function automatic void set_gaps(input int coef_rate, input int inter_rate, input int ready_rate, input int longest);
+    coef_gap_rate  = coef_rate;
+    inter_gap_rate = inter_rate;
+    ready_gap_rate = ready_rate;
+    coef_gap_max   = longest;
+    inter_gap_max  = longest;
+    ready_gap_max  = longest;
+  endfunction
+
+  // Middle half of the longest picture, away from fill and drain
+  function automatic int cycles_per_mb();
+    int first;
+    int count;
+    int from;
+    int to;
+    first = 0;
+    count = 0;
+    for (int q = 0; q < slots.size(); q++) begin
+      int n;
+      n = (q + 1 < slots.size() ? slots[q + 1].first_expected : expected.size()) - slots[q].first_expected;
+      if (n > count) begin
+        count = n;
+        first = slots[q].first_expected;
+      end
+    end
+    from = first + count / 4;
+    to = first + (3 * count) / 4;
+    if (to <= from || first_block_cycle[from] < 0 || first_block_cycle[to] < 0) begin
+      return -1;
+    end
+    return int'((first_block_cycle[to] - first_block_cycle[from] + (to - from) - 1) / (to - from));
+  endfunction
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  task automatic run_stream(input bit measure);
+    int figure;
+    plan_case();
+    begin_stream();
+    fork
+      host_slots(0, slots.size() - 1);
+    join_none
+    await_output();
+    wait (host_done);
+    if (measure) begin
+      figure = cycles_per_mb();
+      if (figure < 0) begin
+        error("the workload is too short to measure cycles per macroblock");
+      end else begin
+        $display("FIGURE mb_cycles %0d", figure);
+      end
+    end
+    end_stream(1'b0);
+  endtask
+
+  // One long hold of the output, a third of the way in
+  task automatic run_backpressure();
+    plan_case();
+    begin_stream();
+    fork
+      host_slots(0, slots.size() - 1);
+    join_none
+    wait (out_index >= expected.size() / 3);
+    ready_hold = 1'b1;
+    watchdog_kick = 1'b1;
+    repeat (3000) @(posedge clk);
+    ready_hold = 1'b0;
+    watchdog_kick = 1'b0;
+    await_output();
+    wait (host_done);
+    end_stream(1'b0);
+  endtask
+
+  // Core reset after about ten beats of an inter macroblock, upstream left running
+  task automatic run_core_reset();
+    int          victim;
+    int          beat;
+    int          header_at;
+    int          next_slot;
+    logic [31:0] value;
+
+    victim = -1;
+    foreach (macroblocks[m]) begin
+      if (victim < 0 && macroblocks[m].inter_line >= 0 && macroblocks[m].picture < pictures.size() - 1) begin
+        victim = m;
+      end
+    end
+    if (victim < 0) begin
+      abort($sformatf("case %s has no inter macroblock ahead of its last picture", case_name));
+    end
+    plan_case();
+    next_slot = macroblocks[victim].picture + 1;
+    resume_index = slots[next_slot].first_expected;
+    beat = 0;
+    while (inter_plan[beat] != macroblocks[victim].inter_line) beat++;
+    header_at = 0;
+    while (coef_plan[header_at] != macroblocks[victim].header) header_at++;
+    $display("core reset planned at inter beat 10 of %s", mb_name(victim));
+
+    begin_stream();
+    inter_limit = beat + 10;
+    host_slots(0, next_slot - 1);
+    wait (inter_sent == beat + 10 && coef_sent > header_at);
+
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    inter_limit = inter_plan.size();
+    repeat (60) @(posedge clk);
+    #(period_ns * 0.3);
+    if (!coef_valid) begin
+      error("no coefficient beat is offered when the core reset ends");
+    end
+    rst_n = 1'b1;
+
+    // First access, in the first cfg_clk cycle after the release
+    read_reg(ADDR_ID, value);
+    if (value != ID_VALUE) begin
+      error($sformatf("ID reads 0x%08h in the first access after a core reset", value));
+    end
+    check_reg(ADDR_CTRL, 32'h1, 32'h0, "CTRL after a core reset");
+    check_reg(ADDR_STATUS, STATUS_MASK, 32'h0, "STATUS after a core reset");
+    check_reg(ADDR_PIC_CFG, 32'h0000_017f, PIC_CFG_RESET, "PIC_CFG after a core reset");
+    check_reg(ADDR_SL8_INTER, 32'hffff_ffff, LIST_RESET, "scaling list after a core reset");
+    check_reg(ADDR_MB_COUNT, 32'h0000_ffff, 32'h0, "MB_COUNT after a core reset");
+
+    write_settings(slots[next_slot].picture, 1'b1);
+    write_reg(ADDR_CTRL, 32'h1);
+    host_slots(next_slot + 1, slots.size() - 1);
+    await_output();
+    end_stream(1'b0);
+
+    // A write caught by a core reset is performed after it, so it survives
+    raise_request(1'b1, ADDR_PIC_CFG, 32'h0000_0105);
+    #(CFG_HALF_NS * 0.5);
+    rst_n = 1'b0;
+    repeat (3) @(posedge cfg_clk);
+    #(CFG_HALF_NS * 0.3);
+    rst_n = 1'b1;
+    await_ack(ADDR_PIC_CFG, value);
+    drop_request(ADDR_PIC_CFG);
+    check_reg(ADDR_PIC_CFG, 32'h0000_017f, 32'h0000_0105, "PIC_CFG written across a core reset");
+  endtask
+
+  // Register-port reset in mid-handshake, once before the core copies the request and once after it acknowledged
+  task automatic cfg_reset_pulse(input logic [7:0] address, input bit after_ack, input logic [7:0] next_address, input logic [31:0] next_want);
+    logic [31:0] value;
+    int          blocks_before;
+    blocks_before = blocks_taken;
+    raise_request(1'b0, address, '0);
+    if (after_ack) begin
+      await_ack(address, value);
+    end else begin
+      @(posedge cfg_clk);
+    end
+    #(CFG_HALF_NS * 0.7);
+    cfg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    repeat (3) @(posedge cfg_clk);
+    #(CFG_HALF_NS * 0.7);
+    cfg_rst_n = 1'b1;
+    if (reg_ack) begin
+      error("reg_ack is 1 when the register-port reset ends");
+    end
+    read_reg(next_address, value);
+    if (value != next_want) begin
+      error($sformatf("register 0x%02h reads 0x%08h in the first access after a register-port reset, expected 0x%08h",
+                      next_address, value, next_want));
+    end
+    if (blocks_taken == blocks_before) begin
+      error("no block left while the register-port reset was tested, so it met no traffic");
+    end
+  endtask
+
+  task automatic run_cfg_reset();
+    logic [31:0] pic_cfg;
+    plan_case();
+    begin_stream();
+    host_slot(0);
+    read_reg(ADDR_PIC_CFG, pic_cfg);
+    wait (blocks_taken > 0);
+    cfg_reset_pulse(ADDR_PIC_CFG, 1'b0, ADDR_ID, ID_VALUE);
+    cfg_reset_pulse(ADDR_ID, 1'b1, ADDR_PIC_CFG, pic_cfg);
+    host_slots(1, slots.size() - 1);
+    await_output();
+    end_stream(1'b0);
+  endtask
+
+  task automatic run_regs_during_pic();
+    logic [31:0] pic_cfg;
+    logic [31:0] list;
+    int          beats;
+    int          last_picture;
+
+    last_picture = pictures.size() - 1;
+    if (last_picture < 1 || pictures[last_picture].count < 2) begin
+      abort($sformatf("case %s needs two pictures, the last of two macroblocks or more", case_name));
+    end
+    for (int p = 0; p < last_picture; p++) begin
+      plan_picture(p, pictures[p].settings, 1'b0);
+    end
+    plan_picture(last_picture, pictures[last_picture].settings, 1'b1);
+    plan_picture(last_picture, 1'b0, 1'b0);
+
+    // Picture 0 header waits for START
+    ready_hold = 1'b1;
+    begin_stream();
+    write_settings(slots[0].picture, 1'b0);
+    watchdog_kick = 1'b1;
+    repeat (1000) @(posedge clk);
+    beats = coef_sent;
+    if (beats > 2) begin
+      error($sformatf("%0d coefficient beats were taken while the first header waited for START, more than the two-entry skid buffer holds", beats));
+    end
+    check_reg(ADDR_STATUS, STATUS_MASK, 32'h0, "STATUS while the first header waits");
+    write_reg(ADDR_CTRL, 32'h1);
+    wait_start_taken();
+    check_reg(ADDR_STATUS, STATUS_MASK, 32'h1 << PIC_OPEN, "STATUS once the first picture is open");
+
+    // Accesses while the picture stays open behind held output
+    wait (recon_valid);
+    check_reg(ADDR_ID, 32'hffff_ffff, ID_VALUE, "ID during a picture");
+    read_reg(ADDR_PIC_CFG, pic_cfg);
+    write_reg(ADDR_PIC_CFG, pic_cfg ^ 32'h0000_0101);
+    check_reg(ADDR_PIC_CFG, 32'hffff_ffff, pic_cfg, "PIC_CFG after a dropped write");
+    check_reg(ADDR_STATUS, STATUS_MASK, (32'h1 << PIC_OPEN) | (32'h1 << DROPPED), "STATUS after a dropped PIC_CFG write");
+    write_reg(ADDR_STATUS, 32'h1 << DROPPED);
+    check_reg(ADDR_STATUS, STATUS_MASK, 32'h1 << PIC_OPEN, "STATUS after DROPPED was cleared");
+    read_reg(ADDR_SL8_INTRA, list);
+    for (int m = 0; m < 6; m++) begin
+      write_reg(ADDR_SL4 + 8'(4 * m), 32'hffff_ffff);
+    end
+    write_reg(ADDR_SL8_INTRA, ~list);
+    write_reg(ADDR_SL8_INTER, 32'hffff_ffff);
+    check_reg(ADDR_SL8_INTRA, 32'hffff_ffff, list, "scaling list after a dropped write");
+    check_reg(ADDR_STATUS, STATUS_MASK, (32'h1 << PIC_OPEN) | (32'h1 << DROPPED), "STATUS after dropped list writes");
+    write_reg(ADDR_STATUS, (32'h1 << DROPPED) | (32'h1 << TRUNCATED));
+    check_reg(ADDR_STATUS, STATUS_MASK, 32'h1 << PIC_OPEN, "STATUS after both sticky bits were cleared");
+    check_reg(8'h05, 32'hffff_ffff, 32'h0, "unlisted address");
+    write_reg(8'hff, 32'hffff_ffff);
+    check_reg(8'hff, 32'hffff_ffff, 32'h0, "unlisted address after a write");
+    check_reg(ADDR_STATUS, STATUS_MASK, 32'h1 << PIC_OPEN, "STATUS after a write to an unlisted address");
+    check_reg(ADDR_MB_COUNT, 32'h0000_ffff, 32'h0, "MB_COUNT while output is held");
+    if (!slots[1].settings) begin
+      write_reg(ADDR_CTRL, 32'h1);
+      check_reg(ADDR_STATUS, STATUS_MASK, (32'h1 << PIC_OPEN) | (32'h1 << START_ARMED), "STATUS with START armed during a picture");
+    end
+    ready_hold = 1'b0;
+    watchdog_kick = 1'b0;
+
+    // Remaining pictures, then the truncated one and its full repeat
+    for (int q = 1; q < slots.size() - 1; q++) begin
+      if (q > 1 || slots[1].settings) begin
+        host_slot(q);
+      end
+    end
+    wait_start_taken();
+    wait (out_index == expected.size() - pictures[last_picture].count);
+    repeat (200) @(posedge clk);
+    check_reg(ADDR_STATUS, STATUS_MASK, 32'h1 << PIC_OPEN, "STATUS while a picture without its last macroblock is open");
+    write_reg(ADDR_CTRL, 32'h1);
+    await_output();
+    end_stream(1'b1);
+    write_reg(ADDR_STATUS, 32'h1 << TRUNCATED);
+    check_reg(ADDR_STATUS, STATUS_MASK, 32'h0, "STATUS after TRUNCATED was cleared");
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name)) begin
+      abort("no +test=NAME given");
+    end
+    if (!$value$plusargs("period_ns=%f", period_ns) || period_ns <= 0.0) begin
+      abort("no +period_ns given");
+    end
+    void'($value$plusargs("cases=%s", cases_dir));
+    case (test_name)
+      "workload", "backpressure":                                      case_name = "workload";
+      "mbaff_edges", "wide", "block_modes", "iq_extremes", "nonmbaff": case_name = test_name;
+      "inter":                                                         case_name = "inter";
+      "core_reset", "cfg_reset", "regs_during_pic":                    case_name = "small";
+      default: abort($sformatf("unknown run %s", test_name));
+    endcase
+    void'($value$plusargs("case=%s", case_name));
+    begin
+      int seed;
+      if ($value$plusargs("seed=%d", seed)) begin
+        void'($urandom(seed));
+      end
+    end
+
+    load_case();
+    power_on();
+
+    case (test_name)
+      "workload": run_stream(1'b1);
+      "inter": begin
+        set_gaps(250, 250, 300, 16);
+        run_stream(1'b0);
+      end
+      "backpressure": begin
+        set_gaps(300, 300, 500, 40);
+        run_backpressure();
+      end
+      "core_reset": begin
+        set_gaps(0, 60, 60, 4);
+        run_core_reset();
+      end
+      "cfg_reset": begin
+        set_gaps(60, 60, 600, 8);
+        run_cfg_reset();
+      end
+      "regs_during_pic": begin
+        set_gaps(60, 60, 60, 4);
+        run_regs_during_pic();
+      end
+      default: begin
+        set_gaps(60, 60, 60, 4);
+        run_stream(1'b0);
+      end
+    endcase
+
+    $display("run %s: %0d macroblocks of %0d planned compared, %0d blocks, %0d mismatching, %0d cycles",
+             test_name, mbs_compared, expected.size(), blocks_taken, mismatches, cycle);
+    if (errors + protocol_errors > 0) begin
+      $display("BENCH FAIL: run %s has %0d errors and %0d protocol errors", test_name, errors, protocol_errors);
+      $error("run %s failed", test_name);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
