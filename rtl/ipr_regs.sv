@@ -28,13 +28,14 @@ module ipr_regs
   output logic [1023:0] sl8_flat
 );
 
-  localparam int LIST_WORDS = 56;
+  localparam int          SL4_WORDS  = 24;
+  localparam int          SL8_WORDS  = 32;
+  localparam int          LIST_WORDS = SL4_WORDS + SL8_WORDS;
   localparam logic [31:0] LIST_RESET = 32'h1010_1010;
 
   // Access handshake
-  // The request is seen as a level. Address and data are copied in the
-  // cycle after it arrives, the access is made from the copy one cycle
-  // later, and ack then stays high until the request falls.
+  // Address and data come from cfg_clk flops, so they are copied once the
+  // synchronized request is seen and the access is made from the copy.
   logic        copy_valid;
   logic        access_we;
   logic [7:0]  access_addr;
@@ -177,20 +178,18 @@ module ipr_regs
     assign list_words[word] = word_q;
   end
 
-  for (genvar word = 0; word < 24; word++) begin : g_sl4
+  for (genvar word = 0; word < SL4_WORDS; word++) begin : g_sl4
     assign sl4_flat[32*word +: 32] = list_words[word];
   end
 
-  for (genvar word = 0; word < 32; word++) begin : g_sl8
-    assign sl8_flat[32*word +: 32] = list_words[24+word];
+  for (genvar word = 0; word < SL8_WORDS; word++) begin : g_sl8
+    assign sl8_flat[32*word +: 32] = list_words[SL4_WORDS+word];
   end
 
-  // Read data
-  // Loaded on every access, writes included, and held while ack is high.
+  // Read data, loaded on every access
   logic [31:0] read_value;
 
   always_comb begin
-    read_value = 32'd0;
     if (list_hit) begin
       read_value = list_words[list_word];
     end else begin

@@ -1,0 +1,122 @@
+# ============================================================================
+# ipr.toml : sign-off configuration of ipr
+# ============================================================================
+
+include = "signoff/ipr.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/flow/1_synth.v"
+odb   = "build/flow/6_final.odb"
+gds   = "build/flow/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ipr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ipr_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ----------------------------------------------------------------------------
+
+# Scan ports in functional mode, held to the core interfaces' budget
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.465]
+output_ns = [0.0, 0.465]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+# Clocks and resets
+[[timing.port]]
+name    = "*"
+modes   = ["func"]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# Scan shift, every port launched and sampled by the tester
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["rtl/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port.request_q_reg"]
+to     = ["u_reg_port.u_req_sync.sync_stage1_reg"]
+reason = "register-port request level, held until the acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.ack_reg"]
+to     = ["u_reg_port.u_ack_sync.sync_stage1_reg"]
+reason = "core acknowledge level, held until the request falls"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.write_q_reg", "u_reg_port.address_q*", "u_reg_port.write_data_q*"]
+to     = ["u_regs.access_*"]
+reason = "held by the port while the request is high, copied once the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.rdata*"]
+to     = ["u_reg_port.read_data_q*"]
+reason = "held by the core while its acknowledge is high, copied once the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "cfg_rst_n"]
+modes  = ["func"]
+reason = "asynchronous resets, asserted at once and released through a two-stage reset synchronizer in each domain"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, chains and lockup latch are inserted by the flow after synthesis"
+
+[[allow]]
+what   = "latch"
+names  = ["*lockup*"]
+reason = "lockup latch of chain 15, between the register-port and core flops"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# VDD and VSS are fed over the block's M9 strap pins, where the top joins
+# them, so no other feed points are given.
+[power]
+workload = "test=workload"
