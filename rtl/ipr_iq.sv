@@ -31,20 +31,15 @@ module ipr_iq
   output logic                  alloc_zero,
   output logic [4:0]            alloc_block,
 
-  // DC transform: raw levels at S1, transformed values and DC for slot 0
+  // DC transform
   output logic                  s1_valid,
-  output logic                  s1_first_pass,
   output iq_op_e                s1_code,
   output logic                  s1_beat,
   output logic                  s1_field,
-  output logic                  s1_dc_coded,
-  output logic                  s1_dc_chroma,
-  output logic [3:0]            s1_dc_index,
   input  logic [255:0]          dc_luma_f,
   input  logic [127:0]          dc_chroma_f,
-  input  logic [15:0]           dc_value,
 
-  // Dequantized levels at S2, by slot (scan index 8 * beat + slot)
+  // Dequantized levels by slot (scan index 8 * beat + slot)
   output logic                  s2_valid,
   output logic                  s2_last_pass,
   output iq_op_e                s2_code,
@@ -56,7 +51,7 @@ module ipr_iq
   output logic [127:0]          s2_slot_data
 );
 
-  // Lanes actually built: all of them up to 8, whole sets of 8 above that
+  // Above 8 lanes, only whole sets of 8 are built
   localparam int LANES  = (IQ_LANES <= 8) ? IQ_LANES : 8 * (IQ_LANES / 8);
   localparam int PASSES = (LANES >= 8) ? 1 : (8 + LANES - 1) / LANES;
   localparam int SETS   = (LANES >= 8) ? LANES / 8 : 1;
@@ -97,7 +92,7 @@ module ipr_iq
   );
 
   // ==========================================================================
-  // M stage: level scale of each slot, while the macro reads
+  // M stage, level scale per slot
   // ==========================================================================
 
   logic   m_valid;
@@ -120,15 +115,9 @@ module ipr_iq
   // Lists of the operation
   logic [127:0] list4;
   logic [511:0] list8;
-  logic [7:0]   weight_dc_low;
-  logic [7:0]   weight_dc_high;
-  logic [2:0]   list_dc_high;
 
-  assign list4          = sl4_flat[m_op.list * 128 +: 128];
-  assign list8          = sl8_flat[m_op.list[0] * 512 +: 512];
-  assign list_dc_high   = (m_op.code == OP_CDC_SCALE) ? m_op.list + 3'd1 : m_op.list;
-  assign weight_dc_low  = sl4_flat[m_op.list * 128 +: 8];
-  assign weight_dc_high = sl4_flat[list_dc_high * 128 +: 8];
+  assign list4 = sl4_flat[m_op.list * 128 +: 128];
+  assign list8 = sl8_flat[m_op.list[0] * 512 +: 512];
 
   logic [3:0] q6_low;
   logic [2:0] qm_low;
@@ -140,16 +129,20 @@ module ipr_iq
   assign q6_high = qp_div6(m_op.qp_hi);
   assign qm_high = qp_mod6(m_op.qp_hi);
 
-  logic [13:0] scale_q [8];
-  logic [3:0]  shift_q [8];
-  logic        round_q [8];
-  logic        scale_clk;
+  logic [13:0]  scale_q [8];
+  logic [3:0]   shift_q [8];
+  logic         round_q [8];
+  logic [151:0] scale_next;
+  logic [151:0] scale_bank;
 
-  ipr_clock_gate u_scale_gate (
+  ipr_gated_bank #(
+    .WIDTH (152)
+  ) u_scale (
     .clk     (clk),
+    .scan_en (scan_en),
     .en      (m_valid && !m_pass && uses_lanes(m_op.code)),
-    .test_en (scan_en),
-    .gclk    (scale_clk)
+    .d       (scale_next),
+    .q       (scale_bank)
   );
 
   for (genvar k = 0; k < 8; k++) begin : g_scale
@@ -168,7 +161,7 @@ module ipr_iq
     assign q6 = (k < 4) ? q6_low : q6_high;
     assign qm = (k < 4) ? qm_low : qm_high;
 
-    // 4x4 weight: scan index 8 * beat + k, frame or field
+    // 4x4 weight at scan index 8 * beat + k
     always_comb begin
       weight4      = list4[8 * int'(SCAN4_FRAME[k]) +: 8];
       class4_index = 2'(class4(int'(SCAN4_FRAME[k])));
@@ -189,7 +182,7 @@ module ipr_iq
       endcase
     end
 
-    // 8x8 weight: scan index 8 * beat + k, frame or field
+    // 8x8 weight at scan index 8 * beat + k
     always_comb begin
       weight8      = '0;
       class8_index = '0;
@@ -218,34 +211,50 @@ module ipr_iq
           norm   = NORM8[qm][class8_index];
           base   = 4'd6;
         end
-        OP_LDC_SCALE: begin
-          weight = weight_dc_low;
-          norm   = 6'(NORM4[qm][0]);
-          base   = 4'd6;
-        end
-        OP_CDC_SCALE: begin
-          weight   = (k < 4) ? weight_dc_low : weight_dc_high;
-          norm     = 6'(NORM4[qm][0]);
-          base     = 4'd5;
-          round_en = 1'b0;
-        end
         OP_PCM: begin
           unit = 1'b1;
         end
-        default: ;
+        default: begin
+          // Slot 0 of an intra 16x16 or chroma AC block scales the block's own DC
+          if (k == 0 && m_op.dc_sub && m_op.beat == 3'd0) begin
+            weight   = list4[7:0];
+            norm     = 6'(NORM4[qm][0]);
+            base     = m_op.dc_chroma ? 4'd5 : 4'd6;
+            round_en = !m_op.dc_chroma;
+          end
+        end
       endcase
     end
 
     // A unit scale with shift 4 passes a PCM sample unchanged
-    always_ff @(posedge scale_clk) begin
-      scale_q[k] <= unit ? 14'd1 : 14'(weight * norm);
-      shift_q[k] <= unit ? 4'd4 : base + 4'd4 - q6;
-      round_q[k] <= unit ? 1'b0 : round_en && (q6 < base);
+    assign scale_next[19 * k +: 14]     = unit ? 14'd1 : 14'(weight * norm);
+    assign scale_next[19 * k + 14 +: 4] = unit ? 4'd4 : base + 4'd4 - q6;
+    assign scale_next[19 * k + 18]      = unit ? 1'b0 : round_en && (q6 < base);
+    assign scale_q[k]                   = scale_bank[19 * k +: 14];
+    assign shift_q[k]                   = scale_bank[19 * k + 14 +: 4];
+    assign round_q[k]                   = scale_bank[19 * k + 18];
+  end
+
+  // Transformed DC of the block, chosen while the macro reads
+  logic [15:0] dc_next;
+  logic [15:0] dc_f;
+
+  always_comb begin
+    if (!m_op.dc_coded) begin
+      dc_next = 16'd0;
+    end else if (m_op.dc_chroma) begin
+      dc_next = dc_chroma_f[16 * m_op.dc_index[2:0] +: 16];
+    end else begin
+      dc_next = dc_luma_f[16 * m_op.dc_index +: 16];
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (m_valid && !m_pass && m_op.dc_sub && m_op.beat == 3'd0) dc_f <= dc_next;
+  end
+
   // ==========================================================================
-  // S1 stage: level select and partial products
+  // S1 stage, level select and product
   // ==========================================================================
 
   logic                  s1_valid_q;
@@ -256,9 +265,6 @@ module ipr_iq
   logic                  s1_coded;
   logic                  s1_field_q;
   logic                  s1_dc_sub;
-  logic                  s1_dc_coded_q;
-  logic                  s1_dc_chroma_q;
-  logic [3:0]            s1_dc_index_q;
   logic [RF_ENTRY_W-1:0] s1_entry;
 
   always_ff @(posedge clk) begin
@@ -270,49 +276,32 @@ module ipr_iq
   end
 
   always_ff @(posedge clk) begin
-    s1_pass        <= m_pass;
-    s1_code_q      <= m_op.code;
-    s1_beat_q      <= m_op.beat;
-    s1_last        <= m_op.last;
-    s1_coded       <= m_op.coded;
-    s1_field_q     <= m_op.field;
-    s1_dc_sub      <= m_op.dc_sub;
-    s1_dc_coded_q  <= m_op.dc_coded;
-    s1_dc_chroma_q <= m_op.dc_chroma;
-    s1_dc_index_q  <= m_op.dc_index;
-    s1_entry       <= m_op.entry;
+    s1_pass    <= m_pass;
+    s1_code_q  <= m_op.code;
+    s1_beat_q  <= m_op.beat;
+    s1_last    <= m_op.last;
+    s1_coded   <= m_op.coded;
+    s1_field_q <= m_op.field;
+    s1_dc_sub  <= m_op.dc_sub;
+    s1_entry   <= m_op.entry;
   end
 
-  assign s1_valid      = s1_valid_q;
-  assign s1_first_pass = !s1_pass;
-  assign s1_code       = s1_code_q;
-  assign s1_beat       = s1_beat_q[0];
-  assign s1_field      = s1_field_q;
-  assign s1_dc_coded   = s1_dc_coded_q;
-  assign s1_dc_chroma  = s1_dc_chroma_q;
-  assign s1_dc_index   = s1_dc_index_q;
+  assign s1_valid = s1_valid_q;
+  assign s1_code  = s1_code_q;
+  assign s1_beat  = s1_beat_q[0];
+  assign s1_field = s1_field_q;
 
   logic [15:0] slot_level [8];
 
   for (genvar k = 0; k < 8; k++) begin : g_level
     always_comb begin
-      case (s1_code_q)
-        OP_LDC_SCALE: slot_level[k] = s1_beat_q[0] ? dc_luma_f[16 * (8 + k) +: 16]
-                                                   : dc_luma_f[16 * k +: 16];
-        OP_CDC_SCALE: slot_level[k] = dc_chroma_f[16 * k +: 16];
-        OP_AC4,
-        OP_AC8,
-        OP_PCM: begin
-          if (k == 0 && s1_dc_sub && s1_beat_q == 3'd0) begin
-            slot_level[k] = 16'd0;
-          end else if (s1_coded) begin
-            slot_level[k] = rd_data[16 * k +: 16];
-          end else begin
-            slot_level[k] = 16'd0;
-          end
-        end
-        default: slot_level[k] = 16'd0;
-      endcase
+      if (k == 0 && s1_dc_sub && s1_beat_q == 3'd0) begin
+        slot_level[k] = dc_f;
+      end else if (s1_coded) begin
+        slot_level[k] = rd_data[16 * k +: 16];
+      end else begin
+        slot_level[k] = 16'd0;
+      end
     end
   end
 
@@ -357,6 +346,7 @@ module ipr_iq
 
     always_comb begin
       load = s1_lanes;
+      if (PASSES > 1 && s1_code_q == OP_PCM) load = 1'b0;
       if (SETS > 1 && 32'(s1_set) != SET) load = 1'b0;
       if (PASSES > 1 && s1_pass && !HAS_PASS1) load = 1'b0;
       if (PASSES > 1 && s1_pass) begin
@@ -385,16 +375,8 @@ module ipr_iq
   end
 
   // ==========================================================================
-  // S2 stage: results by slot
+  // S2 stage, results by slot
   // ==========================================================================
-
-  // The scaled DC of an AC block bypasses the multiplier and replaces slot 0 here
-  logic [15:0]           dc_q;
-  logic                  s2_dc_slot;
-
-  always_ff @(posedge clk) begin
-    if (s1_dc_sub && s1_beat_q == 3'd0 && !s1_pass) dc_q <= dc_value;
-  end
 
   logic                  s2_valid_q;
   logic                  s2_pass;
@@ -414,7 +396,6 @@ module ipr_iq
 
   always_ff @(posedge clk) begin
     s2_pass    <= s1_pass;
-    s2_dc_slot <= s1_dc_sub && s1_beat_q == 3'd0 && !s1_pass;
     s2_code_q  <= s1_code_q;
     s2_beat_q  <= s1_beat_q;
     s2_last_q  <= s1_last;
@@ -423,7 +404,7 @@ module ipr_iq
   end
 
   assign s2_valid     = s2_valid_q;
-  assign s2_last_pass = 32'(s2_pass) == PASSES - 1;
+  assign s2_last_pass = 32'(s2_pass) == PASSES - 1 || (PASSES > 1 && s2_code_q == OP_PCM);
   assign s2_code      = s2_code_q;
   assign s2_beat      = s2_beat_q;
   assign s2_last      = s2_last_q;
@@ -438,24 +419,37 @@ module ipr_iq
     end
 
     for (genvar k = 0; k < 8; k++) begin : g_slot
-      if (k == 0) begin : g_dc
-        assign s2_slot_data[15:0] = s2_dc_slot ? dc_q : (set_q ? lane_result[8] : lane_result[0]);
-      end else begin : g_ac
-        assign s2_slot_data[16 * k +: 16] = set_q ? lane_result[k + 8] : lane_result[k];
-      end
-      assign s2_slot_valid[k] = s2_valid_q;
+      assign s2_slot_data[16 * k +: 16] = set_q ? lane_result[k + 8] : lane_result[k];
+      assign s2_slot_valid[k]           = s2_valid_q;
+    end
+  end else if (PASSES > 1) begin : g_pass_result
+    // Below 8 lanes a PCM beat skips the two lane passes and arrives whole
+    logic [127:0] samples;
+    logic         s2_pcm;
+
+    ipr_gated_bank #(
+      .WIDTH (128)
+    ) u_samples (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .en      (s1_valid_q && s1_code_q == OP_PCM),
+      .d       (rd_data),
+      .q       (samples)
+    );
+
+    assign s2_pcm = s2_code_q == OP_PCM;
+
+    for (genvar k = 0; k < 8; k++) begin : g_slot
+      localparam int LANE = k % LANES;
+      localparam int PASS = k / LANES;
+
+      assign s2_slot_data[16 * k +: 16] = s2_pcm ? samples[16 * k +: 16] : lane_result[LANE];
+      assign s2_slot_valid[k]           = s2_valid_q && (s2_pcm || 32'(s2_pass) == PASS);
     end
   end else begin : g_lane_result
     for (genvar k = 0; k < 8; k++) begin : g_slot
-      localparam int LANE = (LANES >= 8) ? k : k % LANES;
-      localparam int PASS = (LANES >= 8) ? 0 : k / LANES;
-
-      if (k == 0) begin : g_dc
-        assign s2_slot_data[15:0] = s2_dc_slot ? dc_q : lane_result[0];
-      end else begin : g_ac
-        assign s2_slot_data[16 * k +: 16] = lane_result[LANE];
-      end
-      assign s2_slot_valid[k] = s2_valid_q && (32'(s2_pass) == PASS);
+      assign s2_slot_data[16 * k +: 16] = lane_result[k];
+      assign s2_slot_valid[k]           = s2_valid_q;
     end
   end
 

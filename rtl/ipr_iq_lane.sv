@@ -13,7 +13,7 @@ module ipr_iq_lane (
   output logic signed [15:0] result
 );
 
-  // Stage 1: product
+  // Product
   logic               lane_clk;
   logic signed [29:0] product;
   logic        [3:0]  shift_q;
@@ -32,7 +32,7 @@ module ipr_iq_lane (
     round_q <= round;
   end
 
-  // Stage 2: shift, keeping one guard bit below the result, then round
+  // Shift with one guard bit below the result, then round
   logic signed [35:0] widened;
   logic signed [16:0] guarded;
   logic signed [16:0] rounded;

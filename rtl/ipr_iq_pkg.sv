@@ -120,13 +120,11 @@ package ipr_iq_pkg;
 
   // Quantizer operations, one beat of eight levels each
   typedef enum logic [2:0] {
-    OP_AC4       = 3'd0,
-    OP_AC8       = 3'd1,
-    OP_PCM       = 3'd2,
-    OP_LDC_READ  = 3'd3,
-    OP_CDC_READ  = 3'd4,
-    OP_LDC_SCALE = 3'd5,
-    OP_CDC_SCALE = 3'd6
+    OP_AC4      = 3'd0,
+    OP_AC8      = 3'd1,
+    OP_PCM      = 3'd2,
+    OP_LDC_READ = 3'd3,
+    OP_CDC_READ = 3'd4
   } iq_op_e;
 
   typedef struct packed {
@@ -146,8 +144,7 @@ package ipr_iq_pkg;
   } iq_op_t;
 
   function automatic logic uses_lanes(input iq_op_e code);
-    return code == OP_AC4 || code == OP_AC8 || code == OP_PCM ||
-           code == OP_LDC_SCALE || code == OP_CDC_SCALE;
+    return code == OP_AC4 || code == OP_AC8 || code == OP_PCM;
   endfunction
 
 endpackage

@@ -32,19 +32,16 @@ module ipr_iq_seq
 );
 
   // Prologue steps, then the 24 block slots
-  localparam logic [2:0] STEP_LDC_A  = 3'd0;
-  localparam logic [2:0] STEP_LDC_B  = 3'd1;
-  localparam logic [2:0] STEP_CDC_R  = 3'd2;
-  localparam logic [2:0] STEP_LDC_S0 = 3'd3;
-  localparam logic [2:0] STEP_LDC_S1 = 3'd4;
-  localparam logic [2:0] STEP_CDC_S  = 3'd5;
-  localparam logic [2:0] STEP_BLOCKS = 3'd6;
+  // The chroma DC read sits between the luma DC reads, so that its transform
+  // falls in a cycle free of the two luma passes it shares adders with.
+  localparam logic [1:0] STEP_LDC_A  = 2'd0;
+  localparam logic [1:0] STEP_CDC_R  = 2'd1;
+  localparam logic [1:0] STEP_LDC_B  = 2'd2;
+  localparam logic [1:0] STEP_BLOCKS = 2'd3;
 
-  logic [2:0] step_q;
+  logic [1:0] step_q;
   logic [4:0] slot_q;
   logic [2:0] beat_q;
-  logic [1:0] wait_f_luma;
-  logic [1:0] wait_f_chroma;
   logic [1:0] wait_dc_luma;
   logic [1:0] wait_dc_chroma;
   logic [1:0] cooldown;
@@ -54,7 +51,9 @@ module ipr_iq_seq
   iq_op_t     op_q;
   logic       hold;
 
-  assign hold = op_valid_q && (32'(op_pass_q) != PASSES - 1);
+  // Only lane operations take more than one pass; PCM samples bypass the lanes
+  assign hold = op_valid_q && uses_lanes(op_q.code) && op_q.code != OP_PCM &&
+                (32'(op_pass_q) != PASSES - 1);
 
   // ==========================================================================
   // Macroblock decode
@@ -65,20 +64,20 @@ module ipr_iq_seq
   logic       has_chroma;
   logic       need_ldc;
   logic       need_cdc;
-  logic [6:0] applies;
-  logic [2:0] step;
+  logic [3:0] applies;
+  logic [1:0] step;
 
   assign kind       = mb_desc.kind;
   assign intra      = kind == KIND_I4X4 || kind == KIND_I8X8 || kind == KIND_I16;
   assign has_chroma = intra || kind == KIND_INTER;
   assign need_ldc   = kind == KIND_I16 && mb_desc.mask[CBP_LUMA_DC];
   assign need_cdc   = has_chroma && mb_desc.mask[CBP_CHROMA_DC];
-  assign applies    = {1'b1, need_cdc, need_ldc, need_ldc, need_cdc, need_ldc, need_ldc};
+  assign applies    = {1'b1, need_ldc, need_cdc, need_ldc};
 
   always_comb begin
     step = STEP_BLOCKS;
-    for (int s = 6; s >= 0; s--) begin
-      if (applies[s] && 3'(s) >= step_q) step = 3'(s);
+    for (int s = 3; s >= 0; s--) begin
+      if (applies[s] && 2'(s) >= step_q) step = 2'(s);
     end
   end
 
@@ -165,25 +164,6 @@ module ipr_iq_seq
         next_rd      = 1'b1;
         rd_addr      = {mb_slot, 6'd50};
       end
-      STEP_LDC_S0: begin
-        next_op.code = OP_LDC_SCALE;
-        next_op.beat = 3'd0;
-        ready        = wait_f_luma == 2'd0;
-      end
-      STEP_LDC_S1: begin
-        next_op.code = OP_LDC_SCALE;
-        next_op.beat = 3'd1;
-        next_op.last = 1'b1;
-      end
-      STEP_CDC_S: begin
-        next_op.code  = OP_CDC_SCALE;
-        next_op.beat  = 3'd0;
-        next_op.last  = 1'b1;
-        next_op.list  = intra ? 3'd1 : 3'd4;
-        next_op.qp_lo = mb_desc.qp_cb;
-        next_op.qp_hi = mb_desc.qp_cr;
-        ready         = wait_f_chroma == 2'd0;
-      end
       default: begin
         next_op.code      = is_pcm ? OP_PCM : (is_ac8 ? OP_AC8 : OP_AC4);
         next_op.last      = last_beat;
@@ -211,7 +191,7 @@ module ipr_iq_seq
           ready     = fifo_free != '0;
         end else begin
           if (is_ac8 && beat_q == 3'd0 && cooldown != 2'd0) ready = 1'b0;
-          if (dc_sub && !is_pcm && beat_q == 3'd0) begin
+          if (dc_sub && dc_coded && beat_q == 3'd0) begin
             if (luma && wait_dc_luma != 2'd0) ready = 1'b0;
             if (!luma && wait_dc_chroma != 2'd0) ready = 1'b0;
           end
@@ -245,16 +225,12 @@ module ipr_iq_seq
       step_q         <= STEP_LDC_A;
       slot_q         <= 5'd0;
       beat_q         <= 3'd0;
-      wait_f_luma    <= 2'd0;
-      wait_f_chroma  <= 2'd0;
       wait_dc_luma   <= 2'd0;
       wait_dc_chroma <= 2'd0;
       cooldown       <= 2'd0;
       op_valid_q     <= 1'b0;
       op_pass_q      <= 1'b0;
     end else begin
-      if (wait_f_luma != 2'd0) wait_f_luma <= wait_f_luma - 2'd1;
-      if (wait_f_chroma != 2'd0) wait_f_chroma <= wait_f_chroma - 2'd1;
       if (wait_dc_luma != 2'd0) wait_dc_luma <= wait_dc_luma - 2'd1;
       if (wait_dc_chroma != 2'd0) wait_dc_chroma <= wait_dc_chroma - 2'd1;
       if (cooldown != 2'd0) cooldown <= cooldown - 2'd1;
@@ -267,19 +243,18 @@ module ipr_iq_seq
       end
 
       if (advance) begin
+        // The transformed DC is read at the M stage of the block's first beat
         case (step)
-          STEP_LDC_B: wait_f_luma <= 2'd2;
-          STEP_CDC_R: wait_f_chroma <= 2'd1;
-          STEP_LDC_S0,
-          STEP_LDC_S1: wait_dc_luma <= 2'(PASSES);
-          STEP_CDC_S: wait_dc_chroma <= 2'(PASSES);
+          STEP_LDC_B: wait_dc_luma <= 2'd3;
+          STEP_CDC_R: wait_dc_chroma <= 2'd2;
           default: begin
-            if (is_ac8 && last_beat) cooldown <= 2'(PASSES + 1);
+            // With two passes only the first four slots of the next block arrive early
+            if (is_ac8 && last_beat) cooldown <= (PASSES > 1) ? 2'(PASSES) : 2'(PASSES + 1);
           end
         endcase
 
         if (step != STEP_BLOCKS) begin
-          step_q <= step + 3'd1;
+          step_q <= step + 2'd1;
         end else begin
           step_q <= STEP_BLOCKS;
           if (take_zero || last_beat) begin

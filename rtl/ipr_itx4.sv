@@ -37,24 +37,26 @@ module ipr_itx4
   assign complete = take && s2_last && s2_last_pass;
 
   for (genvar h = 0; h < 2; h++) begin : g_beat
-    logic        beat_clk;
-    logic [15:0] stored [8];
+    for (genvar g = 0; g < 2; g++) begin : g_group
+      logic        group_clk;
+      logic [15:0] stored [4];
 
-    ipr_clock_gate u_gate (
-      .clk     (clk),
-      .en      (take && s2_beat == 1'(h)),
-      .test_en (scan_en),
-      .gclk    (beat_clk)
-    );
+      ipr_clock_gate u_gate (
+        .clk     (clk),
+        .en      (take && s2_beat == 1'(h) && s2_slot_valid[4 * g +: 4] != 4'd0),
+        .test_en (scan_en),
+        .gclk    (group_clk)
+      );
 
-    always_ff @(posedge beat_clk) begin
-      for (int k = 0; k < 8; k++) begin
-        if (s2_slot_valid[k]) stored[k] <= s2_slot_data[16 * k +: 16];
+      always_ff @(posedge group_clk) begin
+        for (int k = 0; k < 4; k++) begin
+          if (s2_slot_valid[4 * g + k]) stored[k] <= s2_slot_data[16 * (4 * g + k) +: 16];
+        end
       end
-    end
 
-    for (genvar k = 0; k < 8; k++) begin : g_level
-      assign level[8 * h + k] = stored[k];
+      for (genvar k = 0; k < 4; k++) begin : g_level
+        assign level[8 * h + 4 * g + k] = stored[k];
+      end
     end
   end
 
@@ -79,7 +81,7 @@ module ipr_itx4
     end
   end
 
-  // Inverse scan: raster position of every coefficient; PCM samples are already raster
+  // Inverse scan, except for PCM samples, which arrive in raster order
   logic [15:0] d [16];
 
   for (genvar p = 0; p < 16; p++) begin : g_unscan
@@ -95,7 +97,7 @@ module ipr_itx4
   end
 
   // ==========================================================================
-  // Butterflies: rows in the first cycle, columns in the second
+  // Butterflies, rows then columns
   // ==========================================================================
 
   logic [15:0]           f_q [16];
@@ -126,24 +128,25 @@ module ipr_itx4
     assign butterfly_out[i][3] = e0 - e3;
   end
 
-  logic f_clk;
+  logic [255:0] f_next;
+  logic [255:0] f_bank;
 
-  ipr_clock_gate u_f_gate (
-    .clk     (clk),
-    .en      (row_go),
-    .test_en (scan_en),
-    .gclk    (f_clk)
-  );
-
-  always_ff @(posedge f_clk) begin
-    for (int i = 0; i < 4; i++) begin
-      for (int k = 0; k < 4; k++) begin
-        f_q[4 * i + k] <= row_pcm ? d[4 * i + k] : butterfly_out[i][k];
-      end
+  for (genvar i = 0; i < 4; i++) begin : g_f
+    for (genvar k = 0; k < 4; k++) begin : g_value
+      assign f_next[16 * (4 * i + k) +: 16] = row_pcm ? d[4 * i + k] : butterfly_out[i][k];
+      assign f_q[4 * i + k]                 = f_bank[16 * (4 * i + k) +: 16];
     end
-    col_pcm   <= row_pcm;
-    col_entry <= row_entry;
   end
+
+  ipr_gated_bank #(
+    .WIDTH (256 + 1 + RF_ENTRY_W)
+  ) u_f (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .en      (row_go),
+    .d       ({row_entry, row_pcm, f_next}),
+    .q       ({col_entry, col_pcm, f_bank})
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -163,7 +166,7 @@ module ipr_itx4
       logic signed [16:0] rounded;
       logic signed [10:0] sample;
 
-      // (h + 32) >> 6 reaches 512 only for h >= 32736; 511 reconstructs the same clipped sample
+      // Clamp 512 to 511, which reconstructs the same clipped sample. (h + 32) >> 6 reaches 512 only for h >= 32736.
       assign rounded = $signed({butterfly_out[x][y][15], butterfly_out[x][y]}) + 17'sd32;
       assign sample  = 11'(rounded >>> 6);
 

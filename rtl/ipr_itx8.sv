@@ -72,29 +72,31 @@ module ipr_itx8
   assign complete = take && s2_last && s2_last_pass;
 
   for (genvar h = 0; h < 8; h++) begin : g_beat
-    logic        beat_clk;
-    logic [15:0] stored [8];
+    for (genvar g = 0; g < 2; g++) begin : g_group
+      logic        group_clk;
+      logic [15:0] stored [4];
 
-    ipr_clock_gate u_gate (
-      .clk     (clk),
-      .en      (take && s2_beat == 3'(h)),
-      .test_en (scan_en),
-      .gclk    (beat_clk)
-    );
+      ipr_clock_gate u_gate (
+        .clk     (clk),
+        .en      (take && s2_beat == 3'(h) && s2_slot_valid[4 * g +: 4] != 4'd0),
+        .test_en (scan_en),
+        .gclk    (group_clk)
+      );
 
-    always_ff @(posedge beat_clk) begin
-      for (int k = 0; k < 8; k++) begin
-        if (s2_slot_valid[k]) stored[k] <= s2_slot_data[16 * k +: 16];
+      always_ff @(posedge group_clk) begin
+        for (int k = 0; k < 4; k++) begin
+          if (s2_slot_valid[4 * g + k]) stored[k] <= s2_slot_data[16 * (4 * g + k) +: 16];
+        end
       end
-    end
 
-    for (genvar k = 0; k < 8; k++) begin : g_level
-      assign level[8 * h + k] = stored[k];
+      for (genvar k = 0; k < 4; k++) begin : g_level
+        assign level[8 * h + 4 * g + k] = stored[k];
+      end
     end
   end
 
   // ==========================================================================
-  // Row stage: two rows a cycle
+  // Row stage, two rows a cycle
   // ==========================================================================
 
   logic [127:0]          butterfly_out [2];
@@ -145,28 +147,19 @@ module ipr_itx8
   logic [127:0] rows [8];
 
   for (genvar i = 0; i < 4; i++) begin : g_pair
-    logic         pair_clk;
-    logic [127:0] upper;
-    logic [127:0] lower;
-
-    ipr_clock_gate u_gate (
+    ipr_gated_bank #(
+      .WIDTH (256)
+    ) u_rows (
       .clk     (clk),
+      .scan_en (scan_en),
       .en      (row_active && row_step == 2'(i)),
-      .test_en (scan_en),
-      .gclk    (pair_clk)
+      .d       ({butterfly_out[1], butterfly_out[0]}),
+      .q       ({rows[2 * i + 1], rows[2 * i]})
     );
-
-    always_ff @(posedge pair_clk) begin
-      upper <= butterfly_out[0];
-      lower <= butterfly_out[1];
-    end
-
-    assign rows[2 * i]     = upper;
-    assign rows[2 * i + 1] = lower;
   end
 
   // ==========================================================================
-  // Column stage: two columns a cycle
+  // Column stage, two columns a cycle
   // ==========================================================================
 
   logic                  col_active;
@@ -210,35 +203,34 @@ module ipr_itx8
     assign butterfly_out[t] = transform8(col_active ? col_in[t] : row_in[t]);
   end
 
-  // Rounded residuals, by column pair; (m + 32) >> 6 is clamped to 511 as in the 4x4 path
+  // Rounded residuals by column pair, clamped to 511 as in the 4x4 path
   logic [RES_W-1:0] result [8][8];
 
   for (genvar i = 0; i < 4; i++) begin : g_result
-    logic pair_clk;
-
-    ipr_clock_gate u_gate (
-      .clk     (clk),
-      .en      (col_active && col_step == 2'(i)),
-      .test_en (scan_en),
-      .gclk    (pair_clk)
-    );
+    logic [16*RES_W-1:0] next;
+    logic [16*RES_W-1:0] stored;
 
     for (genvar t = 0; t < 2; t++) begin : g_side
       for (genvar r = 0; r < 8; r++) begin : g_sample
         logic signed [16:0] rounded;
         logic signed [10:0] sample;
-        logic [RES_W-1:0]   stored;
 
         assign rounded = $signed({butterfly_out[t][16 * r + 15], butterfly_out[t][16 * r +: 16]}) + 17'sd32;
         assign sample  = 11'(rounded >>> 6);
-
-        always_ff @(posedge pair_clk) begin
-          stored <= (sample > 11'sd511) ? 10'sd511 : sample[RES_W-1:0];
-        end
-
-        assign result[r][2 * i + t] = stored;
+        assign next[RES_W * (8 * t + r) +: RES_W] = (sample > 11'sd511) ? 10'sd511 : sample[RES_W-1:0];
+        assign result[r][2 * i + t]               = stored[RES_W * (8 * t + r) +: RES_W];
       end
     end
+
+    ipr_gated_bank #(
+      .WIDTH (16 * RES_W)
+    ) u_result (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .en      (col_active && col_step == 2'(i)),
+      .d       (next),
+      .q       (stored)
+    );
   end
 
   // ==========================================================================
@@ -293,13 +285,29 @@ module ipr_itx8
   end
 
   // Overlap rules the issue order keeps
+  logic overwrite_early;
+
+  always_comb begin
+    overwrite_early = 1'b0;
+    for (int k = 0; k < 8; k++) begin
+      if (s2_slot_valid[k]) begin
+        for (int h = 0; h < 8; h++) begin
+          if (s2_beat == 3'(h)) begin
+            if (row_field && 2'(SCAN8_FIELD[8 * h + k] / 16) > row_step) overwrite_early = 1'b1;
+            if (!row_field && 2'(SCAN8_FRAME[8 * h + k] / 16) > row_step) overwrite_early = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(complete && row_active))
         else $error("8x8 block completed during the row stage");
       assert (!(complete && col_active && col_step != 2'd3))
         else $error("8x8 rows would start during the previous columns");
-      assert (!(take && row_active && row_step < 2'd2 + 2'(s2_beat != 3'd0)))
+      assert (!(take && row_active && overwrite_early))
         else $error("8x8 input overwritten before its row was read");
       assert (!(row_active && row_step == 2'd3 && (pending & ~(out_valid && out_take ? 4'(1) << quadrant : 4'd0)) != 4'd0))
         else $error("8x8 output overwritten before it left");

@@ -41,18 +41,15 @@ module ipr_resid_buf (
     raddr_q <= rd_addr;
   end
 
-  logic wdata_clk;
-
-  ipr_clock_gate u_wdata_gate (
+  ipr_gated_bank #(
+    .WIDTH (128)
+  ) u_wdata (
     .clk     (clk),
+    .scan_en (scan_en),
     .en      (wr_en),
-    .test_en (scan_en),
-    .gclk    (wdata_clk)
+    .d       (wr_data),
+    .q       (wdata_q)
   );
-
-  always_ff @(posedge wdata_clk) begin
-    wdata_q <= wr_data;
-  end
 
   // Levels 0 to 3 of a beat in one macro, 4 to 7 in the other
   logic [63:0] rdata_low;
@@ -79,17 +76,14 @@ module ipr_resid_buf (
   );
 
   // Read capture, straight from the macro outputs
-  logic capture_clk;
-
-  ipr_clock_gate u_capture_gate (
+  ipr_gated_bank #(
+    .WIDTH (128)
+  ) u_capture (
     .clk     (clk),
+    .scan_en (scan_en),
     .en      (capture_q),
-    .test_en (scan_en),
-    .gclk    (capture_clk)
+    .d       ({rdata_high, rdata_low}),
+    .q       (rd_data)
   );
-
-  always_ff @(posedge capture_clk) begin
-    rd_data <= {rdata_high, rdata_low};
-  end
 
 endmodule

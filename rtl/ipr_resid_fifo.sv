@@ -80,21 +80,15 @@ module ipr_resid_fifo
 
   // Block data, one gated bank per entry
   for (genvar e = 0; e < RF_DEPTH; e++) begin : g_entry
-    logic                entry_clk;
-    logic [16*RES_W-1:0] stored;
-
-    ipr_clock_gate u_gate (
+    ipr_gated_bank #(
+      .WIDTH (16 * RES_W)
+    ) u_data (
       .clk     (clk),
+      .scan_en (scan_en),
       .en      (wr_valid && wr_entry == RF_ENTRY_W'(e)),
-      .test_en (scan_en),
-      .gclk    (entry_clk)
+      .d       (wr_data),
+      .q       (data[e])
     );
-
-    always_ff @(posedge entry_clk) begin
-      stored <= wr_data;
-    end
-
-    assign data[e] = stored;
   end
 
   assign rf_valid = filled[head];

@@ -101,16 +101,11 @@ module ipr_resid_half
   logic                  alloc_zero;
   logic [4:0]            alloc_block;
   logic                  s1_valid;
-  logic                  s1_first_pass;
   iq_op_e                s1_code;
   logic                  s1_beat;
   logic                  s1_field;
-  logic                  s1_dc_coded;
-  logic                  s1_dc_chroma;
-  logic [3:0]            s1_dc_index;
   logic [255:0]          dc_luma_f;
   logic [127:0]          dc_chroma_f;
-  logic [15:0]           dc_value;
   logic                  s2_valid;
   logic                  s2_last_pass;
   iq_op_e                s2_code;
@@ -143,16 +138,11 @@ module ipr_resid_half
     .alloc_zero    (alloc_zero),
     .alloc_block   (alloc_block),
     .s1_valid      (s1_valid),
-    .s1_first_pass (s1_first_pass),
     .s1_code       (s1_code),
     .s1_beat       (s1_beat),
     .s1_field      (s1_field),
-    .s1_dc_coded   (s1_dc_coded),
-    .s1_dc_chroma  (s1_dc_chroma),
-    .s1_dc_index   (s1_dc_index),
     .dc_luma_f     (dc_luma_f),
     .dc_chroma_f   (dc_chroma_f),
-    .dc_value      (dc_value),
     .s2_valid      (s2_valid),
     .s2_last_pass  (s2_last_pass),
     .s2_code       (s2_code),
@@ -165,26 +155,16 @@ module ipr_resid_half
   );
 
   ipr_dc_xform u_dc_xform (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .scan_en       (scan_en),
-    .s1_valid      (s1_valid),
-    .s1_first_pass (s1_first_pass),
-    .s1_code       (s1_code),
-    .s1_beat       (s1_beat),
-    .s1_field      (s1_field),
-    .s1_dc_coded   (s1_dc_coded),
-    .s1_dc_chroma  (s1_dc_chroma),
-    .s1_dc_index   (s1_dc_index),
-    .rd_data       (rd_data),
-    .s2_valid      (s2_valid),
-    .s2_code       (s2_code),
-    .s2_beat       (s2_beat[0]),
-    .s2_slot_valid (s2_slot_valid),
-    .s2_slot_data  (s2_slot_data),
-    .luma_f        (dc_luma_f),
-    .chroma_f      (dc_chroma_f),
-    .dc_value      (dc_value)
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .scan_en  (scan_en),
+    .s1_valid (s1_valid),
+    .s1_code  (s1_code),
+    .s1_beat  (s1_beat),
+    .s1_field (s1_field),
+    .rd_data  (rd_data),
+    .luma_f   (dc_luma_f),
+    .chroma_f (dc_chroma_f)
   );
 
   // ==========================================================================
