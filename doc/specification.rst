@@ -165,9 +165,10 @@ rows read from memory are remapped once per macroblock, at its start, into an
 effective left column and above row for that macroblock. The left pair's
 right column is kept in spatial (pair-row) order. A frame macroblock then
 takes pair rows 0 to 15 (top) or 16 to 31 (bottom), and a field macroblock
-the even (top) or odd (bottom) pair rows, whatever the left pair's kind. Only
-the above-left sample of a bottom frame macroblock beside a field pair
-differs, because the standard takes it from pair row 14 rather than 15.
+the even (top) or odd (bottom) pair rows, whatever the left pair's kind. The
+above-left sample of a bottom frame macroblock is pair row 15 of the left
+pair in both cases, which is row 7 of the bottom field macroblock when the
+left pair is a field pair.
 Blocks are issued against credits in the output FIFO, so an issued block
 always completes and the loop never stalls mid-flight.
 

@@ -150,8 +150,8 @@ module ipr_above_mem (
   // Column registers
   // --------------------------------------------------------------------------
 
-  // Each returned column shifts right to above, and the last samples of the
-  // old above column become the above-left samples
+  // A returned column becomes the above-right column, the old one the above
+  // column, and the last samples of the old above column the above-left ones
   logic [7:0][63:0] right_word;
   logic [7:0][63:0] above_word;
   logic [5:0][7:0]  corner_next;

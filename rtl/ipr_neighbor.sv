@@ -137,84 +137,111 @@ module ipr_neighbor
   assign field_top    = start_field && !start_bottom;
   assign left_field   = mb_info.mbaff && mb_info.left_field;
 
+  logic [31:0][7:0]      pair_y;
+  logic [1:0][15:0][7:0] pair_c;
+  logic [15:0][7:0]      left_y;
+  logic [1:0][7:0][7:0]  left_c;
+  logic [15:0]           av_rows_y;
+  logic [7:0]            av_rows_c;
+  logic [15:0][7:0]      above_y;
+  logic [7:0][7:0]       right_y;
+  logic [1:0][7:0][7:0]  above_c;
+
+  // Merge the right column of the last macroblock into the left pair
   always_comb begin
     logic [3:0] line_y;
     logic [2:0] line_c;
     logic [4:0] row5;
     logic [3:0] row4;
 
-    mb_next = mb;
-
-    // Merge the right column of the last macroblock into the left pair
+    pair_y = mb.pair_y;
+    pair_c = mb.pair_c;
     for (int row = 0; row < 32; row++) begin
       row5   = 5'(row);
       line_y = mb.field ? row5[4:1] : row5[3:0];
       if (mb.field ? row5[0] == mb.bottom : row5[4] == mb.bottom) begin
-        mb_next.pair_y[row] = column_y[line_y[3:2]][line_y[1:0]];
+        pair_y[row] = column_y[line_y[3:2]][line_y[1:0]];
       end
     end
-    for (int comp = 0; comp < 2; comp++) begin
-      for (int row = 0; row < 16; row++) begin
-        row4   = 4'(row);
-        line_c = mb.field ? row4[3:1] : row4[2:0];
-        if (mb.field ? row4[0] == mb.bottom : row4[3] == mb.bottom) begin
-          mb_next.pair_c[comp][row] = column_c[comp][line_c[2]][line_c[1:0]];
-        end
+    for (int row = 0; row < 16; row++) begin
+      row4   = 4'(row);
+      line_c = mb.field ? row4[3:1] : row4[2:0];
+      if (mb.field ? row4[0] == mb.bottom : row4[3] == mb.bottom) begin
+        pair_c[0][row] = column_c[0][line_c[2]][line_c[1:0]];
+        pair_c[1][row] = column_c[1][line_c[2]][line_c[1:0]];
       end
     end
+  end
+
+  // Left column and its availability row by row
+  always_comb begin
+    logic [4:0] row5;
+    logic [3:0] row4;
+
+    for (int line = 0; line < 16; line++) begin
+      row5            = luma_row(start_field, start_bottom, 4'(line));
+      left_y[line]    = pair_y[row5];
+      av_rows_y[line] = (left_field ? row5[0] : row5[4]) ? mb_info.avail[AV_LEFT_BOTTOM]
+                                                         : mb_info.avail[AV_LEFT_TOP];
+    end
+    for (int line = 0; line < 8; line++) begin
+      row4            = chroma_row(start_field, start_bottom, 3'(line));
+      left_c[0][line] = pair_c[0][row4];
+      left_c[1][line] = pair_c[1][row4];
+      av_rows_c[line] = (left_field ? row4[0] : row4[3]) ? mb_info.avail[AV_LEFT_BOTTOM]
+                                                         : mb_info.avail[AV_LEFT_TOP];
+    end
+  end
+
+  // Above row: the top macroblock's last row, or pair row 30 or 31 above
+  always_comb begin
+    for (int x = 0; x < 16; x++) begin
+      if (frame_bottom) begin
+        above_y[x] = row_y[x / 4][x % 4];
+      end else begin
+        above_y[x] = field_top ? above_y30[x] : above_y31[x];
+      end
+    end
+    for (int x = 0; x < 8; x++) begin
+      right_y[x] = field_top ? right_y30[x] : right_y31[x];
+      if (frame_bottom) begin
+        above_c[0][x] = row_c[0][x / 4][x % 4];
+        above_c[1][x] = row_c[1][x / 4][x % 4];
+      end else begin
+        above_c[0][x] = field_top ? above_cb30[x] : above_cb31[x];
+        above_c[1][x] = field_top ? above_cr30[x] : above_cr31[x];
+      end
+    end
+  end
+
+  always_comb begin
+    mb_next           = mb;
+    mb_next.pair_y    = pair_y;
+    mb_next.pair_c    = pair_c;
+    mb_next.left_y    = left_y;
+    mb_next.left_c    = left_c;
+    mb_next.av_rows_y = av_rows_y;
+    mb_next.av_rows_c = av_rows_c;
+    mb_next.above_y   = above_y;
+    mb_next.right_y   = right_y;
+    mb_next.above_c   = above_c;
 
     // A bottom frame macroblock takes its above-left sample from row 15 of
     // the left pair, which its own top macroblock overwrites
     if (!start_bottom) begin
-      mb_next.stash_y = mb_next.pair_y[15];
-      for (int comp = 0; comp < 2; comp++) begin
-        mb_next.stash_c[comp] = mb_next.pair_c[comp][7];
-      end
-    end
-
-    // Left column and its availability row by row
-    for (int line = 0; line < 16; line++) begin
-      row5 = luma_row(start_field, start_bottom, 4'(line));
-      mb_next.left_y[line]    = mb_next.pair_y[row5];
-      mb_next.av_rows_y[line] = (left_field ? row5[0] : row5[4]) ? mb_info.avail[AV_LEFT_BOTTOM]
-                                                                 : mb_info.avail[AV_LEFT_TOP];
-    end
-    for (int line = 0; line < 8; line++) begin
-      row4 = chroma_row(start_field, start_bottom, 3'(line));
-      for (int comp = 0; comp < 2; comp++) begin
-        mb_next.left_c[comp][line] = mb_next.pair_c[comp][row4];
-      end
-      mb_next.av_rows_c[line] = (left_field ? row4[0] : row4[3]) ? mb_info.avail[AV_LEFT_BOTTOM]
-                                                                 : mb_info.avail[AV_LEFT_TOP];
-    end
-
-    // Above row: the top macroblock's last row, or pair row 30 or 31 above
-    for (int x = 0; x < 16; x++) begin
-      if (frame_bottom) begin
-        mb_next.above_y[x] = row_y[x / 4][x % 4];
-      end else begin
-        mb_next.above_y[x] = field_top ? above_y30[x] : above_y31[x];
-      end
-    end
-    for (int x = 0; x < 8; x++) begin
-      mb_next.right_y[x] = field_top ? right_y30[x] : right_y31[x];
-      if (frame_bottom) begin
-        mb_next.above_c[0][x] = row_c[0][x / 4][x % 4];
-        mb_next.above_c[1][x] = row_c[1][x / 4][x % 4];
-      end else begin
-        mb_next.above_c[0][x] = field_top ? above_cb30[x] : above_cb31[x];
-        mb_next.above_c[1][x] = field_top ? above_cr30[x] : above_cr31[x];
-      end
+      mb_next.stash_y = pair_y[15];
+      mb_next.stash_c = {pair_c[1][7], pair_c[0][7]};
     end
 
     if (frame_bottom) begin
-      mb_next.corner_y    = mb.stash_y;
-      mb_next.corner_c[0] = mb.stash_c[0];
-      mb_next.corner_c[1] = mb.stash_c[1];
+      mb_next.corner_y = mb.stash_y;
+      mb_next.corner_c = mb.stash_c;
+    end else if (field_top) begin
+      mb_next.corner_y = corner_y30;
+      mb_next.corner_c = {corner_cr30, corner_cb30};
     end else begin
-      mb_next.corner_y    = field_top ? corner_y30 : corner_y31;
-      mb_next.corner_c[0] = field_top ? corner_cb30 : corner_cb31;
-      mb_next.corner_c[1] = field_top ? corner_cr30 : corner_cr31;
+      mb_next.corner_y = corner_y31;
+      mb_next.corner_c = {corner_cr31, corner_cb31};
     end
 
     mb_next.av_above    = mb_info.avail[AV_ABOVE];

@@ -97,10 +97,10 @@ module ipr_recon
   end
 
   // --------------------------------------------------------------------------
-  // R stage: add and clip
+  // R stage
   // --------------------------------------------------------------------------
 
-  // PCM has no prediction: its residual is the sample
+  // A PCM block adds its samples to a zero prediction
   logic [7:0] sum_clipped [16];
 
   always_comb begin
@@ -181,8 +181,6 @@ module ipr_recon
   end
 
   // The sideband has a reset, so that no port bit is unknown after reset
-  logic [127:0] out_data;
-
   ipr_gated_bank #(
     .WIDTH (128)
   ) u_out (
@@ -190,20 +188,20 @@ module ipr_recon
     .scan_en (scan_en),
     .en      (from_fifo || bypass),
     .d       (out_next.data),
-    .q       (out_data)
+    .q       (recon_data)
   );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head        <= '0;
-      tail        <= '0;
-      count       <= '0;
+      head          <= '0;
+      tail          <= '0;
+      count         <= '0;
       recon_valid   <= 1'b0;
       recon_block   <= '0;
       recon_mb_end  <= 1'b0;
       recon_pic_end <= 1'b0;
       out_taken     <= 1'b0;
-      mb_done     <= 1'b0;
+      mb_done       <= 1'b0;
     end else begin
       if (from_fifo) begin
         head <= head == POINT_W'(DEPTH - 1) ? '0 : head + 1'b1;
@@ -226,7 +224,5 @@ module ipr_recon
       mb_done   <= recon_valid && recon_ready && recon_mb_end;
     end
   end
-
-  assign recon_data = out_data;
 
 endmodule

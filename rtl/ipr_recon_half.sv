@@ -223,7 +223,7 @@ module ipr_recon_half
     .row30_cr        (row30_cr)
   );
 
-  // Intra predictor
+  // Intra predictor. The pipeline carries its own valid bits.
   /* verilator lint_off UNUSEDSIGNAL */
   logic       pred_valid;
   /* verilator lint_on UNUSEDSIGNAL */

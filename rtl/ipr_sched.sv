@@ -169,8 +169,14 @@ module ipr_sched
     end
   end
 
-  assign setup_valid = active && kind_intra && (age == 3'd1 || age == 3'd2 || kind_i16 && age == 3'd3);
-  assign setup_comp  = kind_i16 ? 2'(age - 3'd1) : 2'(age);
+  logic [2:0] age_next;
+  logic       intra_next;
+  logic       i16_next;
+
+  assign age_next   = mb_start ? 3'd1 : age == 3'd7 ? age : age + 3'd1;
+  assign intra_next = mb_start ? hq_info.kind == KIND_I4X4 || hq_info.kind == KIND_I8X8 || hq_info.kind == KIND_I16
+                               : kind_intra;
+  assign i16_next   = mb_start ? hq_info.kind == KIND_I16 : kind_i16;
 
   logic dependencies_met;
 
@@ -208,6 +214,8 @@ module ipr_sched
       slot           <= '0;
       done           <= '0;
       age            <= '0;
+      setup_valid    <= 1'b0;
+      setup_comp     <= '0;
       credits        <= CREDIT_W'(CREDITS);
       issue_block    <= '0;
       candidate_deps <= '0;
@@ -219,9 +227,9 @@ module ipr_sched
         prepared <= 1'b1;
       end
 
-      if (age != 3'd7) begin
-        age <= age + 3'd1;
-      end
+      age         <= age_next;
+      setup_valid <= intra_next && (age_next == 3'd1 || age_next == 3'd2 || i16_next && age_next == 3'd3);
+      setup_comp  <= i16_next ? 2'(age_next - 3'd1) : 2'(age_next);
 
       done <= done_next;
 
@@ -240,7 +248,6 @@ module ipr_sched
         column         <= hq_info.column;
         slot           <= '0;
         done           <= '0;
-        age            <= 3'd1;
         issue_block    <= proc_block(hq_info.kind, 5'd0);
         candidate_deps <= '0;
         prepared       <= 1'b0;
