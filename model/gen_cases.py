@@ -467,6 +467,24 @@ def case_mbaff_edges(builder):
                                 pair_field=lambda place: (place.column + place.row) % 2 == 0,
                                 plan=split_left, prefer=always_prefer))
 
+    # Field pairs on the left with one macroblock available, the top one in
+    # even rows and the bottom one in odd rows, beside two rows of frame pairs
+    # and then two rows of field pairs whose blocks on the left edge take DC
+    def one_left(builder, place):
+        if place.column == 0:
+            kinds = (I16X16, INTER) if place.row % 2 == 0 else (INTER, I16X16)
+            return Plan(kind=kinds[place.bottom], qp_y=builder.rng.randint(20, 34))
+        kind = (I4X4, I8X8, I16X16)[(place.row + place.bottom) % 3]
+
+        def luma(builder, place, block, allowed):
+            on_edge = block in (0, 2, 8, 10) if kind == I4X4 else block in (0, 2)
+            return intra.DC if kind == I16X16 or on_edge else None
+        return Plan(kind=kind, t8x8=int(kind == I8X8), qp_y=builder.rng.randint(20, 34), luma_modes=luma,
+                    chroma_mode=lambda builder, place, allowed: intra.CHROMA_DC)
+    builder.picture(PictureSpec(width=2, rows=4, mbaff=True, constrained=True,
+                                pair_field=lambda place: place.column == 0 or place.row >= 2,
+                                plan=one_left, prefer=always_prefer))
+
 
 def _least_used(candidates, kind):
     """Chooser that takes the mode used least so far in the same MBAFF

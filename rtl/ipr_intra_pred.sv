@@ -130,14 +130,12 @@ module ipr_intra_pred
   // Edge samples
   // --------------------------------------------------------------------------
 
-  // Missing above-right samples take the last above sample
-  logic [7:0] above_large [16];
+  // Missing above-right samples take the last above sample. The 8x8 edge is
+  // filtered as received and substituted after the filter, to keep the
+  // availability fanout off the filter's inputs.
   logic [7:0] above_small [8];
 
   always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      above_large[i] = (i >= 8 && !av_above_right) ? nb_above[7] : nb_above[i];
-    end
     for (int i = 0; i < 8; i++) begin
       above_small[i] = (i >= 4 && !av_above_right) ? nb_above[3] : nb_above[i];
     end
@@ -152,7 +150,7 @@ module ipr_intra_pred
     end
     edge_large[EDGE_CORNER] = nb_corner;
     for (int i = 0; i < 16; i++) begin
-      edge_large[9 + i] = above_large[i];
+      edge_large[9 + i] = nb_above[i];
     end
   end
 
@@ -194,6 +192,12 @@ module ipr_intra_pred
     end
     for (int i = 0; i < EDGE_LENGTH; i++) begin
       filtered[i] = tap3(filter_low[i], edge_large[i], filter_high[i]);
+    end
+    if (!av_above_right) begin
+      filtered[16] = tap3(nb_above[6], nb_above[7], nb_above[7]);
+      for (int i = 17; i < EDGE_LENGTH; i++) begin
+        filtered[i] = nb_above[7];
+      end
     end
   end
 
@@ -260,7 +264,8 @@ module ipr_intra_pred
   // The 8x8 DC is summed from the unfiltered samples to keep the filter adders
   // off its path. Each filtered sample is its 3-tap numerator less the two
   // dropped bits, over 4, and the numerators of one side add up to four times
-  // the side's sum plus the end terms.
+  // the side's sum plus the end terms. The terms are gated by the availability
+  // inputs directly, because the chroma rules never apply to an 8x8 block.
   logic [1:0]  residue [EDGE_LENGTH];
   logic [7:0]  large_left  [8];
   logic [7:0]  large_above [8];
@@ -276,19 +281,22 @@ module ipr_intra_pred
     for (int i = 0; i < EDGE_LENGTH; i++) begin
       residue[i] = 2'(filter_low[i][1:0] + {edge_large[i][0], 1'b0} + filter_high[i][1:0] + 2'd2);
     end
-    for (int i = 0; i < 8; i++) begin
-      large_left[i]    = use_left  ? edge_large[i]     : 8'd0;
-      large_above[i]   = use_above ? edge_large[9 + i] : 8'd0;
-      residue_left[i]  = use_left  ? residue[i]        : 2'd0;
-      residue_above[i] = use_above ? residue[9 + i]    : 2'd0;
+    if (!av_above_right) begin
+      residue[16] = 2'(nb_above[6][1:0] + {nb_above[7][0], 1'b0} + nb_above[7][1:0] + 2'd2);
     end
-    end_plus[0]  = (use_left  && av_corner) ? nb_corner : 8'd0;
-    end_minus[0] = (use_left  && av_corner) ? nb_left[0] : 8'd0;
-    end_plus[1]  = (use_above && av_corner) ? nb_corner : 8'd0;
-    end_minus[1] = (use_above && av_corner) ? nb_above[0] : 8'd0;
-    end_plus[2]  = use_above ? above_large[8] : 8'd0;
-    end_minus[2] = use_above ? nb_above[7] : 8'd0;
-    large_base   = (16'(use_left) << 4) + (16'(use_above) << 4) + ((use_left && use_above) ? 16'd32 : 16'd16);
+    for (int i = 0; i < 8; i++) begin
+      large_left[i]    = av_left  ? edge_large[i]     : 8'd0;
+      large_above[i]   = av_above ? edge_large[9 + i] : 8'd0;
+      residue_left[i]  = av_left  ? residue[i]        : 2'd0;
+      residue_above[i] = av_above ? residue[9 + i]    : 2'd0;
+    end
+    end_plus[0]  = (av_left  && av_corner) ? nb_corner : 8'd0;
+    end_minus[0] = (av_left  && av_corner) ? nb_left[0] : 8'd0;
+    end_plus[1]  = (av_above && av_corner) ? nb_corner : 8'd0;
+    end_minus[1] = (av_above && av_corner) ? nb_above[0] : 8'd0;
+    end_plus[2]  = (av_above && av_above_right) ? nb_above[8] : 8'd0;
+    end_minus[2] = (av_above && av_above_right) ? nb_above[7] : 8'd0;
+    large_base   = (16'(av_left) << 4) + (16'(av_above) << 4) + ((av_left && av_above) ? 16'd32 : 16'd16);
   end
 
   assign large_sum = large_base
@@ -303,22 +311,24 @@ module ipr_intra_pred
                    - 16'(residue_above[0]) - 16'(residue_above[1]) - 16'(residue_above[2]) - 16'(residue_above[3])
                    - 16'(residue_above[4]) - 16'(residue_above[5]) - 16'(residue_above[6]) - 16'(residue_above[7]);
 
-  assign large_dc = (use_left && use_above) ? large_sum[13:6] : large_sum[12:5];
+  assign large_dc = (av_left && av_above) ? large_sum[13:6] : large_sum[12:5];
 
+  // The 8x8 DC arrives last, so it gets its own leg of the output select
   logic [7:0] luma_dc;
-  logic [7:0] dc_value;
+  logic [7:0] dc_early;
+  logic       take_large_dc;
 
   always_comb begin
     if (size_mb && comp_luma) begin
-      dc_value = luma_dc;
+      dc_early = luma_dc;
     end else if (!use_left && !use_above) begin
-      dc_value = 8'd128;
-    end else if (size_8x8) begin
-      dc_value = large_dc;
+      dc_early = 8'd128;
     end else begin
-      dc_value = small_dc;
+      dc_early = small_dc;
     end
   end
+
+  assign take_large_dc = size_8x8 && (av_left || av_above);
 
   // --------------------------------------------------------------------------
   // Plane
@@ -411,13 +421,12 @@ module ipr_intra_pred
     end
 
     always_comb begin
-      if (use_plane) begin
-        pred_next[lane] = plane_sample;
-      end else if (use_dc) begin
-        pred_next[lane] = dc_value;
-      end else begin
-        pred_next[lane] = candidate[select];
-      end
+      case ({use_plane, use_dc, take_large_dc})
+        3'b100, 3'b101: pred_next[lane] = plane_sample;
+        3'b011:         pred_next[lane] = large_dc;
+        3'b010:         pred_next[lane] = dc_early;
+        default:        pred_next[lane] = candidate[select];
+      endcase
     end
   end
 

@@ -49,63 +49,34 @@ module ipr_intra_pred_setup
   end
 
   // --------------------------------------------------------------------------
-  // Stage 2: gradients, corner sum and luma DC
+  // Stage 2: gradient differences, corner sum and luma DC
   // --------------------------------------------------------------------------
 
-  logic        capture_luma;
-  logic [7:0]  above_plus  [8];
-  logic [7:0]  above_minus [8];
-  logic [7:0]  left_plus   [8];
-  logic [7:0]  left_minus  [8];
-  logic [14:0] gradient_h;
-  logic [14:0] gradient_v;
-  logic [8:0]  corner_sum;
-  logic [7:0]  dc_above [16];
-  logic [7:0]  dc_left  [16];
-  logic [12:0] dc_sum;
-  logic [7:0]  dc_value;
+  logic              capture_luma;
+  logic signed [8:0] above_diff [8];
+  logic signed [8:0] left_diff  [8];
+  logic [8:0]        corner_sum;
+  logic [7:0]        dc_above [16];
+  logic [7:0]        dc_left  [16];
+  logic [12:0]       dc_sum;
+  logic [7:0]        dc_value;
 
   assign capture_luma = capture_comp == 2'd0;
 
-  // Samples of each gradient weight; chroma has four weights, so its upper terms are zero
+  // Chroma has four gradient terms, so its upper differences are zero
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      above_plus[i]  = 8'd0;
-      above_minus[i] = 8'd0;
-      left_plus[i]   = 8'd0;
-      left_minus[i]  = 8'd0;
+      above_diff[i] = '0;
+      left_diff[i]  = '0;
       if (capture_luma) begin
-        above_plus[i]  = capture_above[8 + i];
-        above_minus[i] = (i == 7) ? capture_corner : capture_above[6 - i];
-        left_plus[i]   = capture_left[8 + i];
-        left_minus[i]  = (i == 7) ? capture_corner : capture_left[6 - i];
+        above_diff[i] = $signed({1'b0, capture_above[8 + i]}) - $signed({1'b0, (i == 7) ? capture_corner : capture_above[6 - i]});
+        left_diff[i]  = $signed({1'b0, capture_left[8 + i]})  - $signed({1'b0, (i == 7) ? capture_corner : capture_left[6 - i]});
       end else if (i < 4) begin
-        above_plus[i]  = capture_above[4 + i];
-        above_minus[i] = (i == 3) ? capture_corner : capture_above[2 - i];
-        left_plus[i]   = capture_left[4 + i];
-        left_minus[i]  = (i == 3) ? capture_corner : capture_left[2 - i];
+        above_diff[i] = $signed({1'b0, capture_above[4 + i]}) - $signed({1'b0, (i == 3) ? capture_corner : capture_above[2 - i]});
+        left_diff[i]  = $signed({1'b0, capture_left[4 + i]})  - $signed({1'b0, (i == 3) ? capture_corner : capture_left[2 - i]});
       end
     end
   end
-
-  // Gradients are kept as 15-bit two's complement
-  assign gradient_h = 15'(above_plus[0]) - 15'(above_minus[0])
-                    + 15'(above_plus[1]) * 15'd2 - 15'(above_minus[1]) * 15'd2
-                    + 15'(above_plus[2]) * 15'd3 - 15'(above_minus[2]) * 15'd3
-                    + 15'(above_plus[3]) * 15'd4 - 15'(above_minus[3]) * 15'd4
-                    + 15'(above_plus[4]) * 15'd5 - 15'(above_minus[4]) * 15'd5
-                    + 15'(above_plus[5]) * 15'd6 - 15'(above_minus[5]) * 15'd6
-                    + 15'(above_plus[6]) * 15'd7 - 15'(above_minus[6]) * 15'd7
-                    + 15'(above_plus[7]) * 15'd8 - 15'(above_minus[7]) * 15'd8;
-
-  assign gradient_v = 15'(left_plus[0]) - 15'(left_minus[0])
-                    + 15'(left_plus[1]) * 15'd2 - 15'(left_minus[1]) * 15'd2
-                    + 15'(left_plus[2]) * 15'd3 - 15'(left_minus[2]) * 15'd3
-                    + 15'(left_plus[3]) * 15'd4 - 15'(left_minus[3]) * 15'd4
-                    + 15'(left_plus[4]) * 15'd5 - 15'(left_minus[4]) * 15'd5
-                    + 15'(left_plus[5]) * 15'd6 - 15'(left_minus[5]) * 15'd6
-                    + 15'(left_plus[6]) * 15'd7 - 15'(left_minus[6]) * 15'd7
-                    + 15'(left_plus[7]) * 15'd8 - 15'(left_minus[7]) * 15'd8;
 
   assign corner_sum = capture_luma ? capture_above[15] + capture_left[15] : capture_above[7] + capture_left[7];
 
@@ -137,6 +108,47 @@ module ipr_intra_pred_setup
     end
   end
 
+  logic              diff_valid;
+  logic [1:0]        diff_comp;
+  logic signed [8:0] diff_above [8];
+  logic signed [8:0] diff_left  [8];
+  logic [8:0]        diff_corner_sum;
+  logic [7:0]        diff_dc;
+
+  always_ff @(posedge clk) begin
+    diff_valid      <= capture_valid;
+    diff_comp       <= capture_comp;
+    diff_above      <= above_diff;
+    diff_left       <= left_diff;
+    diff_corner_sum <= corner_sum;
+    diff_dc         <= dc_value;
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 3: gradients H and V
+  // --------------------------------------------------------------------------
+
+  logic signed [14:0] gradient_h;
+  logic signed [14:0] gradient_v;
+
+  assign gradient_h = 15'(diff_above[0])
+                    + (15'(diff_above[1]) <<< 1)
+                    + (15'(diff_above[2]) <<< 1) + 15'(diff_above[2])
+                    + (15'(diff_above[3]) <<< 2)
+                    + (15'(diff_above[4]) <<< 2) + 15'(diff_above[4])
+                    + (15'(diff_above[5]) <<< 2) + (15'(diff_above[5]) <<< 1)
+                    + (15'(diff_above[6]) <<< 3) - 15'(diff_above[6])
+                    + (15'(diff_above[7]) <<< 3);
+
+  assign gradient_v = 15'(diff_left[0])
+                    + (15'(diff_left[1]) <<< 1)
+                    + (15'(diff_left[2]) <<< 1) + 15'(diff_left[2])
+                    + (15'(diff_left[3]) <<< 2)
+                    + (15'(diff_left[4]) <<< 2) + 15'(diff_left[4])
+                    + (15'(diff_left[5]) <<< 2) + (15'(diff_left[5]) <<< 1)
+                    + (15'(diff_left[6]) <<< 3) - 15'(diff_left[6])
+                    + (15'(diff_left[7]) <<< 3);
+
   logic               gradient_valid;
   logic [1:0]         gradient_comp;
   logic signed [14:0] gradient_h_q;
@@ -145,25 +157,27 @@ module ipr_intra_pred_setup
   logic [7:0]         gradient_dc;
 
   always_ff @(posedge clk) begin
-    gradient_valid      <= capture_valid;
-    gradient_comp       <= capture_comp;
+    gradient_valid      <= diff_valid;
+    gradient_comp       <= diff_comp;
     gradient_h_q        <= gradient_h;
     gradient_v_q        <= gradient_v;
-    gradient_corner_sum <= corner_sum;
-    gradient_dc         <= dc_value;
+    gradient_corner_sum <= diff_corner_sum;
+    gradient_dc         <= diff_dc;
   end
 
   // --------------------------------------------------------------------------
-  // Stage 3: slopes b and c
+  // Stage 4: slopes, origin and parameter store
   // --------------------------------------------------------------------------
 
+  // Luma scales by 5, chroma 4:2:0 by 34
   logic               gradient_luma;
   logic signed [18:0] scaled_h;
   logic signed [18:0] scaled_v;
+  logic signed [11:0] slope_b;
+  logic signed [11:0] slope_c;
 
   assign gradient_luma = gradient_comp == 2'd0;
 
-  // Luma scales by 5, chroma 4:2:0 by 34
   always_comb begin
     if (gradient_luma) begin
       scaled_h = (19'(gradient_h_q) <<< 2) + 19'(gradient_h_q) + 19'sd32;
@@ -174,25 +188,8 @@ module ipr_intra_pred_setup
     end
   end
 
-  logic               slope_valid;
-  logic [1:0]         slope_comp;
-  logic signed [11:0] slope_b;
-  logic signed [11:0] slope_c;
-  logic [8:0]         slope_corner_sum;
-  logic [7:0]         slope_dc;
-
-  always_ff @(posedge clk) begin
-    slope_valid      <= gradient_valid;
-    slope_comp       <= gradient_comp;
-    slope_b          <= 12'(scaled_h >>> 6);
-    slope_c          <= 12'(scaled_v >>> 6);
-    slope_corner_sum <= gradient_corner_sum;
-    slope_dc         <= gradient_dc;
-  end
-
-  // --------------------------------------------------------------------------
-  // Stage 4: origin and parameter store
-  // --------------------------------------------------------------------------
+  assign slope_b = 12'(scaled_h >>> 6);
+  assign slope_c = 12'(scaled_v >>> 6);
 
   logic signed [16:0] slope_b_ext;
   logic signed [16:0] slope_c_ext;
@@ -205,12 +202,12 @@ module ipr_intra_pred_setup
 
   // The origin is moved to sample (0, 0) with the rounding term folded in
   always_comb begin
-    if (slope_comp == 2'd0) begin
-      origin = $signed({4'd0, slope_corner_sum, 4'd0}) + 17'sd16
+    if (gradient_luma) begin
+      origin = $signed({4'd0, gradient_corner_sum, 4'd0}) + 17'sd16
              - (slope_b_ext <<< 3) + slope_b_ext
              - (slope_c_ext <<< 3) + slope_c_ext;
     end else begin
-      origin = $signed({4'd0, slope_corner_sum, 4'd0}) + 17'sd16
+      origin = $signed({4'd0, gradient_corner_sum, 4'd0}) + 17'sd16
              - (slope_b_ext <<< 1) - slope_b_ext
              - (slope_c_ext <<< 1) - slope_c_ext;
     end
@@ -228,7 +225,7 @@ module ipr_intra_pred_setup
 
   always_ff @(posedge clk) begin
     for (int comp = 0; comp < 3; comp++) begin
-      if (slope_valid && slope_comp == 2'(comp)) begin
+      if (gradient_valid && gradient_comp == 2'(comp)) begin
         store_origin[comp] <= origin;
         store_b[comp]      <= slope_b;
         store_c[comp]      <= slope_c;
@@ -236,8 +233,8 @@ module ipr_intra_pred_setup
         store_c3[comp]     <= triple_c;
       end
     end
-    if (slope_valid && slope_comp == 2'd0) begin
-      store_dc <= slope_dc;
+    if (gradient_valid && gradient_luma) begin
+      store_dc <= gradient_dc;
     end
   end
 

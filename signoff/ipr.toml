@@ -120,3 +120,27 @@ reason = "lockup latch of chain 15, between the register-port and core flops"
 # them, so no other feed points are given.
 [power]
 workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Coverage exclusions
+# ----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "ipr_pkg"
+text   = ["if (kind == KIND_I8X8) begin"]
+reason = "the arm ends in return, and Verilator never counts an if arm that returns from a function; every intra 8x8 macroblock takes it and is compared at the ports"
+
+[[coverage.exclude]]
+module = "ipr_iq_seq"
+text   = ["if (hold) begin", "if (!hold) op_q <= next_op;"]
+reason = "hold keeps an operation for its second pass, which only builds of fewer than 8 lanes have; at 8 lanes it is constant 0"
+
+[[coverage.exclude]]
+module = "ipr_itx4"
+text   = ["stored[k] <= s2_slot_data"]
+reason = "at 8 lanes every slot is valid in each cycle that stores, so a slot is left unwritten only in builds of fewer than 8 lanes"
+
+[[coverage.exclude]]
+module = "ipr_itx8"
+text   = ["stored[k] <= s2_slot_data"]
+reason = "at 8 lanes every slot is valid in each cycle that stores, so a slot is left unwritten only in builds of fewer than 8 lanes"

@@ -88,26 +88,29 @@ module ipr_protocol_check (
   // ==========================================================================
 
   // The first edge after an assertion is not judged, because the port flops
-  // take the synchronized reset on that edge. The first edge after the
-  // release is judged, because the release has not yet passed the synchronizer.
-  logic core_reset_before = 1'b0;
-  logic cfg_reset_before  = 1'b0;
+  // take the synchronized reset on that edge. After the release the port
+  // flops still see the synchronized reset on the first two edges, so the
+  // values sampled up to the third edge are judged.
+  localparam int QUIET_EDGES = 3;
+
+  int core_quiet_edges = 0;
+  int cfg_quiet_edges  = 0;
 
   always @(posedge clk) begin
-    if (judge && core_reset_before) begin
+    if (judge && core_quiet_edges > 0) begin
       core_quiet: assert (!coef_ready && !inter_ready && !recon_valid)
-        else violation($sformatf("coef_ready %b inter_ready %b recon_valid %b during core reset",
+        else violation($sformatf("coef_ready %b inter_ready %b recon_valid %b during core reset or before its release has passed the synchronizer",
                                  coef_ready, inter_ready, recon_valid));
     end
-    core_reset_before <= !rst_n;
+    core_quiet_edges <= !rst_n ? QUIET_EDGES : (core_quiet_edges > 0 ? core_quiet_edges - 1 : 0);
   end
 
   always @(posedge cfg_clk) begin
-    if (cfg_judge && cfg_reset_before) begin
+    if (cfg_judge && cfg_quiet_edges > 0) begin
       cfg_quiet: assert (!reg_ack)
-        else violation("reg_ack is 1 during register-port reset");
+        else violation("reg_ack is 1 during register-port reset or before its release has passed the synchronizer");
     end
-    cfg_reset_before <= !cfg_rst_n;
+    cfg_quiet_edges <= !cfg_rst_n ? QUIET_EDGES : (cfg_quiet_edges > 0 ? cfg_quiet_edges - 1 : 0);
   end
 
   // ==========================================================================

@@ -76,6 +76,7 @@ module ipr_tb #(
   localparam logic [7:0]  ADDR_SL4       = 8'h40;
   localparam logic [7:0]  ADDR_SL8_INTRA = 8'h58;
   localparam logic [7:0]  ADDR_SL8_INTER = 8'h68;
+  localparam logic [7:0]  ADDR_SL_LAST   = 8'h77;
 
   localparam logic [31:0] ID_VALUE       = 32'h4950_5201;
   localparam logic [31:0] PIC_CFG_RESET  = 32'h0000_0177;
@@ -99,6 +100,9 @@ module ipr_tb #(
   localparam int  ACK_FALL_LIMIT  = 16;
   localparam real CFG_HALF_NS     = 10.0;
   localparam real CFG_PHASE_NS    = 7.3;
+
+  // Required sustained rate, and the one of a build whose quantizer takes two passes
+  localparam int  MB_CYCLES_LIMIT = (IQ_LANES >= 8) ? 64 : 96;
 
   // ==========================================================================
   // Run settings and verdict
@@ -367,6 +371,7 @@ module ipr_tb #(
   typedef struct {
     int mb;
     bit truncated;
+    bit framing_only;
   } expected_t;
 
   typedef struct {
@@ -381,13 +386,24 @@ module ipr_tb #(
   slot_t     slots [$];
   longint    first_block_cycle [];
 
-  // Without its last macroblock a picture is truncated, and no block of it carries recon_pic_end
-  function automatic void plan_picture(input int picture, input bit settings, input bit drop_last);
+  // Without its last macroblock a picture is truncated, and no block of it
+  // carries recon_pic_end. The macroblock before it can also be cut after
+  // half its level beats. It is still accepted and leaves, with samples that
+  // the lost levels leave open, so only its framing is compared.
+  function automatic void plan_picture(input int picture, input bit settings, input bit drop_last, input bit cut_last = 1'b0);
     int last;
+    int beats;
     slots.push_back('{picture: picture, settings: settings, first_expected: expected.size()});
     last = pictures[picture].first + pictures[picture].count - (drop_last ? 2 : 1);
     for (int m = pictures[picture].first; m <= last; m++) begin
-      for (int i = 0; i < macroblocks[m].beats; i++) begin
+      beats = macroblocks[m].beats;
+      if (cut_last && m == last) begin
+        if (beats < 3) begin
+          abort($sformatf("%s has %0d level beats, too few to cut", mb_name(m), beats - 1));
+        end
+        beats = 1 + (beats - 1) / 2;
+      end
+      for (int i = 0; i < beats; i++) begin
         coef_plan.push_back(macroblocks[m].header + i);
       end
       if (macroblocks[m].inter_line >= 0) begin
@@ -395,7 +411,7 @@ module ipr_tb #(
           inter_plan.push_back(macroblocks[m].inter_line + i);
         end
       end
-      expected.push_back('{mb: m, truncated: drop_last});
+      expected.push_back('{mb: m, truncated: drop_last, framing_only: cut_last && m == last});
     end
   endfunction
 
@@ -410,6 +426,8 @@ module ipr_tb #(
   // ==========================================================================
 
   bit sources_on  = 1'b0;
+  bit coef_hold   = 1'b0;
+  bit inter_hold  = 1'b0;
   int coef_sent   = 0;
   int inter_sent  = 0;
   int inter_limit = 0;
@@ -431,7 +449,9 @@ module ipr_tb #(
       coef_sent++;
     end
     if (!coef_valid || coef_ready) begin
-      if (coef_idle > 0) begin
+      if (coef_hold) begin
+        coef_valid <= 1'b0;
+      end else if (coef_idle > 0) begin
         coef_idle--;
         coef_valid <= 1'b0;
       end else if (roll(coef_gap_rate)) begin
@@ -452,7 +472,9 @@ module ipr_tb #(
       inter_sent++;
     end
     if (!inter_valid || inter_ready) begin
-      if (inter_idle > 0) begin
+      if (inter_hold) begin
+        inter_valid <= 1'b0;
+      end else if (inter_idle > 0) begin
         inter_idle--;
         inter_valid <= 1'b0;
       end else if (roll(inter_gap_rate)) begin
@@ -526,7 +548,7 @@ module ipr_tb #(
     end
     out_seen[block] = 1'b1;
     want = expect_mem[24 * mb + block][127:0];
-    if (recon_data != want) begin
+    if (!expected[out_index].framing_only && recon_data != want) begin
       mismatches++;
       for (int s = 0; s < 16; s++) begin
         if (recon_data[8 * s +: 8] != want[8 * s +: 8]) begin
@@ -545,10 +567,12 @@ module ipr_tb #(
       error($sformatf("%s block %0d: recon_pic_end is %b, expected %b", mb_name(mb), block, recon_pic_end, want_end));
     end
     if (last) begin
+      if (!expected[out_index].framing_only) begin
+        mbs_compared++;
+      end
       out_index++;
       out_seen = '0;
       mbs_done++;
-      mbs_compared++;
     end
   endfunction
 
@@ -835,6 +859,9 @@ module ipr_tb #(
         error("the workload is too short to measure cycles per macroblock");
       end else begin
         $display("FIGURE mb_cycles %0d", figure);
+        if (figure > MB_CYCLES_LIMIT) begin
+          error($sformatf("%0d cycles per macroblock at %0d lanes, over the required %0d", figure, IQ_LANES, MB_CYCLES_LIMIT));
+        end
       end
     end
     end_stream(1'b0);
@@ -852,6 +879,32 @@ module ipr_tb #(
     watchdog_kick = 1'b1;
     repeat (3000) @(posedge clk);
     ready_hold = 1'b0;
+    watchdog_kick = 1'b0;
+    await_output();
+    wait (host_done);
+    end_stream(1'b0);
+  endtask
+
+  // Each input stream stops for a while, the inter stream a quarter of the way
+  // in and the coefficient stream half way, so that reconstruction must wait
+  // for data that is not there yet
+  task automatic run_starved();
+    plan_case();
+    begin_stream();
+    fork
+      host_slots(0, slots.size() - 1);
+    join_none
+    wait (out_index >= expected.size() / 4);
+    inter_hold = 1'b1;
+    watchdog_kick = 1'b1;
+    repeat (2500) @(posedge clk);
+    inter_hold = 1'b0;
+    watchdog_kick = 1'b0;
+    wait (out_index >= expected.size() / 2);
+    coef_hold = 1'b1;
+    watchdog_kick = 1'b1;
+    repeat (2500) @(posedge clk);
+    coef_hold = 1'b0;
     watchdog_kick = 1'b0;
     await_output();
     wait (host_done);
@@ -917,16 +970,34 @@ module ipr_tb #(
     await_output();
     end_stream(1'b0);
 
-    // A write caught by a core reset is performed after it, so it survives
-    raise_request(1'b1, ADDR_PIC_CFG, 32'h0000_0105);
+    // Accesses caught by a core reset are performed after it from the
+    // captured request, which the port holds through the reset. Each bit of
+    // the written words is 1 in one of them and 0 in another.
+    access_across_reset(1'b1, ADDR_PIC_CFG, 32'h0000_0105, value);
+    check_reg(ADDR_PIC_CFG, 32'h0000_017f, 32'h0000_0105, "PIC_CFG written across a core reset");
+    access_across_reset(1'b1, ADDR_SL_LAST, 32'hffff_ffff, value);
+    check_reg(ADDR_SL_LAST, 32'hffff_ffff, 32'hffff_ffff, "last list word written across a core reset");
+    check_reg(ADDR_PIC_CFG, 32'h0000_017f, PIC_CFG_RESET, "PIC_CFG after a later core reset");
+    access_across_reset(1'b1, ADDR_SL4, 32'h0101_0101, value);
+    check_reg(ADDR_SL4, 32'hffff_ffff, 32'h0101_0101, "first list word written across a core reset");
+    access_across_reset(1'b1, ADDR_SL8_INTRA + 8'h3, 32'h0202_0202, value);
+    check_reg(ADDR_SL8_INTRA + 8'h3, 32'hffff_ffff, 32'h0202_0202, "intra 8x8 list word written across a core reset");
+    access_across_reset(1'b0, ADDR_SL_LAST, 32'h0, value);
+    if (value != LIST_RESET) begin
+      error($sformatf("list word 0x%02h reads 0x%08h across a core reset, expected 0x%08h", ADDR_SL_LAST, value, LIST_RESET));
+    end
+    check_reg(ADDR_SL_LAST, 32'hffff_ffff, LIST_RESET, "list word after a read across a core reset");
+  endtask
+
+  task automatic access_across_reset(input bit write, input logic [7:0] address, input logic [31:0] data, output logic [31:0] value);
+    raise_request(write, address, data);
     #(CFG_HALF_NS * 0.5);
     rst_n = 1'b0;
     repeat (3) @(posedge cfg_clk);
     #(CFG_HALF_NS * 0.3);
     rst_n = 1'b1;
-    await_ack(ADDR_PIC_CFG, value);
-    drop_request(ADDR_PIC_CFG);
-    check_reg(ADDR_PIC_CFG, 32'h0000_017f, 32'h0000_0105, "PIC_CFG written across a core reset");
+    await_ack(address, value);
+    drop_request(address);
   endtask
 
   // Register-port reset in mid-handshake, once before the core copies the request and once after it acknowledged
@@ -973,6 +1044,72 @@ module ipr_tb #(
     end_stream(1'b0);
   endtask
 
+  function automatic logic [31:0] reset_value(input logic [7:0] address);
+    if (address >= ADDR_SL4 && address <= ADDR_SL_LAST) begin
+      return LIST_RESET;
+    end
+    case (address)
+      ADDR_ID:      return ID_VALUE;
+      ADDR_PIC_CFG: return PIC_CFG_RESET;
+      default:      return 32'h0;
+    endcase
+  endfunction
+
+  // Weights 1 to 224, a different one in every byte of the lists
+  function automatic logic [31:0] list_pattern(input int word);
+    return {8'(4 * word + 4), 8'(4 * word + 3), 8'(4 * word + 2), 8'(4 * word + 1)};
+  endfunction
+
+  // Every address read at its reset value, every list word written and read
+  // back, and writes that must change nothing. The reset values are written
+  // back at the end, where the case's own register writes start from.
+  task automatic sweep_registers();
+    localparam logic [7:0] UNLISTED [4] = '{8'h05, 8'h3f, 8'h78, 8'hff};
+    int words;
+    words = int'(ADDR_SL_LAST - ADDR_SL4) + 1;
+
+    for (int address = 0; address < 256; address++) begin
+      check_reg(8'(address), 32'hffff_ffff, reset_value(8'(address)), "reset value");
+    end
+
+    // Read-only and unlisted addresses
+    write_reg(ADDR_ID, 32'h0);
+    write_reg(ADDR_MB_COUNT, 32'h0000_ffff);
+    write_reg(ADDR_STATUS, 32'hffff_ffff);
+    write_reg(ADDR_CTRL, 32'h0);
+    foreach (UNLISTED[i]) begin
+      write_reg(UNLISTED[i], 32'hffff_ffff);
+    end
+
+    // Scaling lists
+    for (int word = 0; word < words; word++) begin
+      write_reg(ADDR_SL4 + 8'(word), list_pattern(word));
+    end
+    for (int address = 0; address < 256; address++) begin
+      logic [31:0] want;
+      want = reset_value(8'(address));
+      if (8'(address) >= ADDR_SL4 && 8'(address) <= ADDR_SL_LAST) begin
+        want = list_pattern(address - int'(ADDR_SL4));
+      end
+      check_reg(8'(address), (8'(address) == ADDR_STATUS) ? STATUS_MASK : 32'hffff_ffff, want, "after list writes");
+    end
+
+    // Picture settings
+    write_reg(ADDR_PIC_CFG, 32'h0000_012a);
+    check_reg(ADDR_PIC_CFG, 32'h0000_017f, 32'h0000_012a, "PIC_CFG written with MBAFF");
+    write_reg(ADDR_PIC_CFG, 32'h0000_0055);
+    check_reg(ADDR_PIC_CFG, 32'h0000_017f, 32'h0000_0055, "PIC_CFG written without MBAFF");
+    check_reg(ADDR_STATUS, STATUS_MASK, 32'h0, "STATUS after writes outside a picture");
+
+    // Back to the reset values
+    write_reg(ADDR_PIC_CFG, PIC_CFG_RESET);
+    for (int word = 0; word < words; word++) begin
+      write_reg(ADDR_SL4 + 8'(word), LIST_RESET);
+    end
+    check_reg(ADDR_SL4, 32'hffff_ffff, LIST_RESET, "first list word restored");
+    check_reg(ADDR_SL_LAST, 32'hffff_ffff, LIST_RESET, "last list word restored");
+  endtask
+
   task automatic run_regs_during_pic();
     logic [31:0] pic_cfg;
     logic [31:0] list;
@@ -987,13 +1124,15 @@ module ipr_tb #(
       plan_picture(p, pictures[p].settings, 1'b0);
     end
     plan_picture(last_picture, pictures[last_picture].settings, 1'b1);
+    plan_picture(last_picture, 1'b0, 1'b1, 1'b1);
     plan_picture(last_picture, 1'b0, 1'b0);
 
-    // Picture 0 header waits for START
+    // Picture 0 header waits for START, through a sweep of the register map
     ready_hold = 1'b1;
     begin_stream();
-    write_settings(slots[0].picture, 1'b0);
     watchdog_kick = 1'b1;
+    sweep_registers();
+    write_settings(slots[0].picture, 1'b0);
     repeat (1000) @(posedge clk);
     beats = coef_sent;
     if (beats > 2) begin
@@ -1035,7 +1174,8 @@ module ipr_tb #(
     ready_hold = 1'b0;
     watchdog_kick = 1'b0;
 
-    // Remaining pictures, then the truncated one and its full repeat
+    // Remaining pictures, the last one without its last macroblock, then also
+    // cut inside the levels of the macroblock before, and its full repeat
     for (int q = 1; q < slots.size() - 1; q++) begin
       if (q > 1 || slots[1].settings) begin
         host_slot(q);
@@ -1044,7 +1184,8 @@ module ipr_tb #(
     wait_start_taken();
     wait (out_index == expected.size() - pictures[last_picture].count);
     repeat (200) @(posedge clk);
-    check_reg(ADDR_STATUS, STATUS_MASK, 32'h1 << PIC_OPEN, "STATUS while a picture without its last macroblock is open");
+    check_reg(ADDR_STATUS, STATUS_MASK, (32'h1 << PIC_OPEN) | (32'h1 << TRUNCATED),
+              "STATUS while a picture cut inside a macroblock is open, after the truncation of the one before");
     write_reg(ADDR_CTRL, 32'h1);
     await_output();
     end_stream(1'b1);
@@ -1086,7 +1227,7 @@ module ipr_tb #(
       "workload": run_stream(1'b1);
       "inter": begin
         set_gaps(250, 250, 300, 16);
-        run_stream(1'b0);
+        run_starved();
       end
       "backpressure": begin
         set_gaps(300, 300, 500, 40);
