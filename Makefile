@@ -16,10 +16,12 @@ include $(sort $(wildcard mk/*.mk))
 
 # Continuous integration
 ci:
-	$(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/ci_function
+	$(SIGNOFF) -j 4 --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_function
 	python3 -m pytest -q tests
+	$(MAKE) model-check
+	$(MAKE) cells
 	$(MAKE) place
-	$(SIGNOFF) --early $(BUILD)/flow/3_place.odb
+	$(SIGNOFF) --early $(BUILD)/flow/3_place.odb --out $(BUILD)/signoff/ci_early
 	$(MAKE) check-floorplan
 
 # Full rebuild to GDS and every check

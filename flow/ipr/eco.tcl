@@ -1,0 +1,43 @@
+# ============================================================================
+# eco.tcl : repair round on the routed ipr database
+# ============================================================================
+
+# Timing is repaired against extracted parasitics at both corners. Only
+# nets whose pins changed lose their wires and are routed again.
+
+set before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin_ps
+repair_timing -hold -hold_margin $hold_margin_ps
+legalize 5_route
+global_connect
+
+# A net is routed again when any instance on it is new, moved or resized.
+set touched [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set now [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+set changed 0
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr changed
+    }
+}
+puts "flow: eco round rerouting $changed nets"
+global_route -end_incremental -congestion_report_file $build/reports/5_route.congestion_eco
+
+detailed_route -output_drc $build/reports/5_route.drc -verbose 1
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules

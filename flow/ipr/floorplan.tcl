@@ -1,0 +1,191 @@
+# ============================================================================
+# floorplan.tcl : outline, macros, pins, taps and power grid of ipr
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# (13,050 um2 of cells + 1,080 um2 for scan flops + 4,013 um2 of macros)
+# / 0.52 at about 1.6:1, with the core margin on every side
+set die_width   241.0
+set die_height  151.0
+set core_margin 2.16
+
+initialize_floorplan -site $site \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin \
+                    [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+
+# ----------------------------------------------------------------------------
+# Tracks
+# ----------------------------------------------------------------------------
+
+make_tracks M1 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.009 -y_pitch 0.036
+foreach y_offset {0.045 0.081 0.117 0.153 0.189 0.225 0.270} {
+    make_tracks M2 -x_offset 0.009 -x_pitch 0.036 -y_offset $y_offset -y_pitch 0.270
+}
+make_tracks M3 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.009 -y_pitch 0.036
+make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.012 -y_pitch 0.048
+make_tracks M5 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.048
+make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.016 -y_pitch 0.064
+
+# Vertical M7 tracks 0, 3, 6 and so on from the die origin carry the chip's
+# memory buses, so only tracks 1 and 2 of every three are made.
+set m7_offset 0.016
+set m7_pitch  0.064
+foreach track {1 2} {
+    make_tracks M7 -x_offset [expr {$m7_offset + $track * $m7_pitch}] -x_pitch [expr {3 * $m7_pitch}] \
+        -y_offset $m7_offset -y_pitch $m7_pitch
+}
+make_tracks M8 -x_offset 0.116 -x_pitch 0.080 -y_offset 0.116 -y_pitch 0.080
+make_tracks M9 -x_offset 0.116 -x_pitch 0.080 -y_offset 0.116 -y_pitch 0.080
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+set core_x1 [expr {double([$core xMax]) / $dbu}]
+set core_y1 [expr {double([$core yMax]) / $dbu}]
+
+set scopes [read_scopes [require_env FLOW_SCOPES]]
+set above_macros [macros_under $scopes ipr_above_mem fakeram7_128x64 8]
+set resid_macros [macros_under $scopes ipr_resid_buf fakeregfile_128x64 2]
+set inter_macros [macros_under $scopes ipr_inter_buf fakeregfile_128x64 2]
+
+# Rows in a pin channel must stay 14 um long after snapping to sites.
+set channel     14.108
+set ram_width   16.72
+set ram_height  21.6
+set file_width  8.36
+set file_height 33.6
+
+# Macro origins on the M4 track pitch keep their pins on track.
+set north_y [expr {floor(($core_y1 - $file_height) / 0.048) * 0.048}]
+
+# Above-row memory: four face-to-face pairs, two by two, flush with the
+# south edge of the core. Each pair's pins face its own channel.
+set pair_width  [expr {2 * $ram_width + $channel}]
+set above_x0    [snap_to_site [expr {($core_x0 + $core_x1 - 2 * $pair_width) / 2}]]
+set slot 0
+foreach row {0 1} {
+    foreach pair {0 1} {
+        set x [expr {$above_x0 + $pair * $pair_width}]
+        set y [expr {$core_y0 + $row * $ram_height}]
+        place_macro -macro_name [lindex $above_macros $slot] -location [list $x $y] -orientation MY
+        place_macro -macro_name [lindex $above_macros [expr {$slot + 1}]] \
+            -location [list [expr {$x + $ram_width + $channel}] $y] -orientation R0
+        incr slot 2
+    }
+}
+foreach pair {0 1} {
+    set x [expr {$above_x0 + $pair * $pair_width + $ram_width}]
+    soft_blockage $x $core_y0 [expr {$x + $channel}] [expr {$core_y0 + 2 * $ram_height}]
+}
+
+# Residual buffer: the two west corners, pins facing east, with the
+# coefficient pins between them.
+place_macro -macro_name [lindex $resid_macros 0] -location [list $core_x0 $core_y0] -orientation MY
+place_macro -macro_name [lindex $resid_macros 1] -location [list $core_x0 $north_y] -orientation MY
+set resid_keepout 4.0
+foreach y [list $core_y0 $north_y] {
+    soft_blockage [expr {$core_x0 + $file_width}] $y \
+        [expr {$core_x0 + $file_width + $resid_keepout}] [expr {$y + $file_height}]
+}
+
+# Inter buffer: one face-to-face pair flush with the north edge, east of
+# centre, between the inter pins and reconstruction.
+set inter_x0 [snap_to_site [expr {$core_x0 + 0.64 * ($core_x1 - $core_x0)}]]
+set inter_y0 $north_y
+place_macro -macro_name [lindex $inter_macros 0] -location [list $inter_x0 $inter_y0] -orientation MY
+place_macro -macro_name [lindex $inter_macros 1] \
+    -location [list [expr {$inter_x0 + $file_width + $channel}] $inter_y0] -orientation R0
+soft_blockage [expr {$inter_x0 + $file_width}] $inter_y0 \
+    [expr {$inter_x0 + $file_width + $channel}] $core_y1
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Rows and taps
+# ----------------------------------------------------------------------------
+
+# Rows beside a macro that would be shorter than 14 um get no tap, so
+# they are removed. The tap command cuts rows itself, with a 2 um halo
+# unless told otherwise, which left 10 um rows in the pin channels.
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x 0 -halo_width_y 0 -row_min_width 14
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set die_mid_x [expr {$die_width / 2}]
+set die_mid_y [expr {$die_height / 2}]
+set pin_step  0.192
+
+set west [ports_matching {coef_valid coef_ready coef_header coef_data*}]
+place_pin_row $west west $pin_layer(west) [expr {$die_mid_y - [llength $west] * $pin_step / 2}] $pin_step
+
+set east [ports_matching {recon_valid recon_ready recon_block* recon_mb_end recon_pic_end recon_data*}]
+place_pin_row $east east $pin_layer(east) [expr {$die_mid_y - [llength $east] * $pin_step / 2}] $pin_step
+
+set north [ports_matching {inter_valid inter_ready inter_mb_start inter_pic_start inter_data*}]
+place_pin_row $north north $pin_layer(north) [expr {$die_mid_x - [llength $north] * $pin_step / 2}] $pin_step
+
+# South: the register port west of clk, resets and scan east of it, with
+# clk in the middle of the edge.
+set south_west [ports_matching {reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata* cfg_rst_n cfg_clk}]
+set south_east [ports_matching {rst_n scan_en scan_in* scan_out*}]
+place_pin_row $south_west south $pin_layer(south) [expr {$die_mid_x - ([llength $south_west] + 1) * $pin_step}] $pin_step
+place_pin_row clk south $pin_layer(south) $die_mid_x $pin_step
+place_pin_row $south_east south $pin_layer(south) [expr {$die_mid_x + 2 * $pin_step}] $pin_step
+
+check_all_pins_placed
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+define_pdn_grid -name core -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# M7 straps of the minimum width sit on tracks 1 and 2 of a group of
+# three, so the memory-bus tracks stay free. The offset places a strap's
+# centre.
+set m7_start [expr {$m7_offset + $m7_pitch}]
+set m7_group [expr {ceil(($core_x0 + 1.0 - $m7_start) / (3 * $m7_pitch))}]
+set m7_first [expr {$m7_start + $m7_group * 3 * $m7_pitch}]
+add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.032 -pitch [expr {28 * 3 * $m7_pitch}] \
+    -offset [format %.3f [expr {$m7_first - $core_x0}]]
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 2.0
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# The macros' M4 supply pins join the M5 straps that cross them.
+define_pdn_grid -name macros -macro -cells $macro_masters -orient {R0 MY} -halo {0 0 0 0}
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen

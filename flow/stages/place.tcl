@@ -1,0 +1,55 @@
+# ============================================================================
+# place.tcl : placement, scan stitching and design repair
+# ============================================================================
+
+set flow_root [file dirname [file dirname [file normalize [info script]]]]
+source $flow_root/lib/common.tcl
+source $flow_root/lib/openroad.tcl
+source $flow_root/lib/scan.tcl
+source $flow_root/ipr/setup.tcl
+set_thread_count $threads
+
+load_stage $build/2_floorplan.odb
+apply_dont_use
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+buffer_ports -inputs -outputs
+set placement_args [list -density $place_density -pad_left 1 -pad_right 1]
+if {$place_timing} {
+    lappend placement_args -timing_driven
+}
+global_placement {*}$placement_args
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+stitch_scan_chains $scan_chains $scan_in_port $scan_out_port $register_clock $lockup_latch \
+    $build/3_place.chains
+global_connect
+check_constraints $build/reports/3_place.check_setup
+
+# ----------------------------------------------------------------------------
+# Repair and legalization
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+legalize 3_place
+optimize_mirroring
+global_connect
+
+# ----------------------------------------------------------------------------
+# Checks and results
+# ----------------------------------------------------------------------------
+
+check_placement -verbose
+check_macros
+check_supplies
+
+estimate_parasitics -placement
+save_stage 3_place
+report_stage 3_place

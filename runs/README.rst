@@ -1,0 +1,38 @@
+.. ============================================================================
+.. README.rst : table of the flow runs of ipr
+.. ============================================================================
+
+===========
+Flow runs
+===========
+
+1 Runs
+======
+
+Each run of the physical flow that decided something has a record in this
+folder. The following table gives the stage each run reached and its
+figures there. WNS and TNS are setup figures at SS and hold is the worst
+of SS and FF. Area is the cell area without macros, taps and fill, by the
+Liberty views after synthesis and by the LEF after placement. A dash marks
+a figure that the stage does not give.
+
+=======================  =========  =======  =======  ========  ========  ===  =========  ========================
+Run                      Reached    WNS, ps  TNS, ns  Hold, ps  Overflow  DRC  Area, um2  Record
+=======================  =========  =======  =======  ========  ========  ===  =========  ========================
+First synthesis          synthesis  -        -        -         -         -    13,045     `<first_synthesis.rst>`_
+Second synthesis         synthesis  -        -        -         -         -    12,499     `<first_synthesis.rst>`_
+Timing-driven placement  placement  -        -        -         -         -    -          `<first_placement.rst>`_
+First placement          placement  -492.7   -884.1   -14.3     -         -    13,730     `<first_placement.rst>`_
+Second placement         placement  -512.9   -844.0   -15.6     -         -    13,659     `<first_placement.rst>`_
+=======================  =========  =======  =======  ========  ========  ===  =========  ========================
+
+The timing-driven run stopped at the constraint check after 24 minutes of
+global placement and gave no figures.
+
+2 Reproducing a run
+===================
+
+Every figure comes from ``make place`` (or a later stage) on the committed
+sources. ``make flow-figures`` prints the figures of every stage of the
+last run from ``build/flow/reports``, and ``make flow-image`` draws the
+placed layout.
