@@ -172,6 +172,32 @@ left pair is a field pair.
 Blocks are issued against credits in the output FIFO, so an issued block
 always completes and the loop never stalls mid-flight.
 
+4.4 Size
+--------
+
+The plan estimated 50,000 placed cells at 8 lanes. The first synthesis of
+the whole RTL (run record ``runs/first_synthesis.rst``) mapped 100,026
+cells, 14,459 of them flops, with 12,499 um2 of cell area. The following
+table compares the main units, each mapped alone to ASAP7 at 8 lanes, with
+their estimates.
+
+=================================  ==========  =====================
+Units                              Estimate    Mapped alone
+=================================  ==========  =====================
+Inverse transforms (4x4 and 8x8)   7,000       about 35,000
+Quantization lanes and control     9,000       about 30,000
+Intra predictor and its setup      7,000       about 16,000
+Neighbor network                   8,000       about 8,900
+=================================  ==========  =====================
+
+The lane count stays at 8, because 4 lanes save about 9,000 cells but take
+94 to 102 cycles a macroblock, which misses the required rate of section
+2. The planned size is therefore corrected to about 100,000 cells, which
+is the ceiling of the locked limits. Every function stays. The transforms
+keep every intermediate of the standard at full width and hold the 8x8
+transpose in flops, and the delay-driven mapping needed at 864 MHz roughly
+doubles the cell count of the adder trees against an area-driven mapping.
+
 5 Memories
 ==========
 
@@ -254,9 +280,13 @@ and write paths can give up the 40 ps.
 
 The outline is a rectangle of about 1.6:1 that is fixed at RTL freeze from
 52% utilization (cells, taps and macros over the core) and does not grow. The
-first estimate, from 8,100 um2 of cells and 4,000 um2 of macros, was
-(8,100 + 4,000) / 0.52 = 23,270 um2, or 195 x 122 um. The units lie along the
-data flow, as listed in the following table.
+plan's estimate, from 8,100 um2 of cells and 4,000 um2 of macros, was
+(8,100 + 4,000) / 0.52 = 23,270 um2, or 195 x 122 um. The first synthesis
+replaced it: (13,050 um2 of cells + 1,080 um2 that the swap to scan flops
+adds + 4,013 um2 of macros) / 0.52 gives a core of about 34,900 um2, and
+with a 2.16 um margin at 1.6:1 the die is 241 x 151 um. The RTL is not
+frozen yet, so the outline can still follow the RTL. The units lie along
+the data flow, as listed in the following table.
 
 =====================  ===========================================================  ============================================
 Region                 Contents                                                     Reason

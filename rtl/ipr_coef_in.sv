@@ -10,6 +10,7 @@ module ipr_coef_in
 ) (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           scan_en,
 
   input  logic           coef_valid,
   output logic           coef_ready,
@@ -32,9 +33,14 @@ module ipr_coef_in
   output logic [6:0]     wr_addr,
   output logic [127:0]   wr_data,
 
-  output logic           mb_valid,
-  output mb_desc_t       mb_desc,
-  output logic           mb_slot,
+  // Descriptors to the quantizer's queue, one per buffer slot, and the
+  // slot's release once the quantizer has read it
+  output logic           desc_push,
+  output logic           desc_push_slot,
+  output logic           desc_push_done,
+  output mb_desc_t       desc_push_data,
+  output logic           desc_done,
+  output logic           desc_done_slot,
   input  logic           mb_pop
 );
 
@@ -42,10 +48,13 @@ module ipr_coef_in
   // Skid buffer
   // ==========================================================================
 
-  logic         skid_header [2];
-  logic [127:0] skid_data   [2];
-  logic         skid_wr_ptr;
-  logic         skid_rd_ptr;
+  // The read pointer has a copy for the header flag and the picture-start
+  // bit, which decide acceptance, so that its fanout stays small.
+  logic [1:0]        skid_header;
+  logic [1:0][127:0] skid_data;
+  logic              skid_wr_ptr;
+  logic              skid_rd_ptr;
+  logic              control_rd_ptr;
   logic [1:0]   skid_count;
   logic         ready_q;
   logic         push;
@@ -58,15 +67,19 @@ module ipr_coef_in
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      skid_wr_ptr <= 1'b0;
-      skid_rd_ptr <= 1'b0;
-      skid_count  <= 2'd0;
-      ready_q     <= 1'b0;
+      skid_wr_ptr    <= 1'b0;
+      skid_rd_ptr    <= 1'b0;
+      control_rd_ptr <= 1'b0;
+      skid_count     <= 2'd0;
+      ready_q        <= 1'b0;
     end else begin
       skid_count <= skid_count_next;
       ready_q    <= skid_count_next != 2'd2;
       if (push) skid_wr_ptr <= ~skid_wr_ptr;
-      if (pop) skid_rd_ptr <= ~skid_rd_ptr;
+      if (pop) begin
+        skid_rd_ptr    <= ~skid_rd_ptr;
+        control_rd_ptr <= ~control_rd_ptr;
+      end
     end
   end
 
@@ -79,11 +92,13 @@ module ipr_coef_in
 
   logic         beat_valid;
   logic         beat_header;
+  logic         beat_pic_first;
   logic [127:0] beat;
 
-  assign beat_valid  = skid_count != 2'd0;
-  assign beat_header = skid_header[skid_rd_ptr];
-  assign beat        = skid_data[skid_rd_ptr];
+  assign beat_valid     = skid_count != 2'd0;
+  assign beat_header    = skid_header[control_rd_ptr];
+  assign beat_pic_first = skid_data[control_rd_ptr][HDR_PIC_FIRST];
+  assign beat           = skid_data[skid_rd_ptr];
 
   // ==========================================================================
   // Header fields
@@ -133,17 +148,14 @@ module ipr_coef_in
   logic        mbaff_q;
   logic [6:0]  column_q;
 
-  // Descriptor queue, one entry per buffer slot
-  mb_desc_t    desc [2];
-  logic [1:0]  desc_busy;
-  logic [1:0]  desc_done;
+  // Buffer slots in use, freed by the quantizer one cycle after its last read
+  logic [1:0]  desc_count;
   logic        desc_wr_ptr;
-  logic        desc_rd_ptr;
 
   logic        hq_full;
   logic        slot_free;
 
-  assign slot_free = !desc_busy[desc_wr_ptr];
+  assign slot_free = desc_count != 2'd2;
 
   // Beat classification
   logic is_opener;
@@ -154,8 +166,8 @@ module ipr_coef_in
   logic drop_beat;
   logic close_fill;
 
-  assign is_opener = beat_valid & beat_header & hdr_pic_first;
-  assign is_member = beat_valid & beat_header & !hdr_pic_first & in_pic_q;
+  assign is_opener = beat_valid & beat_header & beat_pic_first;
+  assign is_member = beat_valid & beat_header & !beat_pic_first & in_pic_q;
   assign is_level  = beat_valid & !beat_header & filling;
   assign need_room = slot_free & !hq_full;
 
@@ -226,20 +238,23 @@ module ipr_coef_in
       width_q     <= 7'd0;
       mbaff_q     <= 1'b0;
       column_q    <= 7'd0;
-      desc_busy   <= 2'b00;
-      desc_done   <= 2'b00;
-      desc_wr_ptr <= 1'b0;
-      desc_rd_ptr <= 1'b0;
+      desc_count     <= 2'd0;
+      desc_wr_ptr    <= 1'b0;
+      desc_push      <= 1'b0;
+      desc_push_slot <= 1'b0;
+      desc_push_done <= 1'b0;
+      desc_done      <= 1'b0;
+      desc_done_slot <= 1'b0;
     end else begin
-      if (mb_pop) begin
-        desc_busy[desc_rd_ptr] <= 1'b0;
-        desc_done[desc_rd_ptr] <= 1'b0;
-        desc_rd_ptr            <= ~desc_rd_ptr;
-      end
+      desc_count     <= desc_count + 2'(accept_header) - 2'(mb_pop);
+      desc_push      <= accept_header;
+      desc_push_slot <= desc_wr_ptr;
+      desc_push_done <= !hdr_levels;
+      desc_done      <= close_fill || (is_level && fill_last);
+      desc_done_slot <= fill_slot;
 
       if (close_fill) begin
-        filling              <= 1'b0;
-        desc_done[fill_slot] <= 1'b1;
+        filling <= 1'b0;
       end
 
       if (is_level) begin
@@ -252,8 +267,7 @@ module ipr_coef_in
           unit_beat <= 1'b1;
         end
         if (fill_last) begin
-          filling              <= 1'b0;
-          desc_done[fill_slot] <= 1'b1;
+          filling <= 1'b0;
         end
       end
 
@@ -264,8 +278,6 @@ module ipr_coef_in
 
       if (accept_header) begin
         in_pic_q                 <= !hdr_pic_last;
-        desc_busy[desc_wr_ptr]   <= 1'b1;
-        desc_done[desc_wr_ptr]   <= !hdr_levels;
         desc_wr_ptr              <= ~desc_wr_ptr;
         filling                  <= hdr_levels;
         fill_slot                <= desc_wr_ptr;
@@ -282,26 +294,51 @@ module ipr_coef_in
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept_header) begin
-      desc[desc_wr_ptr].kind  <= hdr_kind;
-      desc[desc_wr_ptr].field <= beat[HDR_FIELD];
-      desc[desc_wr_ptr].t8x8  <= beat[HDR_T8X8];
-      desc[desc_wr_ptr].mask  <= hdr_mask;
-      desc[desc_wr_ptr].qp_y  <= beat[HDR_QP_Y +: 6];
-      desc[desc_wr_ptr].qp_cb <= beat[HDR_QP_CB +: 6];
-      desc[desc_wr_ptr].qp_cr <= beat[HDR_QP_CR +: 6];
-    end
+  // Descriptor with the slot flags and the QP split into qP / 6 and qP % 6.
+  // It is registered on every header beat, and desc_push says whether the
+  // quantizer takes it.
+  logic       hdr_intra;
+  logic [5:0] hdr_qp_y;
+  logic [5:0] hdr_qp_cb;
+  logic [5:0] hdr_qp_cr;
+  mb_desc_t   hdr_desc;
+
+  assign hdr_intra = hdr_kind == KIND_I4X4 || hdr_kind == KIND_I8X8 || hdr_intra16;
+  assign hdr_qp_y  = beat[HDR_QP_Y +: 6];
+  assign hdr_qp_cb = beat[HDR_QP_CB +: 6];
+  assign hdr_qp_cr = beat[HDR_QP_CR +: 6];
+
+  always_comb begin
+    hdr_desc           = '0;
+    hdr_desc.kind      = hdr_kind;
+    hdr_desc.field     = beat[HDR_FIELD];
+    hdr_desc.t8x8      = beat[HDR_T8X8];
+    hdr_desc.mask      = hdr_mask;
+    hdr_desc.need_ldc  = hdr_intra16 && hdr_mask[CBP_LUMA_DC];
+    hdr_desc.need_cdc  = (hdr_intra || hdr_kind == KIND_INTER) && hdr_mask[CBP_CHROMA_DC];
+    hdr_desc.slot_zero = slot_zero(hdr_kind, beat[HDR_T8X8], hdr_mask);
+    hdr_desc.q6_y      = qp_div6(hdr_qp_y);
+    hdr_desc.qm_y      = qp_mod6(hdr_qp_y);
+    hdr_desc.q6_cb     = qp_div6(hdr_qp_cb);
+    hdr_desc.qm_cb     = qp_mod6(hdr_qp_cb);
+    hdr_desc.q6_cr     = qp_div6(hdr_qp_cr);
+    hdr_desc.qm_cr     = qp_mod6(hdr_qp_cr);
   end
 
-  assign mb_valid = desc_busy[desc_rd_ptr] & desc_done[desc_rd_ptr];
-  assign mb_desc  = desc[desc_rd_ptr];
-  assign mb_slot  = desc_rd_ptr;
+  ipr_gated_bank #(
+    .WIDTH ($bits(mb_desc_t))
+  ) u_desc (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .en      (beat_valid && beat_header),
+    .d       (hdr_desc),
+    .q       (desc_push_data)
+  );
 
   // Picture control pulses
   assign in_pic        = in_pic_q;
-  assign start_take    = accept_header & hdr_pic_first;
-  assign truncated_set = accept_header & hdr_pic_first & in_pic_q;
+  assign start_take    = accept_header & beat_pic_first;
+  assign truncated_set = accept_header & beat_pic_first & in_pic_q;
   assign mb_accepted   = accept_header;
 
   // ==========================================================================

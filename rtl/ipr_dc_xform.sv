@@ -14,7 +14,7 @@ module ipr_dc_xform
   input  iq_op_e       s1_code,
   input  logic         s1_beat,
   input  logic         s1_field,
-  input  logic [127:0] rd_data,
+  input  logic [127:0] s1_levels,
 
   output logic [255:0] luma_f,
   output logic [127:0] chroma_f
@@ -35,7 +35,6 @@ module ipr_dc_xform
   // Luma DC levels by scan index, chroma DC levels in raster order
   logic [15:0] luma_level [16];
   logic [15:0] chroma_level [8];
-  logic        luma_field;
   logic        luma_go;
   logic        luma_second;
   logic        chroma_go;
@@ -49,7 +48,7 @@ module ipr_dc_xform
       .clk     (clk),
       .scan_en (scan_en),
       .en      (h == 0 ? capture_luma0 : capture_luma1),
-      .d       (rd_data),
+      .d       (s1_levels),
       .q       (stored)
     );
 
@@ -70,22 +69,42 @@ module ipr_dc_xform
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (capture_luma1) luma_field <= s1_field;
-  end
-
   // ==========================================================================
   // Hadamard passes, in 16-bit two's complement
   // ==========================================================================
 
   // The standard bounds only the result f, so every sum wraps at 16 bits
-  logic [15:0] luma_c    [16];
   logic [15:0] pass_in   [16];
   logic [15:0] pass_out  [16];
   logic [15:0] luma_work [16];
 
-  for (genvar p = 0; p < 16; p++) begin : g_unscan
-    assign luma_c[p] = luma_field ? luma_level[scan4_index(1, p)] : luma_level[scan4_index(0, p)];
+  // Pass input selects, one-hot: first luma pass in frame or field scan,
+  // second luma pass, chroma pass. Each Hadamard row keeps its own copy
+  // behind its own clock gate, so synthesis keeps the copies apart and each
+  // select net stays within one row.
+  localparam int SEL_FRAME  = 0;
+  localparam int SEL_FIELD  = 1;
+  localparam int SEL_SECOND = 2;
+  localparam int SEL_CHROMA = 3;
+
+  logic [3:0] select_next;
+  logic [3:0] select [4];
+
+  assign select_next[SEL_FRAME]  = capture_luma1 && !s1_field;
+  assign select_next[SEL_FIELD]  = capture_luma1 && s1_field;
+  assign select_next[SEL_SECOND] = luma_go;
+  assign select_next[SEL_CHROMA] = capture_chroma;
+
+  for (genvar i = 0; i < 4; i++) begin : g_select
+    ipr_gated_bank #(
+      .WIDTH (4)
+    ) u_select (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .en      (capture_luma1 || luma_go || luma_second || capture_chroma || chroma_go),
+      .d       (select_next),
+      .q       (select[i])
+    );
   end
 
   // Each pass transforms the rows and writes them back transposed, so two passes give H c H
@@ -97,11 +116,14 @@ module ipr_dc_xform
 
     for (genvar k = 0; k < 4; k++) begin : g_input
       if (i < 2) begin : g_shared
-        assign pass_in[4 * i + k] = luma_second ? luma_work[4 * i + k]
-                                  : chroma_go   ? chroma_level[4 * i + k]
-                                  : luma_c[4 * i + k];
+        assign pass_in[4 * i + k] = ({16{select[i][SEL_FRAME]}}  & luma_level[scan4_index(0, 4 * i + k)]) |
+                                    ({16{select[i][SEL_FIELD]}}  & luma_level[scan4_index(1, 4 * i + k)]) |
+                                    ({16{select[i][SEL_SECOND]}} & luma_work[4 * i + k]) |
+                                    ({16{select[i][SEL_CHROMA]}} & chroma_level[4 * i + k]);
       end else begin : g_luma
-        assign pass_in[4 * i + k] = luma_second ? luma_work[4 * i + k] : luma_c[4 * i + k];
+        assign pass_in[4 * i + k] = ({16{select[i][SEL_FRAME]}}  & luma_level[scan4_index(0, 4 * i + k)]) |
+                                    ({16{select[i][SEL_FIELD]}}  & luma_level[scan4_index(1, 4 * i + k)]) |
+                                    ({16{select[i][SEL_SECOND]}} & luma_work[4 * i + k]);
       end
     end
 
@@ -144,7 +166,7 @@ module ipr_dc_xform
     logic [63:0] transformed;
 
     assign transformed = {pass_out[8 + n], pass_out[4 + n], pass_out[12 + n], pass_out[n]};
-    assign chroma_next[64 * n +: 64] = chroma_go ? transformed : rd_data[64 * n +: 64];
+    assign chroma_next[64 * n +: 64] = select[2 + n][SEL_CHROMA] ? transformed : s1_levels[64 * n +: 64];
   end
 
   ipr_gated_bank #(

@@ -17,7 +17,8 @@ module ipr_inter_buf (
 
   // Blocks in arrival order. The block taken in cycle t is in samples in
   // cycle t + 2.
-  output logic         avail,
+  output logic         avail_hold,
+  output logic         avail_take,
   input  logic         take,
   output logic [127:0] samples
 );
@@ -38,10 +39,15 @@ module ipr_inter_buf (
   logic [6:0]   read_address;
   logic         read_enable;
   logic [6:0]   count;
-  logic [6:0]   count_next;
+  logic [6:0]   count_kept;
 
   assign transfer   = inter_valid && inter_ready;
-  assign count_next = count + 7'(write_enable) - 7'(take);
+  assign count_kept = count + 7'(write_enable);
+
+  // A block is there in the next cycle, without or with a take in this one.
+  // The take comes late in the cycle, so both are ready before it.
+  assign avail_hold = count_kept != 7'd0;
+  assign avail_take = count_kept > 7'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -66,9 +72,9 @@ module ipr_inter_buf (
         read_address <= read_address == 7'(ENTRIES - 1) ? 7'd0 : read_address + 7'd1;
       end
 
-      count       <= count_next;
-      read_enable <= count_next != 7'd0;
-      inter_ready <= 8'(count) + 8'(write_enable) <= 8'(ENTRIES - 2);
+      count       <= take ? count_kept - 7'd1 : count_kept;
+      read_enable <= take ? avail_take : avail_hold;
+      inter_ready <= count_kept <= 7'(ENTRIES - 2);
     end
   end
 
@@ -77,8 +83,6 @@ module ipr_inter_buf (
       write_data <= inter_data;
     end
   end
-
-  assign avail = count != 7'd0;
 
   // --------------------------------------------------------------------------
   // Macros

@@ -12,9 +12,12 @@ module ipr_iq
   input  logic                  rst_n,
   input  logic                  scan_en,
 
-  input  logic                  mb_valid,
-  input  mb_desc_t              mb_desc,
-  input  logic                  mb_slot,
+  input  logic                  desc_push,
+  input  logic                  desc_push_slot,
+  input  logic                  desc_push_done,
+  input  mb_desc_t              desc_push_data,
+  input  logic                  desc_done,
+  input  logic                  desc_done_slot,
   output logic                  mb_pop,
 
   output logic                  rd_en,
@@ -24,8 +27,7 @@ module ipr_iq
   input  logic [767:0]          sl4_flat,
   input  logic [1023:0]         sl8_flat,
 
-  input  logic [RF_ENTRY_W:0]   fifo_free,
-  input  logic [RF_ENTRY_W-1:0] fifo_tail,
+  input  logic                  fifo_freed,
   output logic                  alloc_valid,
   output logic                  alloc_four,
   output logic                  alloc_zero,
@@ -36,6 +38,7 @@ module ipr_iq
   output iq_op_e                s1_code,
   output logic                  s1_beat,
   output logic                  s1_field,
+  output logic [127:0]          s1_levels,
   input  logic [255:0]          dc_luma_f,
   input  logic [127:0]          dc_chroma_f,
 
@@ -72,24 +75,90 @@ module ipr_iq
   ipr_iq_seq #(
     .PASSES (PASSES)
   ) u_seq (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .mb_valid    (mb_valid),
-    .mb_desc     (mb_desc),
-    .mb_slot     (mb_slot),
-    .mb_pop      (mb_pop),
-    .rd_en       (rd_en),
-    .rd_addr     (rd_addr),
-    .fifo_free   (fifo_free),
-    .fifo_tail   (fifo_tail),
-    .alloc_valid (alloc_valid),
-    .alloc_four  (alloc_four),
-    .alloc_zero  (alloc_zero),
-    .alloc_block (alloc_block),
-    .op_valid    (i_valid),
-    .op_pass     (i_pass),
-    .op          (i_op)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .desc_push      (desc_push),
+    .desc_push_slot (desc_push_slot),
+    .desc_push_done (desc_push_done),
+    .desc_push_data (desc_push_data),
+    .desc_done      (desc_done),
+    .desc_done_slot (desc_done_slot),
+    .mb_pop         (mb_pop),
+    .rd_en          (rd_en),
+    .rd_addr        (rd_addr),
+    .fifo_freed     (fifo_freed),
+    .alloc_valid    (alloc_valid),
+    .alloc_four     (alloc_four),
+    .alloc_zero     (alloc_zero),
+    .alloc_block    (alloc_block),
+    .op_valid       (i_valid),
+    .op_pass        (i_pass),
+    .op             (i_op)
   );
+
+  // ==========================================================================
+  // Weights and norms of the issued operation
+  // ==========================================================================
+
+  // A slot's weight is one of 24 places in the 4x4 lists (list, field scan,
+  // odd beat) or 32 in the 8x8 lists (list, field scan, beat). The issued
+  // operation carries its choice one-hot, and the weights are registered
+  // with the M stage, so the multiply has a cycle of its own.
+  logic [3:0]  order4;
+  logic [15:0] order8;
+
+  always_comb begin
+    order4 = '0;
+    order8 = '0;
+    for (int m = 0; m < 6; m++) order4 |= i_op.choice4[4 * m +: 4];
+    for (int m = 0; m < 2; m++) order8 |= i_op.choice8[16 * m +: 16];
+  end
+
+  // normAdjust of each position class at the operation's qP % 6
+  logic [5:0] norm4_class [3];
+  logic [5:0] norm8_class [6];
+
+  for (genvar c = 0; c < 3; c++) begin : g_norm4
+    assign norm4_class[c] = 6'(NORM4[i_op.qm][c]);
+  end
+
+  for (genvar c = 0; c < 6; c++) begin : g_norm8
+    assign norm8_class[c] = NORM8[i_op.qm][c];
+  end
+
+  logic [7:0] m_weight [8];
+  logic [5:0] m_norm   [8];
+
+  for (genvar k = 0; k < 8; k++) begin : g_weight
+    logic [7:0] weight;
+    logic [5:0] norm;
+
+    always_comb begin
+      weight = '0;
+      norm   = '0;
+      for (int v = 0; v < 4; v++) begin
+        int pos;
+        pos = (v >= 2) ? int'(SCAN4_FIELD[8 * (v % 2) + k]) : int'(SCAN4_FRAME[8 * (v % 2) + k]);
+        for (int m = 0; m < 6; m++) begin
+          weight |= {8{i_op.choice4[4 * m + v]}} & sl4_flat[128 * m + 8 * pos +: 8];
+        end
+        norm |= {6{order4[v]}} & norm4_class[class4(pos)];
+      end
+      for (int v = 0; v < 16; v++) begin
+        int pos;
+        pos = (v >= 8) ? int'(SCAN8_FIELD[8 * (v % 8) + k]) : int'(SCAN8_FRAME[8 * (v % 8) + k]);
+        for (int m = 0; m < 2; m++) begin
+          weight |= {8{i_op.choice8[16 * m + v]}} & sl8_flat[512 * m + 8 * pos +: 8];
+        end
+        norm |= {6{order8[v]}} & norm8_class[class8(pos)];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      m_weight[k] <= weight;
+      m_norm[k]   <= norm;
+    end
+  end
 
   // ==========================================================================
   // M stage, level scale per slot
@@ -97,7 +166,10 @@ module ipr_iq
 
   logic   m_valid;
   logic   m_pass;
+  // The weight choices and qP % 6 have been used in the I stage
+  /* verilator lint_off UNUSEDSIGNAL */
   iq_op_t m_op;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -112,132 +184,23 @@ module ipr_iq
     m_op   <= i_op;
   end
 
-  // Lists of the operation
-  logic [127:0] list4;
-  logic [511:0] list8;
+  // ==========================================================================
+  // Scale and level of each slot
+  // ==========================================================================
 
-  assign list4 = sl4_flat[m_op.list * 128 +: 128];
-  assign list8 = sl8_flat[m_op.list[0] * 512 +: 512];
-
-  logic [3:0] q6_low;
-  logic [2:0] qm_low;
-  logic [3:0] q6_high;
-  logic [2:0] qm_high;
-
-  assign q6_low  = qp_div6(m_op.qp_lo);
-  assign qm_low  = qp_mod6(m_op.qp_lo);
-  assign q6_high = qp_div6(m_op.qp_hi);
-  assign qm_high = qp_mod6(m_op.qp_hi);
-
+  // The read data of an operation is valid in its M stage, so each slot
+  // registers its level together with its scale, in a bank of its own that
+  // sits by its lane. Slot 0 of the first beat of an intra 16x16 or chroma
+  // AC block takes the block's transformed DC instead, chosen while the
+  // macro reads.
+  logic         dc_slot;
+  logic [15:0]  dc_next;
   logic [13:0]  scale_q [8];
   logic [3:0]   shift_q [8];
   logic         round_q [8];
-  logic [151:0] scale_next;
-  logic [151:0] scale_bank;
+  logic [127:0] levels;
 
-  ipr_gated_bank #(
-    .WIDTH (152)
-  ) u_scale (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .en      (m_valid && !m_pass && uses_lanes(m_op.code)),
-    .d       (scale_next),
-    .q       (scale_bank)
-  );
-
-  for (genvar k = 0; k < 8; k++) begin : g_scale
-    logic [3:0]  q6;
-    logic [2:0]  qm;
-    logic [7:0]  weight4;
-    logic [1:0]  class4_index;
-    logic [7:0]  weight8;
-    logic [2:0]  class8_index;
-    logic [7:0]  weight;
-    logic [5:0]  norm;
-    logic [3:0]  base;
-    logic        round_en;
-    logic        unit;
-
-    assign q6 = (k < 4) ? q6_low : q6_high;
-    assign qm = (k < 4) ? qm_low : qm_high;
-
-    // 4x4 weight at scan index 8 * beat + k
-    always_comb begin
-      weight4      = list4[8 * int'(SCAN4_FRAME[k]) +: 8];
-      class4_index = 2'(class4(int'(SCAN4_FRAME[k])));
-      case ({m_op.field, m_op.beat[0]})
-        2'b01: begin
-          weight4      = list4[8 * int'(SCAN4_FRAME[8 + k]) +: 8];
-          class4_index = 2'(class4(int'(SCAN4_FRAME[8 + k])));
-        end
-        2'b10: begin
-          weight4      = list4[8 * int'(SCAN4_FIELD[k]) +: 8];
-          class4_index = 2'(class4(int'(SCAN4_FIELD[k])));
-        end
-        2'b11: begin
-          weight4      = list4[8 * int'(SCAN4_FIELD[8 + k]) +: 8];
-          class4_index = 2'(class4(int'(SCAN4_FIELD[8 + k])));
-        end
-        default: ;
-      endcase
-    end
-
-    // 8x8 weight at scan index 8 * beat + k
-    always_comb begin
-      weight8      = '0;
-      class8_index = '0;
-      for (int h = 0; h < 8; h++) begin
-        if (m_op.beat == 3'(h)) begin
-          if (m_op.field) begin
-            weight8      = list8[8 * int'(SCAN8_FIELD[8 * h + k]) +: 8];
-            class8_index = 3'(class8(int'(SCAN8_FIELD[8 * h + k])));
-          end else begin
-            weight8      = list8[8 * int'(SCAN8_FRAME[8 * h + k]) +: 8];
-            class8_index = 3'(class8(int'(SCAN8_FRAME[8 * h + k])));
-          end
-        end
-      end
-    end
-
-    always_comb begin
-      weight   = weight4;
-      norm     = 6'(NORM4[qm][class4_index]);
-      base     = 4'd4;
-      round_en = 1'b1;
-      unit     = 1'b0;
-      case (m_op.code)
-        OP_AC8: begin
-          weight = weight8;
-          norm   = NORM8[qm][class8_index];
-          base   = 4'd6;
-        end
-        OP_PCM: begin
-          unit = 1'b1;
-        end
-        default: begin
-          // Slot 0 of an intra 16x16 or chroma AC block scales the block's own DC
-          if (k == 0 && m_op.dc_sub && m_op.beat == 3'd0) begin
-            weight   = list4[7:0];
-            norm     = 6'(NORM4[qm][0]);
-            base     = m_op.dc_chroma ? 4'd5 : 4'd6;
-            round_en = !m_op.dc_chroma;
-          end
-        end
-      endcase
-    end
-
-    // A unit scale with shift 4 passes a PCM sample unchanged
-    assign scale_next[19 * k +: 14]     = unit ? 14'd1 : 14'(weight * norm);
-    assign scale_next[19 * k + 14 +: 4] = unit ? 4'd4 : base + 4'd4 - q6;
-    assign scale_next[19 * k + 18]      = unit ? 1'b0 : round_en && (q6 < base);
-    assign scale_q[k]                   = scale_bank[19 * k +: 14];
-    assign shift_q[k]                   = scale_bank[19 * k + 14 +: 4];
-    assign round_q[k]                   = scale_bank[19 * k + 18];
-  end
-
-  // Transformed DC of the block, chosen while the macro reads
-  logic [15:0] dc_next;
-  logic [15:0] dc_f;
+  assign dc_slot = m_valid && !m_pass && m_op.dc_sub && m_op.beat == 3'd0;
 
   always_comb begin
     if (!m_op.dc_coded) begin
@@ -249,8 +212,65 @@ module ipr_iq
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (m_valid && !m_pass && m_op.dc_sub && m_op.beat == 3'd0) dc_f <= dc_next;
+  for (genvar k = 0; k < 8; k++) begin : g_scale
+    logic [13:0] product;
+    logic [3:0]  base;
+    logic        round_en;
+    logic        unit;
+    logic        dc_first;
+    logic        silent;
+    logic [13:0] scale;
+    logic [3:0]  shift;
+    logic        round;
+    logic [15:0] level;
+
+    assign product = 14'(m_weight[k] * m_norm[k]);
+
+    // Slot 0 of an intra 16x16 or chroma AC block scales the block's own DC
+    assign dc_first = k == 0 && m_op.dc_sub && m_op.beat == 3'd0;
+
+    // Uncoded levels get a zero scale, which keeps the lane inputs free of a gate
+    assign silent = !m_op.coded && !dc_first;
+
+    always_comb begin
+      base     = 4'd4;
+      round_en = 1'b1;
+      unit     = 1'b0;
+      case (m_op.code)
+        OP_AC8: base = 4'd6;
+        OP_PCM: unit = 1'b1;
+        default: begin
+          if (dc_first) begin
+            base     = m_op.dc_chroma ? 4'd5 : 4'd6;
+            round_en = !m_op.dc_chroma;
+          end
+        end
+      endcase
+    end
+
+    // A unit scale with shift 4 passes a PCM sample unchanged
+    assign scale = unit ? 14'd1 : (silent ? 14'd0 : product);
+    assign shift = unit ? 4'd4 : base + 4'd4 - m_op.q6;
+    assign round = unit ? 1'b0 : round_en && (m_op.q6 < base);
+    assign level = (k == 0 && dc_slot) ? dc_next : rd_data[16 * k +: 16];
+
+    ipr_gated_bank #(
+      .WIDTH (35)
+    ) u_slot (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .en      (m_valid && !m_pass),
+      .d       ({round, shift, scale, level}),
+      .q       ({round_q[k], shift_q[k], scale_q[k], levels[16 * k +: 16]})
+    );
+
+    // The lanes place the rounding bit at shift - 5
+    always_ff @(posedge clk) begin
+      if (rst_n && m_valid && !m_pass && uses_lanes(m_op.code)) begin
+        assert (!(round && shift < 4'd5))
+          else $error("quantizer rounds with a shift below 5");
+      end
+    end
   end
 
   // ==========================================================================
@@ -262,9 +282,7 @@ module ipr_iq
   iq_op_e                s1_code_q;
   logic [2:0]            s1_beat_q;
   logic                  s1_last;
-  logic                  s1_coded;
   logic                  s1_field_q;
-  logic                  s1_dc_sub;
   logic [RF_ENTRY_W-1:0] s1_entry;
 
   always_ff @(posedge clk) begin
@@ -280,29 +298,20 @@ module ipr_iq
     s1_code_q  <= m_op.code;
     s1_beat_q  <= m_op.beat;
     s1_last    <= m_op.last;
-    s1_coded   <= m_op.coded;
     s1_field_q <= m_op.field;
-    s1_dc_sub  <= m_op.dc_sub;
     s1_entry   <= m_op.entry;
   end
 
-  assign s1_valid = s1_valid_q;
-  assign s1_code  = s1_code_q;
-  assign s1_beat  = s1_beat_q[0];
-  assign s1_field = s1_field_q;
+  assign s1_valid  = s1_valid_q;
+  assign s1_code   = s1_code_q;
+  assign s1_beat   = s1_beat_q[0];
+  assign s1_field  = s1_field_q;
+  assign s1_levels = levels;
 
   logic [15:0] slot_level [8];
 
   for (genvar k = 0; k < 8; k++) begin : g_level
-    always_comb begin
-      if (k == 0 && s1_dc_sub && s1_beat_q == 3'd0) begin
-        slot_level[k] = dc_f;
-      end else if (s1_coded) begin
-        slot_level[k] = rd_data[16 * k +: 16];
-      end else begin
-        slot_level[k] = 16'd0;
-      end
-    end
+    assign slot_level[k] = levels[16 * k +: 16];
   end
 
   // ==========================================================================
@@ -433,7 +442,7 @@ module ipr_iq
       .clk     (clk),
       .scan_en (scan_en),
       .en      (s1_valid_q && s1_code_q == OP_PCM),
-      .d       (rd_data),
+      .d       (levels),
       .q       (samples)
     );
 

@@ -13,11 +13,17 @@ module ipr_iq_lane (
   output logic signed [15:0] result
 );
 
-  // Product
+  // Product, with the rounding bit already in place. A round is only ever
+  // asked for with a shift of 5 or more, so it lands at bit shift - 5 of the
+  // product, and the output needs no adder after the shift. The output takes
+  // product bits 21 and below at most (shift 10), so the product is kept to
+  // 22 bits and wraps above them.
   logic               lane_clk;
-  logic signed [29:0] product;
+  logic signed [21:0] bias;
+  logic signed [21:0] product;
   logic        [3:0]  shift_q;
-  logic               round_q;
+
+  assign bias = round ? 22'(1) << (shift - 4'd5) : '0;
 
   ipr_clock_gate u_gate (
     .clk     (clk),
@@ -27,19 +33,14 @@ module ipr_iq_lane (
   );
 
   always_ff @(posedge lane_clk) begin
-    product <= level * $signed({1'b0, scale});
-    shift_q <= shift;
-    round_q <= round;
+    product <= 22'(level * $signed({1'b0, scale}) + bias);
+    shift_q <= shift + 4'd1;
   end
 
-  // Shift with one guard bit below the result, then round
-  logic signed [35:0] widened;
-  logic signed [16:0] guarded;
-  logic signed [16:0] rounded;
+  // Shift with the guard bit dropped in the same step
+  logic signed [27:0] widened;
 
-  assign widened = 36'(product) <<< 5;
-  assign guarded = 17'(widened >>> shift_q);
-  assign rounded = guarded + 17'(round_q);
-  assign result  = 16'(rounded >>> 1);
+  assign widened = 28'(product) <<< 5;
+  assign result  = 16'(widened >>> shift_q);
 
 endmodule

@@ -8,6 +8,10 @@ package ipr_iq_pkg;
   localparam int RF_DEPTH   = 8;
   localparam int RF_ENTRY_W = $clog2(RF_DEPTH);
 
+  // Transform output before the clamp: bits 15 to 5 of the sum with the
+  // rounding offset, of which bits 15 to 6 are the residual
+  localparam int ROUNDED_W = 11;
+
   // Raster position of each scan index (4y+x, 8y+x)
   localparam logic [3:0] SCAN4_FRAME [16] = '{
     4'd0, 4'd1, 4'd4, 4'd8, 4'd5, 4'd2, 4'd3, 4'd6,
@@ -107,16 +111,57 @@ package ipr_iq_pkg;
     return 3'(qp - base);
   endfunction
 
-  // Macroblock descriptor handed from the coefficient input to the quantizer
+  // Macroblock descriptor handed from the coefficient input to the quantizer.
+  // The quantizer's issue decision reads the per-slot zero flags, which the
+  // coefficient input derives from the header while the levels arrive.
   typedef struct packed {
     logic [2:0]  kind;
     logic        field;
     logic        t8x8;
     logic [25:0] mask;
-    logic [5:0]  qp_y;
-    logic [5:0]  qp_cb;
-    logic [5:0]  qp_cr;
+    logic        need_ldc;
+    logic        need_cdc;
+    logic [23:0] slot_zero;
+    logic [3:0]  q6_y;
+    logic [2:0]  qm_y;
+    logic [3:0]  q6_cb;
+    logic [2:0]  qm_cb;
+    logic [3:0]  q6_cr;
+    logic [2:0]  qm_cr;
   } mb_desc_t;
+
+  // Bit s is set when slot s of the macroblock is an uncoded block that
+  // only takes a FIFO entry
+  function automatic logic [23:0] slot_zero(input logic [2:0] kind, input logic t8x8,
+                                            input logic [25:0] mask);
+    logic [23:0] zero;
+    logic        intra;
+    logic        has_chroma;
+    logic [4:0]  block;
+    logic        luma;
+    logic        t8;
+    logic        coded;
+    logic        dc_sub;
+    logic        dc_coded;
+    intra      = kind == ipr_pkg::KIND_I4X4 || kind == ipr_pkg::KIND_I8X8 || kind == ipr_pkg::KIND_I16;
+    has_chroma = intra || kind == ipr_pkg::KIND_INTER;
+    for (int s = 0; s < 24; s++) begin
+      block    = ipr_pkg::proc_block(kind, 5'(s));
+      luma     = !block[4];
+      t8       = luma && (kind == ipr_pkg::KIND_I8X8 || (kind == ipr_pkg::KIND_INTER && t8x8));
+      dc_sub   = (kind == ipr_pkg::KIND_I16 && luma) || (!luma && has_chroma);
+      dc_coded = luma ? mask[ipr_pkg::CBP_LUMA_DC] : mask[ipr_pkg::CBP_CHROMA_DC];
+      if (!luma) begin
+        coded = mask[ipr_pkg::CBP_CHROMA_AC + 32'(block[2:0])];
+      end else if (t8) begin
+        coded = mask[ipr_pkg::CBP_LUMA + 32'({block[3:2], 2'b00})];
+      end else begin
+        coded = mask[ipr_pkg::CBP_LUMA + 32'(block[3:0])];
+      end
+      zero[s] = kind != ipr_pkg::KIND_PCM && (!has_chroma || (!coded && !(dc_sub && dc_coded)));
+    end
+    return zero;
+  endfunction
 
   // Quantizer operations, one beat of eight levels each
   typedef enum logic [2:0] {
@@ -133,9 +178,10 @@ package ipr_iq_pkg;
     logic                  last;
     logic                  coded;
     logic                  field;
-    logic [2:0]            list;
-    logic [5:0]            qp_lo;
-    logic [5:0]            qp_hi;
+    logic [23:0]           choice4;
+    logic [31:0]           choice8;
+    logic [3:0]            q6;
+    logic [2:0]            qm;
     logic                  dc_sub;
     logic                  dc_coded;
     logic                  dc_chroma;

@@ -22,7 +22,7 @@ module ipr_itx4
 
   output logic                  out_valid,
   output logic [RF_ENTRY_W-1:0] out_entry,
-  output logic [16*RES_W-1:0]   out_data
+  output logic [16*ROUNDED_W-1:0] out_data
 );
 
   // ==========================================================================
@@ -31,10 +31,12 @@ module ipr_itx4
 
   logic        take;
   logic        complete;
+  logic        complete_pcm;
   logic [15:0] level [16];
 
-  assign take     = s2_valid && (s2_code == OP_AC4 || s2_code == OP_PCM);
-  assign complete = take && s2_last && s2_last_pass;
+  assign take         = s2_valid && (s2_code == OP_AC4 || s2_code == OP_PCM);
+  assign complete     = take && s2_last && s2_last_pass;
+  assign complete_pcm = s2_code == OP_PCM;
 
   for (genvar h = 0; h < 2; h++) begin : g_beat
     for (genvar g = 0; g < 2; g++) begin : g_group
@@ -60,72 +62,117 @@ module ipr_itx4
     end
   end
 
+  // ==========================================================================
+  // Pass control
+  // ==========================================================================
+
   logic                  row_go;
-  logic                  row_field;
   logic                  row_pcm;
   logic [RF_ENTRY_W-1:0] row_entry;
+  logic                  col_go;
+  logic [RF_ENTRY_W-1:0] col_entry;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       row_go <= 1'b0;
+      col_go <= 1'b0;
     end else begin
       row_go <= complete;
+      col_go <= row_go;
     end
   end
 
   always_ff @(posedge clk) begin
     if (complete) begin
-      row_field <= s2_field;
-      row_pcm   <= s2_code == OP_PCM;
+      row_pcm   <= complete_pcm;
       row_entry <= s2_entry;
     end
   end
 
-  // Inverse scan, except for PCM samples, which arrive in raster order
-  logic [15:0] d [16];
+  // Pass selects. The input selects have one copy for every two inputs of a
+  // butterfly, the PCM selects one for every butterfly. Each copy sits
+  // behind its own clock gate, so synthesis keeps the copies apart and no
+  // select net spans more than one group.
+  localparam int SEL_FRAME  = 0;
+  localparam int SEL_FIELD  = 1;
+  localparam int SEL_COLUMN = 2;
+  localparam int PCM_ROW    = 0;
+  localparam int PCM_COLUMN = 1;
 
-  for (genvar p = 0; p < 16; p++) begin : g_unscan
-    always_comb begin
-      if (row_pcm) begin
-        d[p] = level[p];
-      end else if (row_field) begin
-        d[p] = level[scan4_index(1, p)];
-      end else begin
-        d[p] = level[scan4_index(0, p)];
-      end
+  logic       select_update;
+  logic [2:0] input_next;
+  logic [1:0] pcm_next;
+  logic [2:0] input_select [4][2];
+  logic [1:0] pcm_select   [4];
+
+  assign select_update          = complete || row_go || col_go;
+  assign input_next[SEL_FRAME]  = complete && !complete_pcm && !s2_field;
+  assign input_next[SEL_FIELD]  = complete && !complete_pcm && s2_field;
+  assign input_next[SEL_COLUMN] = row_go;
+  assign pcm_next[PCM_ROW]      = complete && complete_pcm;
+  assign pcm_next[PCM_COLUMN]   = row_go && row_pcm;
+
+  for (genvar i = 0; i < 4; i++) begin : g_select
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      ipr_gated_bank #(
+        .WIDTH (3)
+      ) u_input (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .en      (select_update),
+        .d       (input_next),
+        .q       (input_select[i][h])
+      );
     end
+
+    ipr_gated_bank #(
+      .WIDTH (2)
+    ) u_pcm (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .en      (select_update),
+      .d       (pcm_next),
+      .q       (pcm_select[i])
+    );
   end
 
   // ==========================================================================
   // Butterflies, rows then columns
   // ==========================================================================
 
-  logic [15:0]           f_q [16];
-  logic                  col_go;
-  logic                  col_pcm;
-  logic [RF_ENTRY_W-1:0] col_entry;
-  logic [15:0]           butterfly_in  [4][4];
-  logic [15:0]           butterfly_out [4][4];
+  // The row pass reads the levels in inverse scan order, the column pass the
+  // row results. PCM samples arrive in raster order and skip both passes.
+  logic [15:0] f_q           [16];
+  logic [15:0] butterfly_in  [4][4];
+  logic [15:0] butterfly_out [4][4];
 
+  // Each output is one sum of the four inputs, wrapping at 16 bits. The
+  // column pass adds the rounding offset 32.
   for (genvar i = 0; i < 4; i++) begin : g_butterfly
-    logic [15:0] e0;
-    logic [15:0] e1;
-    logic [15:0] e2;
-    logic [15:0] e3;
+    logic [15:0] offset;
+    logic [15:0] a;
+    logic [15:0] b;
+    logic [15:0] c;
+    logic [15:0] d;
 
     for (genvar k = 0; k < 4; k++) begin : g_input
-      assign butterfly_in[i][k] = col_go ? f_q[4 * k + i] : d[4 * i + k];
+      localparam int H = k / 2;
+
+      assign butterfly_in[i][k] = ({16{input_select[i][H][SEL_FRAME]}}  & level[scan4_index(0, 4 * i + k)]) |
+                                  ({16{input_select[i][H][SEL_FIELD]}}  & level[scan4_index(1, 4 * i + k)]) |
+                                  ({16{input_select[i][H][SEL_COLUMN]}} & f_q[4 * k + i]);
     end
 
-    assign e0 = butterfly_in[i][0] + butterfly_in[i][2];
-    assign e1 = butterfly_in[i][0] - butterfly_in[i][2];
-    assign e2 = 16'($signed(butterfly_in[i][1]) >>> 1) - butterfly_in[i][3];
-    assign e3 = butterfly_in[i][1] + 16'($signed(butterfly_in[i][3]) >>> 1);
+    assign offset = {10'd0, input_select[i][0][SEL_COLUMN], 5'd0};
+    assign a      = butterfly_in[i][0];
+    assign b      = butterfly_in[i][1];
+    assign c      = butterfly_in[i][2];
+    assign d      = butterfly_in[i][3];
 
-    assign butterfly_out[i][0] = e0 + e3;
-    assign butterfly_out[i][1] = e1 + e2;
-    assign butterfly_out[i][2] = e1 - e2;
-    assign butterfly_out[i][3] = e0 - e3;
+    assign butterfly_out[i][0] = a + c + b + 16'($signed(d) >>> 1) + offset;
+    assign butterfly_out[i][1] = a - c + 16'($signed(b) >>> 1) - d + offset;
+    assign butterfly_out[i][2] = a - c - 16'($signed(b) >>> 1) + d + offset;
+    assign butterfly_out[i][3] = a + c - b - 16'($signed(d) >>> 1) + offset;
   end
 
   logic [255:0] f_next;
@@ -133,57 +180,61 @@ module ipr_itx4
 
   for (genvar i = 0; i < 4; i++) begin : g_f
     for (genvar k = 0; k < 4; k++) begin : g_value
-      assign f_next[16 * (4 * i + k) +: 16] = row_pcm ? d[4 * i + k] : butterfly_out[i][k];
+      assign f_next[16 * (4 * i + k) +: 16] = pcm_select[i][PCM_ROW] ? level[4 * i + k] : butterfly_out[i][k];
       assign f_q[4 * i + k]                 = f_bank[16 * (4 * i + k) +: 16];
     end
   end
 
   ipr_gated_bank #(
-    .WIDTH (256 + 1 + RF_ENTRY_W)
+    .WIDTH (256 + RF_ENTRY_W)
   ) u_f (
     .clk     (clk),
     .scan_en (scan_en),
     .en      (row_go),
-    .d       ({row_entry, row_pcm, f_next}),
-    .q       ({col_entry, col_pcm, f_bank})
+    .d       ({row_entry, f_next}),
+    .q       ({col_entry, f_bank})
   );
+
+  // ==========================================================================
+  // Output register
+  // ==========================================================================
+
+  // Butterfly x of the column pass holds column x, so sample (x, y) is
+  // output y of butterfly x. Each column has its own output bank next to
+  // its butterfly. The residual FIFO applies the clamp, and a PCM sample is
+  // placed so that it passes the clamp unchanged.
+  for (genvar x = 0; x < 4; x++) begin : g_out_col
+    logic [4*ROUNDED_W-1:0] next;
+    logic [4*ROUNDED_W-1:0] stored;
+
+    for (genvar y = 0; y < 4; y++) begin : g_out_row
+      assign next[ROUNDED_W * y +: ROUNDED_W] = pcm_select[x][PCM_COLUMN] ? {f_q[4 * y + x][RES_W-1:0], 1'b0}
+                                                                          : butterfly_out[x][y][15:5];
+      assign out_data[ROUNDED_W * (4 * y + x) +: ROUNDED_W] = stored[ROUNDED_W * y +: ROUNDED_W];
+    end
+
+    ipr_gated_bank #(
+      .WIDTH (4 * ROUNDED_W)
+    ) u_out (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .en      (col_go),
+      .d       (next),
+      .q       (stored)
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (col_go) out_entry <= col_entry;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      col_go <= 1'b0;
+      out_valid <= 1'b0;
     end else begin
-      col_go <= row_go;
+      out_valid <= col_go;
     end
   end
-
-  // ==========================================================================
-  // Rounding and clamp
-  // ==========================================================================
-
-  // Butterfly j of the column pass holds column j, so sample (x, y) is output y of butterfly x
-  for (genvar y = 0; y < 4; y++) begin : g_out_row
-    for (genvar x = 0; x < 4; x++) begin : g_out_col
-      logic signed [16:0] rounded;
-      logic signed [10:0] sample;
-
-      // Clamp 512 to 511, which reconstructs the same clipped sample. (h + 32) >> 6 reaches 512 only for h >= 32736.
-      assign rounded = $signed({butterfly_out[x][y][15], butterfly_out[x][y]}) + 17'sd32;
-      assign sample  = 11'(rounded >>> 6);
-
-      always_comb begin
-        if (col_pcm) begin
-          out_data[RES_W * (4 * y + x) +: RES_W] = f_q[4 * y + x][RES_W-1:0];
-        end else if (sample > 11'sd511) begin
-          out_data[RES_W * (4 * y + x) +: RES_W] = 10'sd511;
-        end else begin
-          out_data[RES_W * (4 * y + x) +: RES_W] = sample[RES_W-1:0];
-        end
-      end
-    end
-  end
-
-  assign out_valid = col_go;
-  assign out_entry = col_entry;
 
   always_ff @(posedge clk) begin
     if (rst_n) begin

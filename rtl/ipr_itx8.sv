@@ -23,40 +23,49 @@ module ipr_itx8
   output logic                  out_valid,
   input  logic                  out_take,
   output logic [RF_ENTRY_W-1:0] out_entry,
-  output logic [16*RES_W-1:0]   out_data
+  output logic [16*ROUNDED_W-1:0] out_data
 );
 
-  // One-dimensional 8-point inverse transform, wrapping at 16 bits
-  function automatic logic [127:0] transform8(input logic [127:0] x);
+  // One-dimensional 8-point inverse transform, wrapping at 16 bits, in two
+  // halves with a register between them. The sums of each e are paired so
+  // that no e takes more than two adders in a row. The column pass adds the
+  // rounding offset 32 to e0 and e2, which every output takes once.
+  function automatic logic [127:0] transform8_front(input logic [127:0] x, input logic round);
     logic signed [15:0] d [8];
     logic signed [15:0] e [8];
-    logic signed [15:0] f [8];
+    logic signed [15:0] offset;
     logic        [127:0] y;
     for (int n = 0; n < 8; n++) d[n] = x[16 * n +: 16];
-    e[0] = d[0] + d[4];
-    e[1] = -d[3] + d[5] - d[7] - (d[7] >>> 1);
-    e[2] = d[0] - d[4];
-    e[3] = d[1] + d[7] - d[3] - (d[3] >>> 1);
+    offset = {10'd0, round, 5'd0};
+    e[0] = d[0] + d[4] + offset;
+    e[1] = (d[5] - d[3]) - (d[7] + (d[7] >>> 1));
+    e[2] = d[0] - d[4] + offset;
+    e[3] = (d[1] + d[7]) - (d[3] + (d[3] >>> 1));
     e[4] = (d[2] >>> 1) - d[6];
-    e[5] = -d[1] + d[7] + d[5] + (d[5] >>> 1);
+    e[5] = (d[7] - d[1]) + (d[5] + (d[5] >>> 1));
     e[6] = d[2] + (d[6] >>> 1);
-    e[7] = d[3] + d[5] + d[1] + (d[1] >>> 1);
-    f[0] = e[0] + e[6];
-    f[1] = e[1] + (e[7] >>> 2);
-    f[2] = e[2] + e[4];
-    f[3] = e[3] + (e[5] >>> 2);
-    f[4] = e[2] - e[4];
-    f[5] = (e[3] >>> 2) - e[5];
-    f[6] = e[0] - e[6];
-    f[7] = e[7] - (e[1] >>> 2);
-    y[16 * 0 +: 16] = f[0] + f[7];
-    y[16 * 1 +: 16] = f[2] + f[5];
-    y[16 * 2 +: 16] = f[4] + f[3];
-    y[16 * 3 +: 16] = f[6] + f[1];
-    y[16 * 4 +: 16] = f[6] - f[1];
-    y[16 * 5 +: 16] = f[4] - f[3];
-    y[16 * 6 +: 16] = f[2] - f[5];
-    y[16 * 7 +: 16] = f[0] - f[7];
+    e[7] = (d[3] + d[5]) + (d[1] + (d[1] >>> 1));
+    for (int n = 0; n < 8; n++) y[16 * n +: 16] = e[n];
+    return y;
+  endfunction
+
+  // The back half writes each output as one sum of four e terms, f0 + f7 =
+  // e0 + e6 + e7 - (e1 >> 2) and so on, which wraps exactly as the f sums
+  // do and needs a single carry chain.
+  function automatic logic [127:0] transform8_back(input logic [127:0] x);
+    logic signed [15:0] e [8];
+    logic signed [15:0] q [8];
+    logic        [127:0] y;
+    for (int n = 0; n < 8; n++) e[n] = x[16 * n +: 16];
+    for (int n = 0; n < 8; n++) q[n] = e[n] >>> 2;
+    y[16 * 0 +: 16] = e[0] + e[6] + e[7] - q[1];
+    y[16 * 1 +: 16] = e[2] + e[4] + q[3] - e[5];
+    y[16 * 2 +: 16] = e[2] - e[4] + e[3] + q[5];
+    y[16 * 3 +: 16] = e[0] - e[6] + e[1] + q[7];
+    y[16 * 4 +: 16] = e[0] - e[6] - e[1] - q[7];
+    y[16 * 5 +: 16] = e[2] - e[4] - e[3] - q[5];
+    y[16 * 6 +: 16] = e[2] + e[4] - q[3] + e[5];
+    y[16 * 7 +: 16] = e[0] + e[6] - e[7] + q[1];
     return y;
   endfunction
 
@@ -96,55 +105,155 @@ module ipr_itx8
   end
 
   // ==========================================================================
-  // Row stage, two rows a cycle
+  // Schedule of the shared butterflies
   // ==========================================================================
 
-  logic [127:0]          butterfly_out [2];
+  // The front half takes row pairs 0 to 3, then, one cycle after the back
+  // half has written the last row pair, column pairs 0 to 3. The back half
+  // follows the front half one cycle later.
   logic                  row_active;
   logic [1:0]            row_step;
   logic                  row_field;
   logic [RF_ENTRY_W-1:0] row_entry;
+  logic                  col_active;
+  logic [1:0]            col_step;
+  logic                  row_write;
+  logic [1:0]            row_write_pair;
+  logic                  col_write;
+  logic [1:0]            col_write_pair;
+  logic                  row_active_next;
+  logic [1:0]            row_step_next;
+  logic                  row_field_next;
+  logic                  col_active_next;
+  logic [1:0]            col_step_next;
+  logic                  col_start;
+
+  assign col_start      = row_write && row_write_pair == 2'd3;
+  assign row_field_next = complete ? s2_field : row_field;
+
+  always_comb begin
+    row_active_next = row_active;
+    row_step_next   = row_step;
+    col_active_next = col_active;
+    col_step_next   = col_step;
+    if (complete) begin
+      row_active_next = 1'b1;
+      row_step_next   = 2'd0;
+    end else if (row_active) begin
+      row_step_next = row_step + 2'd1;
+      if (row_step == 2'd3) row_active_next = 1'b0;
+    end
+    if (col_start) begin
+      col_active_next = 1'b1;
+      col_step_next   = 2'd0;
+    end else if (col_active) begin
+      col_step_next = col_step + 2'd1;
+      if (col_step == 2'd3) col_active_next = 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      row_active <= 1'b0;
-      row_step   <= 2'd0;
+      row_active     <= 1'b0;
+      row_step       <= 2'd0;
+      col_active     <= 1'b0;
+      col_step       <= 2'd0;
+      row_write      <= 1'b0;
+      row_write_pair <= 2'd0;
+      col_write      <= 1'b0;
+      col_write_pair <= 2'd0;
     end else begin
-      if (complete) begin
-        row_active <= 1'b1;
-        row_step   <= 2'd0;
-      end else if (row_active) begin
-        row_step <= row_step + 2'd1;
-        if (row_step == 2'd3) row_active <= 1'b0;
-      end
+      row_active     <= row_active_next;
+      row_step       <= row_step_next;
+      col_active     <= col_active_next;
+      col_step       <= col_step_next;
+      row_write      <= row_active;
+      row_write_pair <= row_step;
+      col_write      <= col_active;
+      col_write_pair <= col_step;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (complete) begin
-      row_field <= s2_field;
-      row_entry <= s2_entry;
-    end
+    row_field <= row_field_next;
+    if (complete) row_entry <= s2_entry;
   end
 
-  logic [127:0] row_in  [2];
+  // Front-half input selects, one-hot: frame row pair, field row pair, column
+  // pair, and a column flag for the rounding offset. Each input keeps its
+  // own copy behind its own clock gate, so synthesis keeps the copies apart
+  // and no select net spans more than one input.
+  localparam int GROUPS = 16;
 
-  for (genvar t = 0; t < 2; t++) begin : g_row
-    for (genvar c = 0; c < 8; c++) begin : g_column
-      always_comb begin
-        row_in[t][16 * c +: 16] = '0;
-        for (int i = 0; i < 4; i++) begin
-          if (row_step == 2'(i)) begin
-            row_in[t][16 * c +: 16] = row_field ? level[scan8_index(1, 8 * (2 * i + t) + c)]
-                                                : level[scan8_index(0, 8 * (2 * i + t) + c)];
-          end
-        end
-      end
-    end
+  logic [12:0] select_next;
+  logic [12:0] select [GROUPS];
+
+  for (genvar i = 0; i < 4; i++) begin : g_select_next
+    assign select_next[i]     = row_active_next && !row_field_next && row_step_next == 2'(i);
+    assign select_next[4 + i] = row_active_next && row_field_next && row_step_next == 2'(i);
+    assign select_next[8 + i] = col_active_next && col_step_next == 2'(i);
   end
+
+  assign select_next[12] = col_active_next;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_select
+    ipr_gated_bank #(
+      .WIDTH (13)
+    ) u_select (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .en      (complete || row_active || row_write || col_active),
+      .d       (select_next),
+      .q       (select[g])
+    );
+  end
+
+  // ==========================================================================
+  // Front half, two rows or two columns a cycle
+  // ==========================================================================
 
   // Transposition buffer, row pairs
   logic [127:0] rows [8];
+  logic [127:0] front_in [2];
+  logic [255:0] front_next;
+  logic [255:0] front_q;
+
+  for (genvar t = 0; t < 2; t++) begin : g_front
+    for (genvar c = 0; c < 8; c++) begin : g_input
+      localparam int G = 8 * t + c;
+
+      always_comb begin
+        front_in[t][16 * c +: 16] = '0;
+        for (int i = 0; i < 4; i++) begin
+          front_in[t][16 * c +: 16] |= {16{select[G][i]}}     & level[scan8_index(0, 8 * (2 * i + t) + c)];
+          front_in[t][16 * c +: 16] |= {16{select[G][4 + i]}} & level[scan8_index(1, 8 * (2 * i + t) + c)];
+          front_in[t][16 * c +: 16] |= {16{select[G][8 + i]}} & rows[c][16 * (2 * i + t) +: 16];
+        end
+      end
+    end
+
+    assign front_next[128 * t +: 128] = transform8_front(front_in[t], select[8 * t][12]);
+  end
+
+  ipr_gated_bank #(
+    .WIDTH (256)
+  ) u_front (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .en      (row_active || col_active),
+    .d       (front_next),
+    .q       (front_q)
+  );
+
+  // ==========================================================================
+  // Back half, into the transposition buffer or the results
+  // ==========================================================================
+
+  logic [127:0] back_out [2];
+
+  for (genvar t = 0; t < 2; t++) begin : g_back
+    assign back_out[t] = transform8_back(front_q[128 * t +: 128]);
+  end
 
   for (genvar i = 0; i < 4; i++) begin : g_pair
     ipr_gated_bank #(
@@ -152,82 +261,32 @@ module ipr_itx8
     ) u_rows (
       .clk     (clk),
       .scan_en (scan_en),
-      .en      (row_active && row_step == 2'(i)),
-      .d       ({butterfly_out[1], butterfly_out[0]}),
+      .en      (row_write && row_write_pair == 2'(i)),
+      .d       ({back_out[1], back_out[0]}),
       .q       ({rows[2 * i + 1], rows[2 * i]})
     );
   end
 
-  // ==========================================================================
-  // Column stage, two columns a cycle
-  // ==========================================================================
-
-  logic                  col_active;
-  logic [1:0]            col_step;
-  logic [RF_ENTRY_W-1:0] col_entry;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      col_active <= 1'b0;
-      col_step   <= 2'd0;
-    end else begin
-      if (row_active && row_step == 2'd3) begin
-        col_active <= 1'b1;
-        col_step   <= 2'd0;
-      end else if (col_active) begin
-        col_step <= col_step + 2'd1;
-        if (col_step == 2'd3) col_active <= 1'b0;
-      end
-    end
-  end
-
-  logic [127:0] col_in  [2];
-
-  for (genvar t = 0; t < 2; t++) begin : g_col
-    for (genvar r = 0; r < 8; r++) begin : g_row_select
-      always_comb begin
-        col_in[t][16 * r +: 16] = '0;
-        for (int i = 0; i < 4; i++) begin
-          if (col_step == 2'(i)) col_in[t][16 * r +: 16] = rows[r][16 * (2 * i + t) +: 16];
-        end
-      end
-    end
-  end
-
-  // ==========================================================================
-  // Butterflies, shared by the row and column stages
-  // ==========================================================================
-
-  // The issue order keeps an 8x8 block's rows from starting before the previous block's columns end
-  for (genvar t = 0; t < 2; t++) begin : g_butterfly
-    assign butterfly_out[t] = transform8(col_active ? col_in[t] : row_in[t]);
-  end
-
-  // Rounded residuals by column pair, clamped to 511 as in the 4x4 path
-  logic [RES_W-1:0] result [8][8];
+  // Rounded residuals by column pair, clamped by the residual FIFO
+  logic [ROUNDED_W-1:0] result [8][8];
 
   for (genvar i = 0; i < 4; i++) begin : g_result
-    logic [16*RES_W-1:0] next;
-    logic [16*RES_W-1:0] stored;
+    logic [16*ROUNDED_W-1:0] next;
+    logic [16*ROUNDED_W-1:0] stored;
 
     for (genvar t = 0; t < 2; t++) begin : g_side
       for (genvar r = 0; r < 8; r++) begin : g_sample
-        logic signed [16:0] rounded;
-        logic signed [10:0] sample;
-
-        assign rounded = $signed({butterfly_out[t][16 * r + 15], butterfly_out[t][16 * r +: 16]}) + 17'sd32;
-        assign sample  = 11'(rounded >>> 6);
-        assign next[RES_W * (8 * t + r) +: RES_W] = (sample > 11'sd511) ? 10'sd511 : sample[RES_W-1:0];
-        assign result[r][2 * i + t]               = stored[RES_W * (8 * t + r) +: RES_W];
+        assign next[ROUNDED_W * (8 * t + r) +: ROUNDED_W] = back_out[t][16 * r + 5 +: ROUNDED_W];
+        assign result[r][2 * i + t]                       = stored[ROUNDED_W * (8 * t + r) +: ROUNDED_W];
       end
     end
 
     ipr_gated_bank #(
-      .WIDTH (16 * RES_W)
+      .WIDTH (16 * ROUNDED_W)
     ) u_result (
       .clk     (clk),
       .scan_en (scan_en),
-      .en      (col_active && col_step == 2'(i)),
+      .en      (col_write && col_write_pair == 2'(i)),
       .d       (next),
       .q       (stored)
     );
@@ -242,18 +301,22 @@ module ipr_itx8
   logic [3:0]            ready;
   logic [RF_ENTRY_W-1:0] out_base;
   logic [1:0]            quadrant;
+  logic                  result_start;
+
+  // The first result write of a block takes over the output
+  assign result_start = col_write && col_write_pair == 2'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending <= 4'b0000;
       ready   <= 4'b0000;
     end else begin
-      if (row_active && row_step == 2'd3) begin
+      if (result_start) begin
         pending <= 4'b1111;
         ready   <= 4'b0000;
       end else begin
-        if (col_active && col_step == 2'd1) ready <= ready | 4'b0101;
-        if (col_active && col_step == 2'd3) ready <= ready | 4'b1010;
+        if (col_write && col_write_pair == 2'd1) ready <= ready | 4'b0101;
+        if (col_write && col_write_pair == 2'd3) ready <= ready | 4'b1010;
         if (out_valid && out_take) begin
           pending[quadrant] <= 1'b0;
         end
@@ -262,10 +325,8 @@ module ipr_itx8
   end
 
   always_ff @(posedge clk) begin
-    if (row_active && row_step == 2'd3) col_entry <= row_entry;
+    if (result_start) out_base <= row_entry;
   end
-
-  assign out_base = col_entry;
 
   always_comb begin
     quadrant = 2'd0;
@@ -280,7 +341,7 @@ module ipr_itx8
 
   for (genvar y = 0; y < 4; y++) begin : g_out_row
     for (genvar x = 0; x < 4; x++) begin : g_out_col
-      assign out_data[RES_W * (4 * y + x) +: RES_W] = result[4 * quadrant[1] + y][4 * quadrant[0] + x];
+      assign out_data[ROUNDED_W * (4 * y + x) +: ROUNDED_W] = result[4 * quadrant[1] + y][4 * quadrant[0] + x];
     end
   end
 
@@ -305,11 +366,11 @@ module ipr_itx8
     if (rst_n) begin
       assert (!(complete && row_active))
         else $error("8x8 block completed during the row stage");
-      assert (!(complete && col_active && col_step != 2'd3))
+      assert (!(complete && (col_start || (col_active && col_step != 2'd3))))
         else $error("8x8 rows would start during the previous columns");
       assert (!(take && row_active && overwrite_early))
         else $error("8x8 input overwritten before its row was read");
-      assert (!(row_active && row_step == 2'd3 && (pending & ~(out_valid && out_take ? 4'(1) << quadrant : 4'd0)) != 4'd0))
+      assert (!(result_start && (pending & ~(out_valid && out_take ? 4'(1) << quadrant : 4'd0)) != 4'd0))
         else $error("8x8 output overwritten before it left");
     end
   end

@@ -39,8 +39,10 @@ module ipr_neighbor
   output logic       setup_av_above,
   output logic       setup_av_corner,
 
+  input  logic       candidate_ready,
   input  logic       issue,
   input  logic [4:0] issue_block,
+  input  logic [4:0] field_block,
 
   // N stage
   output logic       blk_valid,
@@ -125,17 +127,25 @@ module ipr_neighbor
   remap_t mb;
   remap_t mb_next;
 
-  logic start_field;
-  logic start_bottom;
-  logic frame_bottom;
-  logic field_top;
-  logic left_field;
+  // The MBAFF case and the left availability of the queue head, copied in
+  // every cycle. A start comes only after the head has stayed for a cycle,
+  // so these flops drive the wide remap selects instead of the queue's read
+  // mux.
+  logic       start_field;
+  logic       start_bottom;
+  logic       frame_bottom;
+  logic       field_top;
+  logic       left_field;
+  logic [1:0] av_left_pair;
 
-  assign start_field  = mb_info.mbaff && mb_info.field;
-  assign start_bottom = mb_info.mbaff && mb_info.bottom;
-  assign frame_bottom = !start_field && start_bottom;
-  assign field_top    = start_field && !start_bottom;
-  assign left_field   = mb_info.mbaff && mb_info.left_field;
+  always_ff @(posedge clk) begin
+    start_field  <= mb_info.mbaff && mb_info.field;
+    start_bottom <= mb_info.mbaff && mb_info.bottom;
+    frame_bottom <= mb_info.mbaff && !mb_info.field && mb_info.bottom;
+    field_top    <= mb_info.mbaff && mb_info.field && !mb_info.bottom;
+    left_field   <= mb_info.mbaff && mb_info.left_field;
+    av_left_pair <= mb_info.avail[AV_LEFT_BOTTOM:AV_LEFT_TOP];
+  end
 
   logic [31:0][7:0]      pair_y;
   logic [1:0][15:0][7:0] pair_c;
@@ -181,15 +191,13 @@ module ipr_neighbor
     for (int line = 0; line < 16; line++) begin
       row5            = luma_row(start_field, start_bottom, 4'(line));
       left_y[line]    = pair_y[row5];
-      av_rows_y[line] = (left_field ? row5[0] : row5[4]) ? mb_info.avail[AV_LEFT_BOTTOM]
-                                                         : mb_info.avail[AV_LEFT_TOP];
+      av_rows_y[line] = (left_field ? row5[0] : row5[4]) ? av_left_pair[1] : av_left_pair[0];
     end
     for (int line = 0; line < 8; line++) begin
       row4            = chroma_row(start_field, start_bottom, 3'(line));
       left_c[0][line] = pair_c[0][row4];
       left_c[1][line] = pair_c[1][row4];
-      av_rows_c[line] = (left_field ? row4[0] : row4[3]) ? mb_info.avail[AV_LEFT_BOTTOM]
-                                                         : mb_info.avail[AV_LEFT_TOP];
+      av_rows_c[line] = (left_field ? row4[0] : row4[3]) ? av_left_pair[1] : av_left_pair[0];
     end
   end
 
@@ -309,6 +317,16 @@ module ipr_neighbor
   assign kind_8x8   = mb.kind == KIND_I8X8;
   assign kind_intra = mb.kind == KIND_I4X4 || mb.kind == KIND_I8X8 || mb.kind == KIND_I16;
 
+  // The block fields and the N-stage load decode their own copy of the
+  // candidate, off the sample select's fanout
+  logic       field_luma;
+  logic [1:0] field_x;
+  logic [1:0] field_y;
+
+  assign field_luma = !field_block[4];
+  assign field_x    = {field_block[2], field_block[0]};
+  assign field_y    = {field_block[3], field_block[1]};
+
   logic [7:0][7:0]  pick_left;
   logic [15:0][7:0] pick_above;
   logic [7:0]       pick_corner;
@@ -424,7 +442,9 @@ module ipr_neighbor
 
   // N-stage registers. Quadrants 1 to 3 of an 8x8 block keep the samples
   // that quadrant 0 selected, since quadrant 0 overwrites the edges that
-  // they would read.
+  // they would read. The registers load the candidate whenever it is ready
+  // to issue, rather than on the issue itself, which comes late in the
+  // cycle. The last load before the predictor reads them is the issue's.
   typedef struct packed {
     logic [7:0][7:0]  left;
     logic [15:0][7:0] above;
@@ -440,7 +460,7 @@ module ipr_neighbor
   logic     hold_load;
 
   assign picked    = '{pick_left, pick_above, pick_corner, pick_av_left, pick_av_above, pick_av_right, pick_av_corner};
-  assign hold_load = issue && kind_intra && !(luma && kind_8x8 && issue_block[1:0] != 2'd0);
+  assign hold_load = candidate_ready && kind_intra && !(field_luma && kind_8x8 && field_block[1:0] != 2'd0);
 
   ipr_gated_bank #(
     .WIDTH ($bits(samples_t))
@@ -467,7 +487,8 @@ module ipr_neighbor
   assign av_above_right = held.av_right;
   assign av_corner      = held.av_corner;
 
-  // Block fields
+  // Block fields. They follow the candidate in every cycle and matter only
+  // with blk_valid.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       blk_valid <= 1'b0;
@@ -477,26 +498,24 @@ module ipr_neighbor
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
-      blk_comp <= luma ? 2'd0 : chroma_cr ? 2'd2 : 2'd1;
-      blk_size <= !luma ? 2'd2 : kind_4x4 ? 2'd0 : kind_8x8 ? 2'd1 : 2'd2;
-      blk_x    <= 2'd0;
-      blk_y    <= 2'd0;
-      if (!luma) begin
-        blk_mode <= {2'd0, mb.chroma_mode};
-        blk_x    <= {1'b0, issue_block[0]};
-        blk_y    <= {1'b0, issue_block[1]};
-      end else if (kind_4x4) begin
-        blk_mode <= mb.modes[{issue_block[3:0], 2'd0} +: 4];
-      end else if (kind_8x8) begin
-        blk_mode <= mb.modes[{2'd0, issue_block[3:2], 2'd0} +: 4];
-        blk_x    <= {1'b0, issue_block[0]};
-        blk_y    <= {1'b0, issue_block[1]};
-      end else begin
-        blk_mode <= {2'd0, mb.modes[1:0]};
-        blk_x    <= block_x;
-        blk_y    <= block_y;
-      end
+    blk_comp <= field_luma ? 2'd0 : field_block[2] ? 2'd2 : 2'd1;
+    blk_size <= !field_luma ? 2'd2 : kind_4x4 ? 2'd0 : kind_8x8 ? 2'd1 : 2'd2;
+    blk_x    <= 2'd0;
+    blk_y    <= 2'd0;
+    if (!field_luma) begin
+      blk_mode <= {2'd0, mb.chroma_mode};
+      blk_x    <= {1'b0, field_block[0]};
+      blk_y    <= {1'b0, field_block[1]};
+    end else if (kind_4x4) begin
+      blk_mode <= mb.modes[{field_block[3:0], 2'd0} +: 4];
+    end else if (kind_8x8) begin
+      blk_mode <= mb.modes[{2'd0, field_block[3:2], 2'd0} +: 4];
+      blk_x    <= {1'b0, field_block[0]};
+      blk_y    <= {1'b0, field_block[1]};
+    end else begin
+      blk_mode <= {2'd0, mb.modes[1:0]};
+      blk_x    <= field_x;
+      blk_y    <= field_y;
     end
   end
 

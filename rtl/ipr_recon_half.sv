@@ -37,7 +37,8 @@ module ipr_recon_half
   localparam int CREDITS = 6;
 
   // Scheduler
-  logic       inter_avail;
+  logic       inter_avail_hold;
+  logic       inter_avail_take;
   logic       inter_take;
   logic       above_prepare;
   logic [6:0] above_prepare_column;
@@ -49,14 +50,17 @@ module ipr_recon_half
   logic       mb_start;
   logic       setup_valid;
   logic [1:0] setup_comp;
+  logic       candidate_ready;
   logic       issue;
   logic [4:0] issue_block;
+  logic [4:0] field_block;
   logic       issue_intra;
   logic       issue_inter;
   logic       issue_mb_end;
   logic       issue_pic_end;
   logic       write_valid;
   logic [4:0] write_block;
+  logic       write_mb_end;
   logic [7:0] write_samples [16];
   logic       out_taken;
 
@@ -71,7 +75,8 @@ module ipr_recon_half
     .rf_valid             (rf_valid),
     .rf_ready             (rf_ready),
     .rf_block             (rf_block),
-    .inter_avail          (inter_avail),
+    .inter_avail_hold     (inter_avail_hold),
+    .inter_avail_take     (inter_avail_take),
     .inter_take           (inter_take),
     .above_prepare        (above_prepare),
     .above_prepare_column (above_prepare_column),
@@ -83,14 +88,17 @@ module ipr_recon_half
     .mb_start             (mb_start),
     .setup_valid          (setup_valid),
     .setup_comp           (setup_comp),
+    .candidate_ready      (candidate_ready),
     .issue                (issue),
     .issue_block          (issue_block),
+    .field_block          (field_block),
     .issue_intra          (issue_intra),
     .issue_inter          (issue_inter),
     .issue_mb_end         (issue_mb_end),
     .issue_pic_end        (issue_pic_end),
     .write_valid          (write_valid),
     .write_block          (write_block),
+    .write_mb_end         (write_mb_end),
     .out_taken            (out_taken)
   );
 
@@ -197,8 +205,10 @@ module ipr_recon_half
     .setup_av_left   (setup_av_left),
     .setup_av_above  (setup_av_above),
     .setup_av_corner (setup_av_corner),
+    .candidate_ready (candidate_ready),
     .issue           (issue),
     .issue_block     (issue_block),
+    .field_block     (field_block),
     .blk_valid       (blk_valid),
     .blk_comp        (blk_comp),
     .blk_size        (blk_size),
@@ -267,7 +277,8 @@ module ipr_recon_half
     .inter_mb_start  (inter_mb_start),
     .inter_pic_start (inter_pic_start),
     .inter_data      (inter_data),
-    .avail           (inter_avail),
+    .avail_hold      (inter_avail_hold),
+    .avail_take      (inter_avail_take),
     .take            (inter_take),
     .samples         (inter_samples)
   );
@@ -290,6 +301,7 @@ module ipr_recon_half
     .inter_samples  (inter_samples),
     .write_valid    (write_valid),
     .write_block    (write_block),
+    .write_mb_end   (write_mb_end),
     .write_samples  (write_samples),
     .recon_valid    (recon_valid),
     .recon_ready    (recon_ready),

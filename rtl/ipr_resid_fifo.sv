@@ -10,18 +10,18 @@ module ipr_resid_fifo
   input  logic                  rst_n,
   input  logic                  scan_en,
 
-  // Allocation at issue, in processing order
+  // Allocation, in processing order, a cycle after issue. The quantizer
+  // keeps its own count of free entries, and freed returns them.
   input  logic                  alloc_valid,
   input  logic                  alloc_four,
   input  logic                  alloc_zero,
   input  logic [4:0]            alloc_block,
-  output logic [RF_ENTRY_W-1:0] tail,
-  output logic [RF_ENTRY_W:0]   free,
+  output logic                  freed,
 
-  // Transformed blocks, in any order
+  // Transformed blocks, in any order, before the clamp
   input  logic                  wr_valid,
   input  logic [RF_ENTRY_W-1:0] wr_entry,
-  input  logic [16*RES_W-1:0]   wr_data,
+  input  logic [16*ROUNDED_W-1:0] wr_data,
 
   output logic                  rf_valid,
   input  logic                  rf_ready,
@@ -29,33 +29,45 @@ module ipr_resid_fifo
   output logic [16*RES_W-1:0]   rf_data
 );
 
-  logic [RF_ENTRY_W-1:0] head;
-  logic [RF_ENTRY_W:0]   count;
+  // ==========================================================================
+  // Entries
+  // ==========================================================================
+
+  logic [RF_ENTRY_W-1:0] tail;
+  logic [RF_ENTRY_W-1:0] fetch;
   logic [RF_DEPTH-1:0]   filled;
   logic [RF_DEPTH-1:0]   zero;
-  logic [4:0]            block [RF_DEPTH];
+  logic [RF_DEPTH-1:0][4:0] block;
   logic [16*RES_W-1:0]   data  [RF_DEPTH];
-  logic                  pop;
-  logic [RF_ENTRY_W:0]   added;
+  logic                  arrive;
+  logic                  take;
 
-  assign pop   = rf_valid & rf_ready;
-  assign added = alloc_valid ? (alloc_four ? (RF_ENTRY_W+1)'(4) : (RF_ENTRY_W+1)'(1)) : '0;
-  assign free  = (RF_ENTRY_W+1)'(RF_DEPTH) - count;
+  // The output register takes the oldest entry once it is filled, or as it
+  // is written, and the entry is free again from then on. Only the load
+  // enable waits for rf_ready, so the reconstruction half sees flops alone.
+  assign arrive = wr_valid && wr_entry == fetch && !filled[fetch];
+  assign take   = (!rf_valid || rf_ready) && (filled[fetch] || arrive);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head   <= '0;
-      tail   <= '0;
-      count  <= '0;
-      filled <= '0;
-      zero   <= '0;
+      fetch    <= '0;
+      tail     <= '0;
+      filled   <= '0;
+      zero     <= '0;
+      rf_valid <= 1'b0;
+      freed    <= 1'b0;
     end else begin
-      count <= count + added - (RF_ENTRY_W+1)'(pop);
-      tail  <= tail + RF_ENTRY_W'(added);
-      if (pop) begin
-        head         <= head + 1'b1;
-        filled[head] <= 1'b0;
+      freed <= take;
+      if (alloc_valid) tail <= tail + (alloc_four ? RF_ENTRY_W'(4) : RF_ENTRY_W'(1));
+
+      if (take) begin
+        fetch         <= fetch + 1'b1;
+        filled[fetch] <= 1'b0;
+        rf_valid      <= 1'b1;
+      end else if (rf_ready) begin
+        rf_valid <= 1'b0;
       end
+
       if (alloc_valid && alloc_zero) begin
         filled[tail] <= 1'b1;
         zero[tail]   <= 1'b1;
@@ -65,7 +77,7 @@ module ipr_resid_fifo
           for (int q = 1; q < 4; q++) zero[tail + RF_ENTRY_W'(q)] <= 1'b0;
         end
       end
-      if (wr_valid) filled[wr_entry] <= 1'b1;
+      if (wr_valid && !(take && arrive)) filled[wr_entry] <= 1'b1;
     end
   end
 
@@ -78,6 +90,18 @@ module ipr_resid_fifo
     end
   end
 
+  // The transforms' sums wrap at 16 bits, so a sum of 32736 or more, which
+  // rounds to 512, arrives as -32768 to -32737. It is clamped to 511, which
+  // reconstructs the same clipped sample.
+  logic [16*RES_W-1:0] clamped;
+
+  for (genvar p = 0; p < 16; p++) begin : g_clamp
+    logic [ROUNDED_W-1:0] rounded;
+
+    assign rounded = wr_data[ROUNDED_W * p +: ROUNDED_W];
+    assign clamped[RES_W * p +: RES_W] = (rounded[10] && rounded[9:0] == 10'd0) ? 10'd511 : rounded[10:1];
+  end
+
   // Block data, one gated bank per entry
   for (genvar e = 0; e < RF_DEPTH; e++) begin : g_entry
     ipr_gated_bank #(
@@ -86,18 +110,44 @@ module ipr_resid_fifo
       .clk     (clk),
       .scan_en (scan_en),
       .en      (wr_valid && wr_entry == RF_ENTRY_W'(e)),
-      .d       (wr_data),
+      .d       (clamped),
       .q       (data[e])
     );
   end
 
-  assign rf_valid = filled[head];
-  assign rf_block = block[head];
-  assign rf_data  = zero[head] ? '0 : data[head];
+  // ==========================================================================
+  // Output register
+  // ==========================================================================
+
+  logic [16*RES_W-1:0] fetch_data;
+
+  assign fetch_data = zero[fetch] ? '0 : data[fetch];
+
+  ipr_gated_bank #(
+    .WIDTH (16 * RES_W + 5)
+  ) u_out (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .en      (take),
+    .d       ({block[fetch], arrive ? clamped : fetch_data}),
+    .q       ({rf_block, rf_data})
+  );
+
+  // Entries in use, for the checks only
+  logic [RF_ENTRY_W+1:0] in_use;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_use <= '0;
+    end else begin
+      in_use <= in_use + (alloc_valid ? (alloc_four ? (RF_ENTRY_W+2)'(4) : (RF_ENTRY_W+2)'(1)) : '0) -
+                (RF_ENTRY_W+2)'(take);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(alloc_valid && free < (alloc_four ? (RF_ENTRY_W+1)'(4) : (RF_ENTRY_W+1)'(1))))
+      assert (in_use <= (RF_ENTRY_W+2)'(RF_DEPTH))
         else $error("residual FIFO allocated beyond its depth");
       assert (!(wr_valid && filled[wr_entry]))
         else $error("residual FIFO entry written twice");

@@ -47,35 +47,42 @@ module ipr_resid_half
   logic         rd_en;
   logic [6:0]   rd_addr;
   logic [127:0] rd_data;
-  logic         mb_valid;
-  mb_desc_t     mb_desc;
-  logic         mb_slot;
+  logic         desc_push;
+  logic         desc_push_slot;
+  logic         desc_push_done;
+  mb_desc_t     desc_push_data;
+  logic         desc_done;
+  logic         desc_done_slot;
   logic         mb_pop;
 
   ipr_coef_in u_coef_in (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .coef_valid    (coef_valid),
-    .coef_ready    (coef_ready),
-    .coef_header   (coef_header),
-    .coef_data     (coef_data),
-    .start_armed   (start_armed),
-    .start_take    (start_take),
-    .truncated_set (truncated_set),
-    .in_pic        (in_pic),
-    .mb_accepted   (mb_accepted),
-    .pic_width_m1  (pic_width_m1),
-    .pic_mbaff     (pic_mbaff),
-    .hq_valid      (hq_valid),
-    .hq_ready      (hq_ready),
-    .hq_info       (hq_info),
-    .wr_en         (wr_en),
-    .wr_addr       (wr_addr),
-    .wr_data       (wr_data),
-    .mb_valid      (mb_valid),
-    .mb_desc       (mb_desc),
-    .mb_slot       (mb_slot),
-    .mb_pop        (mb_pop)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .coef_valid     (coef_valid),
+    .coef_ready     (coef_ready),
+    .coef_header    (coef_header),
+    .coef_data      (coef_data),
+    .start_armed    (start_armed),
+    .start_take     (start_take),
+    .truncated_set  (truncated_set),
+    .in_pic         (in_pic),
+    .mb_accepted    (mb_accepted),
+    .pic_width_m1   (pic_width_m1),
+    .pic_mbaff      (pic_mbaff),
+    .hq_valid       (hq_valid),
+    .hq_ready       (hq_ready),
+    .hq_info        (hq_info),
+    .wr_en          (wr_en),
+    .wr_addr        (wr_addr),
+    .wr_data        (wr_data),
+    .desc_push      (desc_push),
+    .desc_push_slot (desc_push_slot),
+    .desc_push_done (desc_push_done),
+    .desc_push_data (desc_push_data),
+    .desc_done      (desc_done),
+    .desc_done_slot (desc_done_slot),
+    .mb_pop         (mb_pop)
   );
 
   ipr_resid_buf u_resid_buf (
@@ -94,8 +101,7 @@ module ipr_resid_half
   // Quantizer and DC transforms
   // ==========================================================================
 
-  logic [RF_ENTRY_W-1:0] fifo_tail;
-  logic [RF_ENTRY_W:0]   fifo_free;
+  logic                  fifo_freed;
   logic                  alloc_valid;
   logic                  alloc_four;
   logic                  alloc_zero;
@@ -104,6 +110,7 @@ module ipr_resid_half
   iq_op_e                s1_code;
   logic                  s1_beat;
   logic                  s1_field;
+  logic [127:0]          s1_levels;
   logic [255:0]          dc_luma_f;
   logic [127:0]          dc_chroma_f;
   logic                  s2_valid;
@@ -119,52 +126,55 @@ module ipr_resid_half
   ipr_iq #(
     .IQ_LANES (IQ_LANES)
   ) u_iq (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .scan_en       (scan_en),
-    .mb_valid      (mb_valid),
-    .mb_desc       (mb_desc),
-    .mb_slot       (mb_slot),
-    .mb_pop        (mb_pop),
-    .rd_en         (rd_en),
-    .rd_addr       (rd_addr),
-    .rd_data       (rd_data),
-    .sl4_flat      (sl4_flat),
-    .sl8_flat      (sl8_flat),
-    .fifo_free     (fifo_free),
-    .fifo_tail     (fifo_tail),
-    .alloc_valid   (alloc_valid),
-    .alloc_four    (alloc_four),
-    .alloc_zero    (alloc_zero),
-    .alloc_block   (alloc_block),
-    .s1_valid      (s1_valid),
-    .s1_code       (s1_code),
-    .s1_beat       (s1_beat),
-    .s1_field      (s1_field),
-    .dc_luma_f     (dc_luma_f),
-    .dc_chroma_f   (dc_chroma_f),
-    .s2_valid      (s2_valid),
-    .s2_last_pass  (s2_last_pass),
-    .s2_code       (s2_code),
-    .s2_beat       (s2_beat),
-    .s2_last       (s2_last),
-    .s2_field      (s2_field),
-    .s2_entry      (s2_entry),
-    .s2_slot_valid (s2_slot_valid),
-    .s2_slot_data  (s2_slot_data)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .desc_push      (desc_push),
+    .desc_push_slot (desc_push_slot),
+    .desc_push_done (desc_push_done),
+    .desc_push_data (desc_push_data),
+    .desc_done      (desc_done),
+    .desc_done_slot (desc_done_slot),
+    .mb_pop         (mb_pop),
+    .rd_en          (rd_en),
+    .rd_addr        (rd_addr),
+    .rd_data        (rd_data),
+    .sl4_flat       (sl4_flat),
+    .sl8_flat       (sl8_flat),
+    .fifo_freed     (fifo_freed),
+    .alloc_valid    (alloc_valid),
+    .alloc_four     (alloc_four),
+    .alloc_zero     (alloc_zero),
+    .alloc_block    (alloc_block),
+    .s1_valid       (s1_valid),
+    .s1_code        (s1_code),
+    .s1_beat        (s1_beat),
+    .s1_field       (s1_field),
+    .s1_levels      (s1_levels),
+    .dc_luma_f      (dc_luma_f),
+    .dc_chroma_f    (dc_chroma_f),
+    .s2_valid       (s2_valid),
+    .s2_last_pass   (s2_last_pass),
+    .s2_code        (s2_code),
+    .s2_beat        (s2_beat),
+    .s2_last        (s2_last),
+    .s2_field       (s2_field),
+    .s2_entry       (s2_entry),
+    .s2_slot_valid  (s2_slot_valid),
+    .s2_slot_data   (s2_slot_data)
   );
 
   ipr_dc_xform u_dc_xform (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .scan_en  (scan_en),
-    .s1_valid (s1_valid),
-    .s1_code  (s1_code),
-    .s1_beat  (s1_beat),
-    .s1_field (s1_field),
-    .rd_data  (rd_data),
-    .luma_f   (dc_luma_f),
-    .chroma_f (dc_chroma_f)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .s1_valid  (s1_valid),
+    .s1_code   (s1_code),
+    .s1_beat   (s1_beat),
+    .s1_field  (s1_field),
+    .s1_levels (s1_levels),
+    .luma_f    (dc_luma_f),
+    .chroma_f  (dc_chroma_f)
   );
 
   // ==========================================================================
@@ -173,11 +183,11 @@ module ipr_resid_half
 
   logic                  itx4_valid;
   logic [RF_ENTRY_W-1:0] itx4_entry;
-  logic [16*RES_W-1:0]   itx4_data;
+  logic [16*ROUNDED_W-1:0] itx4_data;
   logic                  itx8_valid;
   logic                  itx8_take;
   logic [RF_ENTRY_W-1:0] itx8_entry;
-  logic [16*RES_W-1:0]   itx8_data;
+  logic [16*ROUNDED_W-1:0] itx8_data;
 
   ipr_itx4 u_itx4 (
     .clk           (clk),
@@ -220,7 +230,8 @@ module ipr_resid_half
   // Residual FIFO
   // ==========================================================================
 
-  // The 4x4 path cannot wait, so it always wins the write port
+  // The 4x4 path cannot wait, so it always wins the write port. Both
+  // transforms present registered blocks.
   assign itx8_take = !itx4_valid;
 
   ipr_resid_fifo u_resid_fifo (
@@ -231,8 +242,7 @@ module ipr_resid_half
     .alloc_four  (alloc_four),
     .alloc_zero  (alloc_zero),
     .alloc_block (alloc_block),
-    .tail        (fifo_tail),
-    .free        (fifo_free),
+    .freed       (fifo_freed),
     .wr_valid    (itx4_valid || itx8_valid),
     .wr_entry    (itx4_valid ? itx4_entry : itx8_entry),
     .wr_data     (itx4_valid ? itx4_data : itx8_data),

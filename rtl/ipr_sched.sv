@@ -21,7 +21,9 @@ module ipr_sched
   output logic       rf_ready,
   input  logic [4:0] rf_block,
 
-  input  logic       inter_avail,
+  // Inter blocks in the next cycle, without and with a take in this one
+  input  logic       inter_avail_hold,
+  input  logic       inter_avail_take,
   output logic       inter_take,
 
   output logic       above_prepare,
@@ -36,8 +38,10 @@ module ipr_sched
   output logic       setup_valid,
   output logic [1:0] setup_comp,
 
+  output logic       candidate_ready,
   output logic       issue,
   output logic [4:0] issue_block,
+  output logic [4:0] field_block,
   output logic       issue_intra,
   output logic       issue_inter,
   output logic       issue_mb_end,
@@ -45,11 +49,11 @@ module ipr_sched
 
   input  logic       write_valid,
   input  logic [4:0] write_block,
+  input  logic       write_mb_end,
   input  logic       out_taken
 );
 
   localparam int CREDIT_W = $clog2(CREDITS + 1);
-  localparam logic [23:0] ALL_BLOCKS = '1;
 
   // Luma blocks whose edges a block reads before it may issue. Quadrants 1 to
   // 3 of an 8x8 block have none, because they reuse the neighbor samples that
@@ -91,18 +95,32 @@ module ipr_sched
     return mask;
   endfunction
 
+  // A block may issue four cycles after the setup of its component. Intra
+  // 16x16 sets up luma, Cb and Cr in cycles 1 to 3 after the start, the other
+  // intra kinds only Cb and Cr in cycles 1 and 2.
+  function automatic logic [2:0] ready_age(input logic [2:0] kind, input logic chroma, input logic cr);
+    if (kind == KIND_I16) begin
+      return !chroma ? 3'd5 : cr ? 3'd7 : 3'd6;
+    end
+    if ((kind == KIND_I4X4 || kind == KIND_I8X8) && chroma) begin
+      return cr ? 3'd6 : 3'd5;
+    end
+    return 3'd1;
+  endfunction
+
   // --------------------------------------------------------------------------
   // Current macroblock
   // --------------------------------------------------------------------------
 
   logic              active;
+  logic              mb_idle;
   logic [2:0]        kind;
   logic              mbaff;
   logic              bottom;
   logic              pic_last;
   logic [6:0]        column;
   logic [4:0]        slot;
-  logic [23:0]       done;
+  logic [15:0]       done;
   logic [2:0]        age;
   logic [CREDIT_W-1:0] credits;
   logic [15:0]       candidate_deps;
@@ -116,33 +134,60 @@ module ipr_sched
   assign kind_i16   = kind == KIND_I16;
   assign kind_inter = kind == KIND_INTER || kind == KIND_SKIP;
 
-  // Write-back
-  logic [23:0] written;
-  logic [23:0] done_next;
-  logic        mb_idle;
+  // Luma write-back. Blocks are written back in issue order, so the block
+  // that ends the macroblock (write_mb_end) is the last of its 24.
+  logic [15:0] written;
+  logic [15:0] done_next;
 
-  assign written   = write_valid ? 24'd1 << write_block : '0;
+  assign written   = write_valid && !write_block[4] ? 16'd1 << write_block[3:0] : '0;
   assign done_next = done | written;
-  assign mb_idle   = !active || done == ALL_BLOCKS;
 
   // --------------------------------------------------------------------------
   // Macroblock start
   // --------------------------------------------------------------------------
 
+  // The head of the header queue is copied into flops in every cycle. A start
+  // waits until the head has stayed for a cycle, so that it is decided from
+  // these flops alone. The neighbor network keeps its own copies the same way.
+  logic       head_stable;
+  logic [2:0] head_kind;
+  logic       head_mbaff;
+  logic       head_bottom;
+  logic       head_pic_last;
+  logic [6:0] head_column;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_stable <= 1'b0;
+    end else begin
+      head_stable <= hq_valid && !mb_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_kind     <= hq_info.kind;
+    head_mbaff    <= hq_info.mbaff;
+    head_bottom   <= hq_info.bottom;
+    head_pic_last <= hq_info.pic_last;
+    head_column   <= hq_info.column;
+  end
+
   // A pair's first macroblock waits for its above-row columns
+  logic head_first;
   logic next_first;
 
-  assign next_first = !hq_info.mbaff || !hq_info.bottom;
-  assign mb_start   = mb_idle && hq_valid && (!next_first || prepared && !above_busy);
+  assign head_first = !head_mbaff || !head_bottom;
+  assign mb_start   = mb_idle && head_stable && (!head_first || prepared && !above_busy);
   assign hq_ready   = mb_start;
 
   // A row start reads columns 0 and 1, which the last pair may just have written
+  assign next_first           = !hq_info.mbaff || !hq_info.bottom;
   assign above_prepare        = hq_valid && next_first && !prepared && (hq_info.column != 7'd0 || mb_idle);
   assign above_prepare_column = hq_info.column;
   assign above_prepare_row30  = hq_info.mbaff;
 
   // The pair's column is written once its last block has been written back
-  assign above_write        = active && done != ALL_BLOCKS && done_next == ALL_BLOCKS && (!mbaff || bottom);
+  assign above_write        = write_mb_end && (!mbaff || bottom);
   assign above_write_column = column;
   assign above_write_row30  = mbaff;
 
@@ -150,40 +195,19 @@ module ipr_sched
   // Setup and issue
   // --------------------------------------------------------------------------
 
-  // Intra 16x16 sets up luma, Cb and Cr in cycles 1 to 3 after the start,
-  // the other intra kinds only Cb and Cr in cycles 1 and 2. A block may
-  // issue four cycles after the setup of its component.
-  logic       candidate_luma;
-  logic       candidate_cr;
-  logic [2:0] ready_age;
-
-  assign candidate_luma = !issue_block[4];
-  assign candidate_cr   = issue_block[4] && issue_block[2];
-
-  always_comb begin
-    ready_age = 3'd1;
-    if (kind_i16) begin
-      ready_age = candidate_luma ? 3'd5 : candidate_cr ? 3'd7 : 3'd6;
-    end else if (kind_intra && !candidate_luma) begin
-      ready_age = candidate_cr ? 3'd6 : 3'd5;
-    end
-  end
-
   logic [2:0] age_next;
   logic       intra_next;
   logic       i16_next;
 
   assign age_next   = mb_start ? 3'd1 : age == 3'd7 ? age : age + 3'd1;
-  assign intra_next = mb_start ? hq_info.kind == KIND_I4X4 || hq_info.kind == KIND_I8X8 || hq_info.kind == KIND_I16
+  assign intra_next = mb_start ? head_kind == KIND_I4X4 || head_kind == KIND_I8X8 || head_kind == KIND_I16
                                : kind_intra;
-  assign i16_next   = mb_start ? hq_info.kind == KIND_I16 : kind_i16;
+  assign i16_next   = mb_start ? head_kind == KIND_I16 : kind_i16;
 
-  logic dependencies_met;
-
-  assign dependencies_met = (candidate_deps & ~done[15:0]) == '0;
-
-  assign issue = active && slot != 5'd24 && rf_valid && credits != '0 && dependencies_met &&
-                 age >= ready_age && (!kind_inter || inter_avail);
+  // The residual is the last condition of an issue, and it comes straight
+  // from the residual FIFO's flops. Every other condition is settled a cycle
+  // ahead into candidate_ready.
+  assign issue = rf_valid && candidate_ready;
 
   assign rf_ready      = issue;
   assign inter_take    = issue && kind_inter;
@@ -195,9 +219,34 @@ module ipr_sched
   // Next candidate in processing order
   logic [4:0] next_slot;
   logic [4:0] next_block;
+  logic [15:0] next_deps;
 
   assign next_slot  = slot + 5'd1;
   assign next_block = proc_block(kind, next_slot == 5'd24 ? 5'd0 : next_slot);
+  assign next_deps  = depends_on(kind, next_block);
+
+  // Readiness in the next cycle after a start, after an issue, and when the
+  // candidate stays. A start and an issue never meet, because a start waits
+  // for every block of the last macroblock to be written back.
+  logic [CREDIT_W:0] credits_kept;
+  logic              ready_after_start;
+  logic              ready_after_issue;
+  logic              ready_kept;
+
+  assign credits_kept = (CREDIT_W + 1)'(credits) + (CREDIT_W + 1)'(out_taken);
+
+  assign ready_after_start = head_kind != KIND_I16 && credits_kept != '0 &&
+                             (!(head_kind == KIND_INTER || head_kind == KIND_SKIP) || inter_avail_hold);
+
+  assign ready_after_issue = slot != 5'd23 && credits_kept > (CREDIT_W + 1)'(1) &&
+                             (next_deps & ~done_next) == '0 &&
+                             age_next >= ready_age(kind, next_block[4], next_block[2]) &&
+                             (!kind_inter || inter_avail_take);
+
+  assign ready_kept = active && slot != 5'd24 && credits_kept != '0 &&
+                      (candidate_deps & ~done_next) == '0 &&
+                      age_next >= ready_age(kind, issue_block[4], issue_block[2]) &&
+                      (!kind_inter || inter_avail_hold);
 
   // --------------------------------------------------------------------------
   // State
@@ -205,21 +254,22 @@ module ipr_sched
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      active         <= 1'b0;
-      kind           <= KIND_SKIP;
-      mbaff          <= 1'b0;
-      bottom         <= 1'b0;
-      pic_last       <= 1'b0;
-      column         <= '0;
-      slot           <= '0;
-      done           <= '0;
-      age            <= '0;
-      setup_valid    <= 1'b0;
-      setup_comp     <= '0;
-      credits        <= CREDIT_W'(CREDITS);
-      issue_block    <= '0;
-      candidate_deps <= '0;
-      prepared       <= 1'b0;
+      active          <= 1'b0;
+      mb_idle         <= 1'b1;
+      kind            <= KIND_SKIP;
+      mbaff           <= 1'b0;
+      bottom          <= 1'b0;
+      pic_last        <= 1'b0;
+      column          <= '0;
+      slot            <= '0;
+      done            <= '0;
+      age             <= '0;
+      setup_valid     <= 1'b0;
+      setup_comp      <= '0;
+      credits         <= CREDIT_W'(CREDITS);
+      candidate_deps  <= '0;
+      candidate_ready <= 1'b0;
+      prepared        <= 1'b0;
     end else begin
       credits <= credits - CREDIT_W'(issue) + CREDIT_W'(out_taken);
 
@@ -233,25 +283,56 @@ module ipr_sched
 
       done <= done_next;
 
+      if (write_mb_end) begin
+        mb_idle <= 1'b1;
+      end
+
+      candidate_ready <= mb_start ? ready_after_start : issue ? ready_after_issue : ready_kept;
+
       if (issue) begin
         slot           <= next_slot;
-        issue_block    <= next_block;
-        candidate_deps <= depends_on(kind, next_block);
+        candidate_deps <= next_deps;
       end
 
       if (mb_start) begin
         active         <= 1'b1;
-        kind           <= hq_info.kind;
-        mbaff          <= hq_info.mbaff;
-        bottom         <= hq_info.bottom;
-        pic_last       <= hq_info.pic_last;
-        column         <= hq_info.column;
+        mb_idle        <= 1'b0;
+        kind           <= head_kind;
+        mbaff          <= head_mbaff;
+        bottom         <= head_bottom;
+        pic_last       <= head_pic_last;
+        column         <= head_column;
         slot           <= '0;
         done           <= '0;
-        issue_block    <= proc_block(hq_info.kind, 5'd0);
         candidate_deps <= '0;
         prepared       <= 1'b0;
       end
+    end
+  end
+
+  // The candidate is held twice, in issue_block for the sample select and
+  // this scheduler and in field_block for the block fields, so that the
+  // fields stay off the select's fanout. The keep attribute stops synthesis
+  // from merging the copies.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_block <= '0;
+    end else if (mb_start) begin
+      issue_block <= proc_block(head_kind, 5'd0);
+    end else if (issue) begin
+      issue_block <= next_block;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      field_block <= '0;
+    end else if (mb_start) begin
+      field_block <= proc_block(head_kind, 5'd0);
+    end else if (issue) begin
+      field_block <= next_block;
     end
   end
 

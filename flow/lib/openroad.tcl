@@ -205,8 +205,12 @@ proc report_stage {stage} {
 }
 
 # A failed legalization leaves its database behind for a look.
+# The pin channels between face-to-face macros are 43 um tall and narrow,
+# so a flop that global placement packs deep into one can be more than the
+# default search window away from a free site. The window is widened to
+# reach past the channel's end.
 proc legalize {stage} {
-    if {[catch {detailed_placement} message]} {
+    if {[catch {detailed_placement -max_displacement {1000 250}} message]} {
         write_db [file join $::build ${stage}_failed.odb]
         error "flow: detailed placement failed, state in ${stage}_failed.odb: $message"
     }
