@@ -136,3 +136,19 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports cfg_rst_n] -to [get_cells {u_cfg_reset_sync?reset_stage*_reg}]
 # The register-port reset is asynchronous and has no hold relation to cfg_clk
 set_false_path -hold -from [get_ports cfg_rst_n]
+
+# ----------------------------------------------------------------------------
+# Scan chain 15 across the domains
+# ----------------------------------------------------------------------------
+
+# Chain 15 runs from the register-port flops through a lockup latch on
+# cfg_clk into core flops. The latch only exists once the chains are
+# stitched, and in functional mode its path carries no data, so it is
+# bounded like the other crossings.
+set lockup [get_cells -quiet scan_lockup_*]
+if {[llength $lockup] > 0} {
+    # Bounded shift path out of the lockup latch into the core flops
+    set_max_delay $crossing_bound -ignore_clock_latency -from $lockup
+    # No hold relation between asynchronous clocks on the shift path
+    set_false_path -hold -from $lockup
+}

@@ -17,21 +17,24 @@ formats and registers are specified in ``doc/interface.rst``.
 2 Hand-off views
 ================
 
-``make handoff`` builds the views below from the final database. The figures
-in this document name the run that produced them; views of a block that is
-not signed off are marked so in ``README.md``.
+The views below are made from the final database. ``make finish`` streams
+the GDS. The abstract, the timing views and the parasitics are not built
+yet, because the block has not been routed at its current RTL, so the
+``make`` target that builds them is still to come.
 
-=====================  ==========================  =========================================
-View                   File                        Note
-=====================  ==========================  =========================================
-Layout                 ``build/flow/6_final.gds``  Streamed with the platform's layer map
-Abstract               ``build/handoff/ipr.lef``   Every third M7 track left open
-Timing                 ``build/handoff/ipr_*.lib`` One file a corner, each from a session
-                                                   with that corner alone
-Netlist                ``build/flow/6_final.v``    With scan flops, chains and lockup latch
-Parasitics             ``build/flow/6_final_*.spef`` One file a corner
-Constraints            ``constraints/*.sdc``       One file a mode
-=====================  ==========================  =========================================
+=====================  ==========================================
+View                   Content
+=====================  ==========================================
+Layout                 GDS streamed with the platform's layer map
+Abstract               LEF with every third M7 track left open
+Timing                 Liberty, one file a corner, each written in
+                       a session with that corner alone
+Netlist                Verilog with scan flops, chains and lockup
+                       latch
+Parasitics             SPEF, one file a corner
+Constraints            ``constraints/ipr_func.sdc`` and
+                       ``constraints/ipr_shift.sdc``
+=====================  ==========================================
 
 3 Clocks and resets
 ===================

@@ -16,15 +16,18 @@ of SS and FF. Area is the cell area without macros, taps and fill, by the
 Liberty views after synthesis and by the LEF after placement. A dash marks
 a figure that the stage does not give.
 
-=======================  =========  =======  =======  ========  ========  ===  =========  ========================
-Run                      Reached    WNS, ps  TNS, ns  Hold, ps  Overflow  DRC  Area, um2  Record
-=======================  =========  =======  =======  ========  ========  ===  =========  ========================
-First synthesis          synthesis  -        -        -         -         -    13,045     `<first_synthesis.rst>`_
-Second synthesis         synthesis  -        -        -         -         -    12,499     `<first_synthesis.rst>`_
-Timing-driven placement  placement  -        -        -         -         -    -          `<first_placement.rst>`_
-First placement          placement  -492.7   -884.1   -14.3     -         -    13,730     `<first_placement.rst>`_
-Second placement         placement  -512.9   -844.0   -15.6     -         -    13,659     `<first_placement.rst>`_
-=======================  =========  =======  =======  ========  ========  ===  =========  ========================
+=======================  ==========  =======  =======  ========  ========  ===  =========  =========================
+Run                      Reached     WNS, ps  TNS, ns  Hold, ps  Overflow  DRC  Area, um2  Record
+=======================  ==========  =======  =======  ========  ========  ===  =========  =========================
+First synthesis          synthesis   -        -        -         -         -    13,045     `<first_synthesis.rst>`_
+Second synthesis         synthesis   -        -        -         -         -    12,499     `<first_synthesis.rst>`_
+Timing-driven placement  placement   -        -        -         -         -    -          `<first_placement.rst>`_
+First placement          placement   -492.7   -884.1   -14.3     -         -    13,730     `<first_placement.rst>`_
+Second placement         placement   -512.9   -844.0   -15.6     -         -    13,659     `<first_placement.rst>`_
+Third placement          placement   -179.5   -16.8    -15.7     -         -    14,271     `<first_clock_tree.rst>`_
+First clock tree         clock tree  -0.9     -0.001   -239.0    -         -    15,829     `<first_clock_tree.rst>`_
+Pipelined placement      placement   -129.6   -8.55    -15.5     -         -    14,054     `<pipelined_placement.rst>`_
+=======================  ==========  =======  =======  ========  ========  ===  =========  =========================
 
 The timing-driven run stopped at the constraint check after 24 minutes of
 global placement and gave no figures.
