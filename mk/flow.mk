@@ -5,7 +5,7 @@
 FLOW_BUILD       := $(or $(BUILD),build)
 FLOW_DIR         ?= $(FLOW_BUILD)/flow
 FLOW_THREADS     ?= $(or $(THREADS),8)
-FLOW_TIMEOUT     ?= 7200
+FLOW_TIMEOUT     ?= 14400
 FLOW_DESIGN      ?= design.json
 FLOW_SDC         ?= constraints/ipr_func.sdc
 FLOW_CONSTRAINTS ?= $(FLOW_SDC) $(wildcard constraints/*.tcl)
@@ -58,7 +58,7 @@ endef
 
 FLOW_OPENROAD = openroad -exit -no_splash -threads $(FLOW_THREADS)
 
-.PHONY: synth floorplan place cts route finish flow-clean flow-figures flow-image FORCE
+.PHONY: synth floorplan place cts grt route finish flow-clean flow-figures flow-image FORCE
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -68,6 +68,7 @@ synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 place: $(FLOW_DIR)/3_place.odb
 cts: $(FLOW_DIR)/4_cts.odb
+grt: $(FLOW_DIR)/5_1_grt.odb
 route: $(FLOW_DIR)/5_route.odb
 finish: $(FLOW_DIR)/6_final.gds
 
@@ -86,11 +87,14 @@ $(FLOW_DIR)/stamps/place: $(FLOW_DIR)/stamps/floorplan FORCE
 $(FLOW_DIR)/stamps/cts: $(FLOW_DIR)/stamps/place FORCE
 	$(call flow_stamp,$@,$< flow/stages/cts.tcl flow/ipr/clock.tcl $(FLOW_LIBRARY) $(FLOW_CONSTRAINTS) $(FLOW_DONT_USE) $(FLOW_CLOCK_CELLS))
 
-$(FLOW_DIR)/stamps/route: $(FLOW_DIR)/stamps/cts FORCE
+$(FLOW_DIR)/stamps/grt: $(FLOW_DIR)/stamps/cts FORCE
+	$(call flow_stamp,$@,$< flow/stages/grt.tcl $(FLOW_LIBRARY) $(FLOW_CONSTRAINTS) $(FLOW_DONT_USE))
+
+$(FLOW_DIR)/stamps/route: $(FLOW_DIR)/stamps/grt FORCE
 	$(call flow_stamp,$@,$< flow/stages/route.tcl flow/ipr/eco.tcl $(FLOW_LIBRARY) $(FLOW_CONSTRAINTS) $(FLOW_DONT_USE))
 
 $(FLOW_DIR)/stamps/finish: $(FLOW_DIR)/stamps/route FORCE
-	$(call flow_stamp,$@,$< flow/stages/finish.tcl $(FLOW_LIBRARY))
+	$(call flow_stamp,$@,$< flow/stages/finish.tcl $(FLOW_LIBRARY) $(FLOW_CONSTRAINTS))
 
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/stamps/synth
 	$(call flow_run,1_synth,yosys -c flow/stages/synth.tcl)
@@ -104,7 +108,10 @@ $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/stamps/place $(FLOW_DIR)/2_floorplan.odb
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/stamps/cts $(FLOW_DIR)/3_place.odb
 	$(call flow_run,4_cts,$(FLOW_OPENROAD) flow/stages/cts.tcl)
 
-$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/stamps/route $(FLOW_DIR)/4_cts.odb
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/stamps/grt $(FLOW_DIR)/4_cts.odb
+	$(call flow_run,5_1_grt,$(FLOW_OPENROAD) flow/stages/grt.tcl)
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/stamps/route $(FLOW_DIR)/5_1_grt.odb
 	$(call flow_run,5_route,$(FLOW_OPENROAD) flow/stages/route.tcl)
 
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/stamps/finish $(FLOW_DIR)/5_route.odb

@@ -55,11 +55,11 @@ module ipr_coef_in
   logic              skid_wr_ptr;
   logic              skid_rd_ptr;
   logic              control_rd_ptr;
-  logic [1:0]   skid_count;
-  logic         ready_q;
-  logic         push;
-  logic         pop;
-  logic [1:0]   skid_count_next;
+  logic [1:0]        skid_count;
+  logic              ready_q;
+  logic              push;
+  logic              pop;
+  logic [1:0]        skid_count_next;
 
   assign coef_ready      = ready_q;
   assign push            = coef_valid & ready_q;

@@ -126,12 +126,20 @@ module ipr_iq
     assign norm8_class[c] = NORM8[i_op.qm][c];
   end
 
+  // The left shift that each slot's level takes in the M stage, 10 - qbits,
+  // is chosen here too, so that the M-stage shifters are driven by flops.
+  // A unit-scale PCM sample has qbits 4. Below 8 lanes PCM samples skip the
+  // lanes, and the DC transforms read the levels too, so those keep their
+  // levels unshifted.
   logic [7:0] m_weight [8];
   logic [5:0] m_norm   [8];
+  logic [3:0] m_shift  [8];
 
   for (genvar k = 0; k < 8; k++) begin : g_weight
     logic [7:0] weight;
     logic [5:0] norm;
+    logic [3:0] base;
+    logic [3:0] level_shift;
 
     always_comb begin
       weight = '0;
@@ -154,10 +162,24 @@ module ipr_iq
       end
     end
 
-    always_ff @(posedge clk) begin
-      m_weight[k] <= weight;
-      m_norm[k]   <= norm;
+    always_comb begin
+      base = (i_op.code == OP_AC8) ? 4'd6 : 4'd4;
+      if (k == 0 && i_op.dc_sub && i_op.beat == 3'd0) base = i_op.dc_chroma ? 4'd5 : 4'd6;
+      level_shift = i_op.q6 + (4'd6 - base);
+      if (i_op.code == OP_PCM) level_shift = (PASSES > 1) ? 4'd0 : 4'd6;
+      if (!uses_lanes(i_op.code)) level_shift = 4'd0;
     end
+
+    // One bank per slot, so each slot's shifter has its own select flops
+    ipr_gated_bank #(
+      .WIDTH (18)
+    ) u_choice (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .en      (i_valid),
+      .d       ({level_shift, norm, weight}),
+      .q       ({m_shift[k], m_norm[k], m_weight[k]})
+    );
   end
 
   // ==========================================================================
@@ -189,18 +211,17 @@ module ipr_iq
   // ==========================================================================
 
   // The read data of an operation is valid in its M stage, so each slot
-  // registers its level together with its scale, in a bank of its own that
-  // sits by its lane. Slot 0 of the first beat of an intra 16x16 or chroma
-  // AC block takes the block's transformed DC instead, chosen while the
-  // macro reads.
-  logic         dc_slot;
+  // registers its level together with its scale, in a bank of its own.
+  // Slot 0 of the first beat of an intra 16x16 or chroma AC block takes the
+  // block's transformed DC instead, chosen while the macro reads. The level
+  // is registered shifted left by 10 - qbits, so that the lane needs no
+  // shifter.
   logic [15:0]  dc_next;
-  logic [13:0]  scale_q [8];
-  logic [3:0]   shift_q [8];
-  logic         round_q [8];
+  logic [21:0]  level_q  [8];
+  logic [13:0]  scale_q  [8];
+  logic         round_q  [8];
+  logic         offset_q [8];
   logic [127:0] levels;
-
-  assign dc_slot = m_valid && !m_pass && m_op.dc_sub && m_op.beat == 3'd0;
 
   always_comb begin
     if (!m_op.dc_coded) begin
@@ -222,7 +243,9 @@ module ipr_iq
     logic [13:0] scale;
     logic [3:0]  shift;
     logic        round;
+    logic        offset;
     logic [15:0] level;
+    logic [21:0] shifted;
 
     assign product = 14'(m_weight[k] * m_norm[k]);
 
@@ -252,23 +275,33 @@ module ipr_iq
     assign scale = unit ? 14'd1 : (silent ? 14'd0 : product);
     assign shift = unit ? 4'd4 : base + 4'd4 - m_op.q6;
     assign round = unit ? 1'b0 : round_en && (m_op.q6 < base);
-    assign level = (k == 0 && dc_slot) ? dc_next : rd_data[16 * k +: 16];
+    assign level = dc_first ? dc_next : rd_data[16 * k +: 16];
+
+    assign shifted = 22'($signed(level)) << m_shift[k];
+
+    // The transforms' rounding offset of 32 rides on the DC level, which
+    // every output of a 4x4 or 8x8 inverse transform takes exactly once
+    assign offset = k == 0 && m_op.beat == 3'd0 && (m_op.code == OP_AC4 || m_op.code == OP_AC8);
 
     ipr_gated_bank #(
-      .WIDTH (35)
+      .WIDTH (38)
     ) u_slot (
       .clk     (clk),
       .scan_en (scan_en),
       .en      (m_valid && !m_pass),
-      .d       ({round, shift, scale, level}),
-      .q       ({round_q[k], shift_q[k], scale_q[k], levels[16 * k +: 16]})
+      .d       ({offset, round, scale, shifted}),
+      .q       ({offset_q[k], round_q[k], scale_q[k], level_q[k]})
     );
 
-    // The lanes place the rounding bit at shift - 5
+    assign levels[16 * k +: 16] = level_q[k][15:0];
+
+    // A round lands on bit 5 of the shifted product only for a shift of 5 or more
     always_ff @(posedge clk) begin
       if (rst_n && m_valid && !m_pass && uses_lanes(m_op.code)) begin
         assert (!(round && shift < 4'd5))
           else $error("quantizer rounds with a shift below 5");
+        assert (m_shift[k] == (unit ? ((PASSES > 1) ? 4'd0 : 4'd6) : 4'd10 - shift))
+          else $error("quantizer level shift out of step");
       end
     end
   end
@@ -308,12 +341,6 @@ module ipr_iq
   assign s1_field  = s1_field_q;
   assign s1_levels = levels;
 
-  logic [15:0] slot_level [8];
-
-  for (genvar k = 0; k < 8; k++) begin : g_level
-    assign slot_level[k] = levels[16 * k +: 16];
-  end
-
   // ==========================================================================
   // Lanes
   // ==========================================================================
@@ -348,10 +375,10 @@ module ipr_iq
     localparam bit HAS_PASS1 = (LANES < 8) && (j + LANES < 8);
 
     logic        load;
-    logic [15:0] level;
+    logic [21:0] level;
     logic [13:0] scale;
-    logic [3:0]  shift;
     logic        round;
+    logic        offset;
 
     always_comb begin
       load = s1_lanes;
@@ -359,15 +386,15 @@ module ipr_iq
       if (SETS > 1 && 32'(s1_set) != SET) load = 1'b0;
       if (PASSES > 1 && s1_pass && !HAS_PASS1) load = 1'b0;
       if (PASSES > 1 && s1_pass) begin
-        level = slot_level[SLOT1];
-        scale = scale_q[SLOT1];
-        shift = shift_q[SLOT1];
-        round = round_q[SLOT1];
+        level  = level_q[SLOT1];
+        scale  = scale_q[SLOT1];
+        round  = round_q[SLOT1];
+        offset = offset_q[SLOT1];
       end else begin
-        level = slot_level[SLOT0];
-        scale = scale_q[SLOT0];
-        shift = shift_q[SLOT0];
-        round = round_q[SLOT0];
+        level  = level_q[SLOT0];
+        scale  = scale_q[SLOT0];
+        round  = round_q[SLOT0];
+        offset = offset_q[SLOT0];
       end
     end
 
@@ -377,8 +404,8 @@ module ipr_iq
       .load    (load),
       .level   (level),
       .scale   (scale),
-      .shift   (shift),
       .round   (round),
+      .offset  (offset),
       .result  (lane_result[j])
     );
   end

@@ -70,15 +70,15 @@ module ipr_iq_seq
   // for the operation fields, so that no copy drives more than about fifty
   // read muxes.
   mb_desc_t [1:0] desc;
-  logic [1:0] desc_busy;
-  logic [1:0] desc_ready;
-  logic       read_ptr;
-  logic       flags_ptr;
-  logic       fields_ptr;
-  logic       mb_valid;
-  mb_desc_t   mb_desc;
-  logic       mb_slot;
-  logic       mb_end;
+  logic [1:0]     desc_busy;
+  logic [1:0]     desc_ready;
+  logic           read_ptr;
+  logic           flags_ptr;
+  logic           fields_ptr;
+  logic           mb_valid;
+  mb_desc_t       mb_desc;
+  logic           mb_slot;
+  logic           mb_end;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -6,22 +6,22 @@ module ipr_itx4
   import ipr_pkg::*;
   import ipr_iq_pkg::*;
 (
-  input  logic                  clk,
-  input  logic                  rst_n,
-  input  logic                  scan_en,
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
 
-  input  logic                  s2_valid,
-  input  logic                  s2_last_pass,
-  input  iq_op_e                s2_code,
-  input  logic                  s2_beat,
-  input  logic                  s2_last,
-  input  logic                  s2_field,
-  input  logic [RF_ENTRY_W-1:0] s2_entry,
-  input  logic [7:0]            s2_slot_valid,
-  input  logic [127:0]          s2_slot_data,
+  input  logic                    s2_valid,
+  input  logic                    s2_last_pass,
+  input  iq_op_e                  s2_code,
+  input  logic                    s2_beat,
+  input  logic                    s2_last,
+  input  logic                    s2_field,
+  input  logic [RF_ENTRY_W-1:0]   s2_entry,
+  input  logic [7:0]              s2_slot_valid,
+  input  logic [127:0]            s2_slot_data,
 
-  output logic                  out_valid,
-  output logic [RF_ENTRY_W-1:0] out_entry,
+  output logic                    out_valid,
+  output logic [RF_ENTRY_W-1:0]   out_entry,
   output logic [16*ROUNDED_W-1:0] out_data
 );
 
@@ -89,31 +89,28 @@ module ipr_itx4
     end
   end
 
-  // Pass selects. The input selects have one copy for every two inputs of a
-  // butterfly, the PCM selects one for every butterfly. Each copy sits
-  // behind its own clock gate, so synthesis keeps the copies apart and no
-  // select net spans more than one group.
+  // Pass selects. Every butterfly input has its own copy of the input
+  // selects, every butterfly one of the PCM select. Each copy sits behind
+  // its own clock gate, so synthesis keeps the copies apart and no select
+  // net spans more than one input.
   localparam int SEL_FRAME  = 0;
   localparam int SEL_FIELD  = 1;
   localparam int SEL_COLUMN = 2;
-  localparam int PCM_ROW    = 0;
-  localparam int PCM_COLUMN = 1;
 
   logic       select_update;
   logic [2:0] input_next;
-  logic [1:0] pcm_next;
-  logic [2:0] input_select [4][2];
-  logic [1:0] pcm_select   [4];
+  logic       pcm_next;
+  logic [2:0] input_select [4][4];
+  logic       pcm_select   [4];
 
   assign select_update          = complete || row_go || col_go;
   assign input_next[SEL_FRAME]  = complete && !complete_pcm && !s2_field;
   assign input_next[SEL_FIELD]  = complete && !complete_pcm && s2_field;
   assign input_next[SEL_COLUMN] = row_go;
-  assign pcm_next[PCM_ROW]      = complete && complete_pcm;
-  assign pcm_next[PCM_COLUMN]   = row_go && row_pcm;
+  assign pcm_next               = complete && complete_pcm;
 
   for (genvar i = 0; i < 4; i++) begin : g_select
-    for (genvar h = 0; h < 2; h++) begin : g_half
+    for (genvar k = 0; k < 4; k++) begin : g_input
       ipr_gated_bank #(
         .WIDTH (3)
       ) u_input (
@@ -121,12 +118,12 @@ module ipr_itx4
         .scan_en (scan_en),
         .en      (select_update),
         .d       (input_next),
-        .q       (input_select[i][h])
+        .q       (input_select[i][k])
       );
     end
 
     ipr_gated_bank #(
-      .WIDTH (2)
+      .WIDTH (1)
     ) u_pcm (
       .clk     (clk),
       .scan_en (scan_en),
@@ -147,32 +144,28 @@ module ipr_itx4
   logic [15:0] butterfly_out [4][4];
 
   // Each output is one sum of the four inputs, wrapping at 16 bits. The
-  // column pass adds the rounding offset 32.
+  // rounding offset of 32 arrives with the DC level.
   for (genvar i = 0; i < 4; i++) begin : g_butterfly
-    logic [15:0] offset;
     logic [15:0] a;
     logic [15:0] b;
     logic [15:0] c;
     logic [15:0] d;
 
     for (genvar k = 0; k < 4; k++) begin : g_input
-      localparam int H = k / 2;
-
-      assign butterfly_in[i][k] = ({16{input_select[i][H][SEL_FRAME]}}  & level[scan4_index(0, 4 * i + k)]) |
-                                  ({16{input_select[i][H][SEL_FIELD]}}  & level[scan4_index(1, 4 * i + k)]) |
-                                  ({16{input_select[i][H][SEL_COLUMN]}} & f_q[4 * k + i]);
+      assign butterfly_in[i][k] = ({16{input_select[i][k][SEL_FRAME]}}  & level[scan4_index(0, 4 * i + k)]) |
+                                  ({16{input_select[i][k][SEL_FIELD]}}  & level[scan4_index(1, 4 * i + k)]) |
+                                  ({16{input_select[i][k][SEL_COLUMN]}} & f_q[4 * k + i]);
     end
 
-    assign offset = {10'd0, input_select[i][0][SEL_COLUMN], 5'd0};
-    assign a      = butterfly_in[i][0];
-    assign b      = butterfly_in[i][1];
-    assign c      = butterfly_in[i][2];
-    assign d      = butterfly_in[i][3];
+    assign a = butterfly_in[i][0];
+    assign b = butterfly_in[i][1];
+    assign c = butterfly_in[i][2];
+    assign d = butterfly_in[i][3];
 
-    assign butterfly_out[i][0] = a + c + b + 16'($signed(d) >>> 1) + offset;
-    assign butterfly_out[i][1] = a - c + 16'($signed(b) >>> 1) - d + offset;
-    assign butterfly_out[i][2] = a - c - 16'($signed(b) >>> 1) + d + offset;
-    assign butterfly_out[i][3] = a + c - b - 16'($signed(d) >>> 1) + offset;
+    assign butterfly_out[i][0] = a + c + b + 16'($signed(d) >>> 1);
+    assign butterfly_out[i][1] = a - c + 16'($signed(b) >>> 1) - d;
+    assign butterfly_out[i][2] = a - c - 16'($signed(b) >>> 1) + d;
+    assign butterfly_out[i][3] = a + c - b - 16'($signed(d) >>> 1);
   end
 
   logic [255:0] f_next;
@@ -180,7 +173,7 @@ module ipr_itx4
 
   for (genvar i = 0; i < 4; i++) begin : g_f
     for (genvar k = 0; k < 4; k++) begin : g_value
-      assign f_next[16 * (4 * i + k) +: 16] = pcm_select[i][PCM_ROW] ? level[4 * i + k] : butterfly_out[i][k];
+      assign f_next[16 * (4 * i + k) +: 16] = pcm_select[i] ? level[4 * i + k] : butterfly_out[i][k];
       assign f_q[4 * i + k]                 = f_bank[16 * (4 * i + k) +: 16];
     end
   end
@@ -201,16 +194,20 @@ module ipr_itx4
 
   // Butterfly x of the column pass holds column x, so sample (x, y) is
   // output y of butterfly x. Each column has its own output bank next to
-  // its butterfly. The residual FIFO applies the clamp, and a PCM sample is
-  // placed so that it passes the clamp unchanged.
+  // its butterfly. A PCM block leaves from the row results instead, which
+  // the next block overwrites only after it has left. The residual FIFO
+  // applies the clamp, and a PCM sample is placed so that it passes the
+  // clamp unchanged.
+  logic out_pcm;
+
   for (genvar x = 0; x < 4; x++) begin : g_out_col
     logic [4*ROUNDED_W-1:0] next;
     logic [4*ROUNDED_W-1:0] stored;
 
     for (genvar y = 0; y < 4; y++) begin : g_out_row
-      assign next[ROUNDED_W * y +: ROUNDED_W] = pcm_select[x][PCM_COLUMN] ? {f_q[4 * y + x][RES_W-1:0], 1'b0}
-                                                                          : butterfly_out[x][y][15:5];
-      assign out_data[ROUNDED_W * (4 * y + x) +: ROUNDED_W] = stored[ROUNDED_W * y +: ROUNDED_W];
+      assign next[ROUNDED_W * y +: ROUNDED_W] = butterfly_out[x][y][15:5];
+      assign out_data[ROUNDED_W * (4 * y + x) +: ROUNDED_W] =
+        out_pcm ? {f_q[4 * y + x][RES_W-1:0], 1'b0} : stored[ROUNDED_W * y +: ROUNDED_W];
     end
 
     ipr_gated_bank #(
@@ -225,7 +222,10 @@ module ipr_itx4
   end
 
   always_ff @(posedge clk) begin
-    if (col_go) out_entry <= col_entry;
+    if (col_go) begin
+      out_entry <= col_entry;
+      out_pcm   <= row_pcm;
+    end
   end
 
   always_ff @(posedge clk) begin

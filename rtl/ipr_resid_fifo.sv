@@ -6,46 +6,59 @@ module ipr_resid_fifo
   import ipr_pkg::*;
   import ipr_iq_pkg::*;
 (
-  input  logic                  clk,
-  input  logic                  rst_n,
-  input  logic                  scan_en,
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
 
   // Allocation, in processing order, a cycle after issue. The quantizer
   // keeps its own count of free entries, and freed returns them.
-  input  logic                  alloc_valid,
-  input  logic                  alloc_four,
-  input  logic                  alloc_zero,
-  input  logic [4:0]            alloc_block,
-  output logic                  freed,
+  input  logic                    alloc_valid,
+  input  logic                    alloc_four,
+  input  logic                    alloc_zero,
+  input  logic [4:0]              alloc_block,
+  output logic                    freed,
 
-  // Transformed blocks, in any order, before the clamp
-  input  logic                  wr_valid,
-  input  logic [RF_ENTRY_W-1:0] wr_entry,
-  input  logic [16*ROUNDED_W-1:0] wr_data,
+  // Transformed blocks, in any order, before the clamp. The 4x4 path cannot
+  // wait, so it always wins the write port.
+  input  logic                    wr4_valid,
+  input  logic [RF_ENTRY_W-1:0]   wr4_entry,
+  input  logic [16*ROUNDED_W-1:0] wr4_data,
+  input  logic                    wr8_valid,
+  output logic                    wr8_take,
+  input  logic [RF_ENTRY_W-1:0]   wr8_entry,
+  input  logic [16*ROUNDED_W-1:0] wr8_data,
 
-  output logic                  rf_valid,
-  input  logic                  rf_ready,
-  output logic [4:0]            rf_block,
-  output logic [16*RES_W-1:0]   rf_data
+  output logic                    rf_valid,
+  input  logic                    rf_ready,
+  output logic [4:0]              rf_block,
+  output logic [16*RES_W-1:0]     rf_data
 );
 
   // ==========================================================================
   // Entries
   // ==========================================================================
 
-  logic [RF_ENTRY_W-1:0] tail;
-  logic [RF_ENTRY_W-1:0] fetch;
-  logic [RF_DEPTH-1:0]   filled;
-  logic [RF_DEPTH-1:0]   zero;
+  logic [RF_ENTRY_W-1:0]    tail;
+  logic [RF_ENTRY_W-1:0]    fetch;
+  logic [RF_DEPTH-1:0]      filled;
+  logic [RF_DEPTH-1:0]      zero;
   logic [RF_DEPTH-1:0][4:0] block;
-  logic [16*RES_W-1:0]   data  [RF_DEPTH];
-  logic                  arrive;
-  logic                  take;
+  logic [16*RES_W-1:0]      data  [RF_DEPTH];
+  logic                     wr_valid;
+  logic [RF_ENTRY_W-1:0]    wr_entry;
+  logic                     arrive;
+  logic                     take;
+
+  assign wr8_take = !wr4_valid;
+  assign wr_valid = wr4_valid || wr8_valid;
+  assign wr_entry = wr4_valid ? wr4_entry : wr8_entry;
 
   // The output register takes the oldest entry once it is filled, or as it
-  // is written, and the entry is free again from then on. Only the load
-  // enable waits for rf_ready, so the reconstruction half sees flops alone.
-  assign arrive = wr_valid && wr_entry == fetch && !filled[fetch];
+  // is written, and the entry is free again from then on. An entry that is
+  // written cannot be filled already, so arrive needs no look at filled.
+  // Only the load enable waits for rf_ready, so the reconstruction half
+  // sees flops alone.
+  assign arrive = wr_valid && wr_entry == fetch;
   assign take   = (!rf_valid || rf_ready) && (filled[fetch] || arrive);
 
   always_ff @(posedge clk) begin
@@ -98,7 +111,7 @@ module ipr_resid_fifo
   for (genvar p = 0; p < 16; p++) begin : g_clamp
     logic [ROUNDED_W-1:0] rounded;
 
-    assign rounded = wr_data[ROUNDED_W * p +: ROUNDED_W];
+    assign rounded = wr4_valid ? wr4_data[ROUNDED_W * p +: ROUNDED_W] : wr8_data[ROUNDED_W * p +: ROUNDED_W];
     assign clamped[RES_W * p +: RES_W] = (rounded[10] && rounded[9:0] == 10'd0) ? 10'd511 : rounded[10:1];
   end
 

@@ -181,12 +181,12 @@ module ipr_resid_half
   // Inverse transforms
   // ==========================================================================
 
-  logic                  itx4_valid;
-  logic [RF_ENTRY_W-1:0] itx4_entry;
+  logic                    itx4_valid;
+  logic [RF_ENTRY_W-1:0]   itx4_entry;
   logic [16*ROUNDED_W-1:0] itx4_data;
-  logic                  itx8_valid;
-  logic                  itx8_take;
-  logic [RF_ENTRY_W-1:0] itx8_entry;
+  logic                    itx8_valid;
+  logic                    itx8_take;
+  logic [RF_ENTRY_W-1:0]   itx8_entry;
   logic [16*ROUNDED_W-1:0] itx8_data;
 
   ipr_itx4 u_itx4 (
@@ -230,10 +230,6 @@ module ipr_resid_half
   // Residual FIFO
   // ==========================================================================
 
-  // The 4x4 path cannot wait, so it always wins the write port. Both
-  // transforms present registered blocks.
-  assign itx8_take = !itx4_valid;
-
   ipr_resid_fifo u_resid_fifo (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -243,9 +239,13 @@ module ipr_resid_half
     .alloc_zero  (alloc_zero),
     .alloc_block (alloc_block),
     .freed       (fifo_freed),
-    .wr_valid    (itx4_valid || itx8_valid),
-    .wr_entry    (itx4_valid ? itx4_entry : itx8_entry),
-    .wr_data     (itx4_valid ? itx4_data : itx8_data),
+    .wr4_valid   (itx4_valid),
+    .wr4_entry   (itx4_entry),
+    .wr4_data    (itx4_data),
+    .wr8_valid   (itx8_valid),
+    .wr8_take    (itx8_take),
+    .wr8_entry   (itx8_entry),
+    .wr8_data    (itx8_data),
     .rf_valid    (rf_valid),
     .rf_ready    (rf_ready),
     .rf_block    (rf_block),

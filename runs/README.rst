@@ -25,12 +25,16 @@ Timing-driven placement  placement   -        -        -         -         -    
 First placement          placement   -492.7   -884.1   -14.3     -         -    13,730     `<first_placement.rst>`_
 Second placement         placement   -512.9   -844.0   -15.6     -         -    13,659     `<first_placement.rst>`_
 Third placement          placement   -179.5   -16.8    -15.7     -         -    14,271     `<first_clock_tree.rst>`_
-First clock tree         clock tree  -0.9     -0.001   -239.0    -         -    15,829     `<first_clock_tree.rst>`_
+First clock tree         clock tree  -0.9     -0.001   -239.0    0         -    15,829     `<first_clock_tree.rst>`_
+Second clock tree        clock tree  -1.0     -0.001   +9.3      -         -    15,152     `<first_clock_tree.rst>`_
+Third clock tree         clock tree  -0.2     -0.000   +6.5      -         -    15,199     `<first_clock_tree.rst>`_
 Pipelined placement      placement   -129.6   -8.55    -15.5     -         -    14,054     `<pipelined_placement.rst>`_
 =======================  ==========  =======  =======  ========  ========  ===  =========  =========================
 
 The timing-driven run stopped at the constraint check after 24 minutes of
-global placement and gave no figures.
+global placement and gave no figures. The overflow of the first clock tree
+is that of a global route of its database, which no stage has routed
+further.
 
 2 Reproducing a run
 ===================

@@ -80,7 +80,8 @@ need another pipeline stage or a split of their adders.
 Two more endpoints fail only through the scan chain: the first core flop of
 chain 15 (``u_regs.g_list[5].word_q[3]_reg/SI``, -132 ps) is timed from the
 lockup latch on ``cfg_clk`` although ``scan_en`` is 0 in functional mode.
-That crossing needs an exception in the functional constraints.
+That crossing needed a bound in the functional constraints, which they
+have since gained.
 
 3 Floorplan fixes
 =================

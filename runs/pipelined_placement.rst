@@ -43,19 +43,19 @@ The RTL was changed, with the function and the bench unchanged:
 Timing uses placement parasitics and ideal clocks, and no setup repair
 runs before the clock tree.
 
-===================================  ================  ================
-Figure                               First placement   This run
-===================================  ================  ================
-Synthesized cells                    100,026           98,742
-Placed cells (taps excluded)         101,158           99,778
-Cell area, um2                       13,730            14,054
-Utilization, cells and macros        51.1%             52.1%
-SLVT share of cells                  20.4%             16.3%
+===================================  ===================  ====================
+Figure                               First placement      This run
+===================================  ===================  ====================
+Synthesized cells                    100,026              98,742
+Placed cells (taps excluded)         101,158              99,778
+Cell area, um2                       13,730               14,054
+Utilization, cells and macros        51.1%                52.1%
+SLVT share of cells                  20.4%                16.3%
 Setup WNS / TNS at SS                -492.7 ps / -884 ns  -129.6 ps / -8.55 ns
-Setup WNS at FF, ps                  -62.9             -66.1
-Hold WNS at SS / FF, ps              +30.9 / -14.3     +28.9 / -15.5
-Time of ``make place``               14.6 min          14.0 min
-===================================  ================  ================
+Setup WNS at FF, ps                  -62.9                -66.1
+Hold WNS at SS / FF, ps              +30.9 / -14.3        +28.9 / -15.5
+Time of ``make place``               14.6 min             14.0 min
+===================================  ===================  ====================
 
 The violating endpoints that remained are listed in the following table.
 

@@ -64,6 +64,13 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_enable -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# The chains are stitched again along the leaf clusters of the tree, so
+# that neighbours in a chain barely skew. This must come before the first
+# parasitic estimate, which crashes on nets deleted after it.
+unstitch_scan_chains $scan_chains $scan_out_port
+stitch_scan_chains $scan_chains $scan_in_port $scan_out_port $register_clock $lockup_latch \
+    $build/4_cts.chains
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

@@ -59,7 +59,11 @@ set tap_cell     TAPCELL_ASAP7_75t_L
 set lockup_latch DLLx1_ASAP7_75t_L
 
 # Fill goes in after routing, where decap cells can break spacing to wires.
-set fill_cells   {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# The filler of a gap must match its neighbours' Vt implant.
+set fill_cells {}
+foreach vt $vts {
+    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
 
 # ----------------------------------------------------------------------------
 # Synthesis

@@ -199,8 +199,8 @@ proc report_stage {stage} {
     set timing $reports/$stage.timing
     tee -file $timing -quiet {report_tns -digits 1}
     tee -file $timing -append -quiet {report_wns -digits 1}
-    tee -file $timing -append -quiet {report_checks -path_delay max -group_path_count 10 -fields {fanout slew capacitance} -digits 1}
-    tee -file $timing -append -quiet {report_checks -path_delay min -group_path_count 5 -digits 1}
+    tee -file $timing -append -quiet {report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {fanout slew capacitance} -digits 1}
+    tee -file $timing -append -quiet {report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1}
     tee -file $reports/$stage.cells -quiet {report_cell_usage -verbose}
 }
 

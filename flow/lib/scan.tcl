@@ -88,17 +88,19 @@ proc clock_port {iterm} {
     return ""
 }
 
-# Removes a net that drives nothing, with the gates that fed only it.
+# Removes a net that drives nothing, with the gates that fed only it. A
+# net driven by a flop or latch stays, since the stitching reuses it.
 proc remove_dangling {net} {
     if {[llength [$net getBTerms]]} return
     set drivers {}
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} return
-        lappend drivers [$iterm getInst]
+        set inst [$iterm getInst]
+        if {[regexp {^(DFF|SDF|DLL|DHL|ICG)} [[$inst getMaster] getName]]} return
+        lappend drivers $inst
     }
     odb::dbNet_destroy $net
     foreach inst $drivers {
-        if {[regexp {^(DFF|SDF|DLL|DHL|ICG)} [[$inst getMaster] getName]]} continue
         set inputs {}
         foreach iterm [$inst getITerms] {
             if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} return
@@ -139,6 +141,107 @@ proc serpentine {insts band} {
     return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 }
 
+# Flops grouped by the net on their clock pin, each group in a serpentine
+# and the groups in the serpentine of their centres. Once the tree is
+# built a clock net is one leaf buffer's cluster, so neighbours in a chain
+# share a leaf, their clocks barely skew, and the scan inputs need few
+# hold buffers.
+proc chain_order {insts band} {
+    set groups [dict create]
+    foreach inst $insts {
+        dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set keyed {}
+    dict for {net members} $groups {
+        set x 0
+        set y 0
+        foreach inst $members {
+            lassign [$inst getLocation] inst_x inst_y
+            incr x $inst_x
+            incr y $inst_y
+        }
+        set size [llength $members]
+        set row [expr {$y / $size / $band}]
+        lappend keyed [list $row [expr {$row % 2 ? -$x / $size : $x / $size}] [serpentine $members $band]]
+    }
+    set order {}
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lappend order {*}[lindex $entry 2]
+    }
+    return $order
+}
+
+# The net that feeds a chain, behind the port's buffer where it has one.
+proc chain_input {port} {
+    set net [port_net $port]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            return [[$inst findITerm Y] getNet]
+        }
+    }
+    return $net
+}
+
+# Ties the end of a chain to its output port, through the port's buffer
+# where it has one.
+proc chain_output {port net} {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    set old [$bterm getNet]
+    if {$old ne "NULL"} {
+        foreach iterm [$old getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                set input [$inst findITerm A]
+                set old [$input getNet]
+                if {$old ne "NULL"} {
+                    $input disconnect
+                    remove_dangling $old
+                }
+                $input connect $net
+                return
+            }
+        }
+        $bterm disconnect
+        remove_dangling $old
+    }
+    $bterm connect $net
+}
+
+# Takes the chains apart at the scan inputs and the chain ends. Lockup
+# latches stay, because a clock sink destroyed after the tree corrupts the
+# tree builder's memory.
+proc unstitch_scan_chains {count out_port} {
+    set block [ord::get_db_block]
+    set loose {}
+    foreach inst [$block getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            set iterm [$inst findITerm SI]
+            if {[$iterm getNet] ne "NULL"} {
+                lappend loose [$iterm getNet]
+                $iterm disconnect
+            }
+        } elseif {[string match scan_lockup_* [$inst getName]]} {
+            [$inst findITerm D] disconnect
+        }
+    }
+    foreach net [lsort -unique $loose] {
+        remove_dangling $net
+    }
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set bterm [$block findBTerm "$out_port\[$chain\]"]
+        foreach iterm [[$bterm getNet] getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                set input [$inst findITerm A]
+                set net [$input getNet]
+                $input disconnect
+                remove_dangling $net
+            }
+        }
+    }
+}
+
 proc stitch_scan_chains {count in_port out_port register_clock lockup_master report} {
     set block [ord::get_db_block]
     set core_flops {}
@@ -161,8 +264,8 @@ proc stitch_scan_chains {count in_port out_port register_clock lockup_master rep
     # Chain 15 starts with the register-port flops, so it takes fewer core
     # flops and every chain ends up nearly as long as the others.
     set band 10000
-    set core_flops [serpentine $core_flops $band]
-    set config_flops [serpentine $config_flops $band]
+    set core_flops [chain_order $core_flops $band]
+    set config_flops [chain_order $config_flops $band]
     set total [expr {[llength $core_flops] + [llength $config_flops]}]
     set length [expr {double($total) / $count}]
     set last_share [expr {max(0, round($length - [llength $config_flops]))}]
@@ -178,7 +281,7 @@ proc stitch_scan_chains {count in_port out_port register_clock lockup_master rep
     set text ""
     for {set chain 0} {$chain < $count} {incr chain} {
         set members [dict get $chains $chain]
-        set previous [port_net "$in_port\[$chain\]"]
+        set previous [chain_input "$in_port\[$chain\]"]
         set order {}
         if {$chain == $count - 1 && [llength $config_flops]} {
             foreach flop $config_flops {
@@ -186,14 +289,20 @@ proc stitch_scan_chains {count in_port out_port register_clock lockup_master rep
                 set previous [[$flop findITerm QN] getNet]
                 lappend order [$flop getName]
             }
-            set last [lindex $config_flops end]
-            set latch [odb::dbInst_create $block [[ord::get_db] findMaster $lockup_master] scan_lockup_$chain]
-            [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
+            set latch [$block findInst scan_lockup_$chain]
+            if {$latch eq "NULL"} {
+                set last [lindex $config_flops end]
+                set latch [odb::dbInst_create $block [[ord::get_db] findMaster $lockup_master] scan_lockup_$chain]
+                [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
+                $latch setLocation {*}[$last getLocation]
+                $latch setPlacementStatus PLACED
+            }
             [$latch findITerm D] connect $previous
-            set previous [odb::dbNet_create $block scan_lockup_$chain]
-            [$latch findITerm Q] connect $previous
-            $latch setLocation {*}[$last getLocation]
-            $latch setPlacementStatus PLACED
+            set previous [[$latch findITerm Q] getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block scan_lockup_$chain]
+                [$latch findITerm Q] connect $previous
+            }
             lappend order [$latch getName]
         }
         foreach flop $members {
@@ -201,13 +310,7 @@ proc stitch_scan_chains {count in_port out_port register_clock lockup_master rep
             set previous [[$flop findITerm QN] getNet]
             lappend order [$flop getName]
         }
-        set out_bterm [$block findBTerm "$out_port\[$chain\]"]
-        set old [$out_bterm getNet]
-        $out_bterm disconnect
-        $out_bterm connect $previous
-        if {$old ne "NULL"} {
-            remove_dangling $old
-        }
+        chain_output "$out_port\[$chain\]" $previous
         append text "chain $chain [llength $order] $in_port\[$chain\] $out_port\[$chain\]\n"
         foreach name $order {
             append text "  $name\n"

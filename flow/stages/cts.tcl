@@ -5,6 +5,7 @@
 set flow_root [file dirname [file dirname [file normalize [info script]]]]
 source $flow_root/lib/common.tcl
 source $flow_root/lib/openroad.tcl
+source $flow_root/lib/scan.tcl
 source $flow_root/ipr/setup.tcl
 set_thread_count $threads
 
@@ -12,6 +13,7 @@ load_stage $build/3_place.odb
 apply_dont_use
 
 source $flow_root/ipr/clock.tcl
+global_connect
 legalize 4_cts
 
 # ----------------------------------------------------------------------------

@@ -16,7 +16,6 @@ apply_dont_use
 # Global placement
 # ----------------------------------------------------------------------------
 
-buffer_ports -inputs -outputs
 set placement_args [list -density $place_density -pad_left 1 -pad_right 1]
 if {$place_timing} {
     lappend placement_args -timing_driven
@@ -29,6 +28,9 @@ global_placement {*}$placement_args
 
 stitch_scan_chains $scan_chains $scan_in_port $scan_out_port $register_clock $lockup_latch \
     $build/3_place.chains
+
+# Port buffers go in after stitching, so the scan ports get theirs too.
+buffer_ports -inputs -outputs
 global_connect
 check_constraints $build/reports/3_place.check_setup
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# route.tcl : global and detailed routing on M2 to M7
+# route.tcl : detailed route, antenna check and repair on extracted parasitics
 # ============================================================================
 
 set flow_root [file dirname [file dirname [file normalize [info script]]]]
@@ -9,31 +9,27 @@ source $flow_root/ipr/setup.tcl
 set_thread_count $threads
 
 set ::clock_tree_built 1
-load_stage $build/4_cts.odb
+load_stage $build/5_1_grt.odb
 apply_dont_use
 set_propagated_clock [all_clocks]
 free_scan_enable
 
 # ----------------------------------------------------------------------------
-# Global route
-# ----------------------------------------------------------------------------
-
-set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
-global_route -congestion_report_file $build/reports/5_route.congestion -verbose
-
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin_ps
-legalize 5_route
-global_connect
-global_route -start_incremental
-global_route -end_incremental -congestion_report_file $build/reports/5_route.congestion_eco
-
-# ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
 
-detailed_route -output_drc $build/reports/5_route.drc -save_guide_updates -verbose 1
+detailed_route -output_drc $build/reports/5_2_route.drc -save_guide_updates -verbose 1
+save_stage 5_2_droute
+
+# Antenna faults that the diodes on the guides did not clear get another
+# round of diodes and a route of the nets they touch.
+if {[check_antennas -report_file $build/reports/5_2_route.antenna]} {
+    repair_antennas -iterations 5 -ratio_margin 30
+    legalize 5_2_route
+    global_connect
+    detailed_route -output_drc $build/reports/5_2_route.drc -verbose 1
+    check_antennas -report_file $build/reports/5_2_route.antenna
+}
 
 # ----------------------------------------------------------------------------
 # Repair on extracted parasitics
@@ -49,7 +45,7 @@ if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
 # Results
 # ----------------------------------------------------------------------------
 
-set violations [count_route_violations $build/reports/5_route.drc]
+set violations [count_route_violations $build/reports/5_2_route.drc]
 puts "flow: $violations routing violations"
 save_stage 5_route
 report_stage 5_route
