@@ -57,6 +57,7 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=regs_during_pic",
+      "+test=truncation",
       "+test=backpressure"
     ]
   },

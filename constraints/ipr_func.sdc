@@ -46,14 +46,14 @@ set_output_delay {*}$core_clock -max 465 [get_ports coef_ready]
 set_output_delay {*}$core_clock -min 0   [get_ports coef_ready]
 
 # Inter samples in, north edge
-set inputs [get_ports {inter_valid inter_mb_start inter_pic_start inter_data[*]}]
+set inputs [get_ports {inter_valid inter_mb_start inter_pic_start inter_pic_id[*] inter_data[*]}]
 set_input_delay  {*}$core_clock -max 580 $inputs
 set_input_delay  {*}$core_clock -min 0   $inputs
 set_output_delay {*}$core_clock -max 580 [get_ports inter_ready]
 set_output_delay {*}$core_clock -min 0   [get_ports inter_ready]
 
 # Reconstructed blocks out, east edge
-set outputs [get_ports {recon_valid recon_block[*] recon_mb_end recon_pic_end recon_data[*]}]
+set outputs [get_ports {recon_valid recon_block[*] recon_pic_start recon_mb_end recon_pic_end recon_data[*]}]
 set_input_delay  {*}$core_clock -max 465 [get_ports recon_ready]
 set_input_delay  {*}$core_clock -min 0   [get_ports recon_ready]
 set_output_delay {*}$core_clock -max 465 $outputs

@@ -44,10 +44,10 @@ set_output_delay {*}$tester_clock -min 0              [get_ports {scan_out[*]}]
 
 # Functional ports, held by the tester
 set inputs [get_ports {coef_valid coef_header coef_data[*] inter_valid inter_mb_start
-                       inter_pic_start inter_data[*] recon_ready reg_req reg_we reg_addr[*]
-                       reg_wdata[*]}]
-set outputs [get_ports {coef_ready inter_ready recon_valid recon_block[*] recon_mb_end
-                        recon_pic_end recon_data[*] reg_ack reg_rdata[*]}]
+                       inter_pic_start inter_pic_id[*] inter_data[*] recon_ready reg_req
+                       reg_we reg_addr[*] reg_wdata[*]}]
+set outputs [get_ports {coef_ready inter_ready recon_valid recon_block[*] recon_pic_start
+                        recon_mb_end recon_pic_end recon_data[*] reg_ack reg_rdata[*]}]
 set_input_delay  {*}$tester_clock -max $tester_budget $inputs
 set_input_delay  {*}$tester_clock -min 0              $inputs
 set_output_delay {*}$tester_clock -max $tester_budget $outputs

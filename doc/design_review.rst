@@ -104,3 +104,62 @@ are named by their plusarg (``+test=NAME``) and cases by their folder under
 One note was recorded without a fault. Between reserved M7 tracks only
 0.032 um straps fit, because the next legal width, 0.16 um, needs 0.072 um of
 spacing. M7 therefore carries only via landings or minimum-width straps.
+
+2 Second review
+===============
+
+A second review of the plan against the requirements worked four cases at
+the picture and reset boundaries. Each held for the plan and for the first
+RTL, and each bench run below failed on that RTL. The fixes are specified
+in the interface document and the runs now pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - 10
+     - The last macroblock of a truncated picture never arrives, and the
+       next picture's opening header waits for ``START``. The truncated
+       picture stays open, so the host's settings for the next picture are
+       dropped and it cannot load them.
+     - High
+     - An opening header closes an open picture at the input at once,
+       before ``START``, and sets ``TRUNCATED``. A complete picture that is
+       still draining is never marked.
+     - Run ``+test=truncation``, both parts (truncated picture, and a
+       complete picture held by ``recon_ready``).
+   * - 11
+     - A core reset loses the first inter macroblock of the next picture.
+       The inter port resumes one picture later than the coefficient port,
+       and the next picture takes the samples of the one after it.
+     - High
+     - Headers carry ``pic_id`` and inter beats ``inter_pic_id``. Buffered
+       inter macroblocks of an earlier picture are discarded, and a picture
+       whose samples were lost is built from zero samples and sets
+       ``INTER_LOST``.
+     - Run ``+test=inter``, core resets with the inter stream behind and
+       ahead of the coefficient stream.
+   * - 12
+     - After a truncated picture the next picture's first block looks like
+       the next macroblock of the truncated one, so the deblocking position
+       is off by the missing macroblocks.
+     - High
+     - ``recon_pic_start`` marks the first block of every picture.
+     - Every run compares ``recon_pic_start`` on every block, and the
+       protocol checker flags it on any block but the first of a
+       macroblock.
+   * - 13
+     - A ``START`` write whose request is still high across a core reset is
+       performed again after the reset, so the next picture opens with the
+       old settings.
+     - High
+     - A request that is high when a core reset ends is acknowledged
+       without being performed and sets ``ABORTED``.
+     - Run ``+test=core_reset``, ``START`` and settings writes held across
+       a core reset, and a sweep of 40 release phases with an access in the
+       first ``cfg_clk`` cycle after the release.

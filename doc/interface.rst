@@ -29,10 +29,12 @@ Port                          Dir    Width   Clock     Function
 ``inter_ready``               out    1       clk       Inter beat accepted
 ``inter_mb_start``            in     1       clk       First beat of a macroblock
 ``inter_pic_start``           in     1       clk       First beat of a picture
+``inter_pic_id``              in     3       clk       Picture number of the beat, modulo 8
 ``inter_data``                in     128     clk       One 4x4 block of inter samples
 ``recon_valid``               out    1       clk       Reconstructed block valid
 ``recon_ready``               in     1       clk       Reconstructed block accepted
 ``recon_block``               out    5       clk       Block index (table 4)
+``recon_pic_start``           out    1       clk       First block of a picture
 ``recon_mb_end``              out    1       clk       Last block of a macroblock
 ``recon_pic_end``             out    1       clk       Last block of a picture
 ``recon_data``                out    128     clk       One 4x4 block of samples
@@ -60,39 +62,41 @@ fall without a transfer.
 A beat with ``coef_header`` set is a macroblock header. Its fields are listed
 in the following table. Reserved bits are sent as 0.
 
-==========  ==============  ====================================================
-Bits        Field           Meaning
-==========  ==============  ====================================================
-[2:0]       ``kind``        0 intra 4x4, 1 intra 8x8, 2 intra 16x16, 3 PCM,
-                            4 inter, 5 skip; 6 and 7 are not sent
-[3]         ``field``       Field macroblock: field scan, and field neighbors
-                            in an MBAFF picture. Set for every macroblock of a
-                            field picture.
-[4]         ``bottom``      Bottom macroblock of an MBAFF pair
-[5]         ``pic_first``   First macroblock of a picture
-[6]         ``pic_last``    Last macroblock of a picture
-[7]         ``t8x8``        8x8 transform (set for intra 8x8, may be set for
-                            inter)
-[9:8]       ``chroma_mode`` Intra chroma mode: 0 DC, 1 horizontal,
-                            2 vertical, 3 plane
-[73:10]     ``modes``       Intra 4x4: mode of block k in bits [4k+13:4k+10].
-                            Intra 8x8: mode of 8x8 block k in the same place,
-                            k = 0 to 3. Intra 16x16: mode in [11:10].
-[99:74]     ``coded``       Coded-block mask (table 3)
-[105:100]   ``qp_y``        QP of luma, 0 to 51
-[111:106]   ``qp_cb``       QP of Cb after the chroma QP table, 0 to 51
-[117:112]   ``qp_cr``       QP of Cr after the chroma QP table, 0 to 51
-[118]       ``av_left_top`` Left pair's top macroblock available (in a picture
-                            that is not MBAFF, the left macroblock)
-[119]       ``av_left_bot`` Left pair's bottom macroblock available (not MBAFF:
-                            equal to bit 118)
-[120]       ``av_above``    Above neighbor available
-[121]       ``av_above_r``  Above-right neighbor available
-[122]       ``av_above_l``  Above-left neighbor available
-[123]       ``left_field``  Left pair is a field pair
-[124]       ``above_field`` Above pair is a field pair
-[127:125]   reserved
-==========  ==============  ====================================================
+==========  ================  ====================================================
+Bits        Field             Meaning
+==========  ================  ====================================================
+[2:0]       ``kind``          0 intra 4x4, 1 intra 8x8, 2 intra 16x16, 3 PCM,
+                              4 inter, 5 skip; 6 and 7 are not sent
+[3]         ``field``         Field macroblock: field scan, and field neighbors
+                              in an MBAFF picture. Set for every macroblock of a
+                              field picture.
+[4]         ``bottom``        Bottom macroblock of an MBAFF pair
+[5]         ``pic_first``     First macroblock of a picture
+[6]         ``pic_last``      Last macroblock of a picture
+[7]         ``t8x8``          8x8 transform (set for intra 8x8, may be set for
+                              inter)
+[9:8]       ``chroma_mode``   Intra chroma mode: 0 DC, 1 horizontal,
+                              2 vertical, 3 plane
+[73:10]     ``modes``         Intra 4x4: mode of block k in bits [4k+13:4k+10].
+                              Intra 8x8: mode of 8x8 block k in the same place,
+                              k = 0 to 3. Intra 16x16: mode in [11:10].
+[99:74]     ``coded``         Coded-block mask (table 3)
+[105:100]   ``qp_y``          QP of luma, 0 to 51
+[111:106]   ``qp_cb``         QP of Cb after the chroma QP table, 0 to 51
+[117:112]   ``qp_cr``         QP of Cr after the chroma QP table, 0 to 51
+[118]       ``av_left_top``   Left pair's top macroblock available (in a picture
+                              that is not MBAFF, the left macroblock)
+[119]       ``av_left_bot``   Left pair's bottom macroblock available (not MBAFF:
+                              equal to bit 118)
+[120]       ``av_above``      Above neighbor available
+[121]       ``av_above_r``    Above-right neighbor available
+[122]       ``av_above_l``    Above-left neighbor available
+[123]       ``left_field``    Left pair is a field pair
+[124]       ``above_field``   Above pair is a field pair
+[127:125]   ``pic_id``        Picture number modulo 8, the same in every header
+                              of a picture and one more than in the picture
+                              before
+==========  ================  ====================================================
 
 The availability bits are those of the standard's neighbor derivation
 (6.4.10 and table 6-4) for the current macroblock: a neighbor is unavailable
@@ -166,14 +170,42 @@ in block index order, in the order of those macroblocks in the coefficient
 stream. Sample (x, y) of a block is in bits [8(4y+x)+7:8(4y+x)], in field rows
 for a field macroblock. ``inter_mb_start`` is 1 on block 0 of each macroblock
 and ``inter_pic_start`` on block 0 of the first inter or skip macroblock of a
-picture. Intra and PCM macroblocks take no inter beats.
+picture. Intra and PCM macroblocks take no inter beats. ``inter_pic_id`` is
+the ``pic_id`` of the picture that the beat belongs to, on every beat.
 
 Each reconstructed block leaves as one beat with the same sample layout and
 its index on ``recon_block``. Macroblocks leave in the order of their
 headers. Within a macroblock the 24 blocks can leave in any order, each
 exactly once, and ``recon_mb_end`` is 1 on the last of them.
 ``recon_pic_end`` is 1 on the last block of a macroblock whose header had
-``pic_last`` set. ``recon_ready`` can be held low for any time without loss.
+``pic_last`` set. ``recon_pic_start`` is 1 on the first block to leave of a
+macroblock whose header had ``pic_first`` set, so it marks the start of every
+picture, a picture after a truncated one included. The receiver restarts its
+macroblock position there. ``recon_ready`` can be held low for any time
+without loss.
+
+3.1 Picture numbers
+-------------------
+
+Each inter macroblock is tagged at the input with the ``inter_pic_id`` of
+its first beat. An inter or skip macroblock of picture P uses the oldest
+buffered inter macroblock, after these rules are applied to it in turn:
+
+1. A buffered macroblock of an earlier picture, that is with (P - id) mod 8
+   from 1 to 4, is discarded.
+2. A buffered macroblock of picture P is used.
+3. A buffered macroblock of a later picture, that is with (id - P) mod 8 from
+   1 to 3, is kept for its own picture. Picture P's samples are lost, so the
+   macroblock is reconstructed with inter samples of 0 and ``INTER_LOST`` is
+   set.
+
+While no inter macroblock is buffered, reconstruction waits. The beats of a
+discarded macroblock that have not arrived yet are discarded as they
+arrive. The port counts macroblocks as groups of 24 beats from the beat with
+``inter_pic_start`` on which it aligned after the reset. In a stream that
+keeps the order of section 3, rule 2 always applies. Rules 1 and 3 apply
+only after a core reset, where the two streams resume at different
+pictures.
 
 4 Register port
 ===============
@@ -204,24 +236,26 @@ The registers are 32 bits wide at word addresses. A read of an address not
 listed returns 0, and a write to it is acknowledged and ignored. The
 following table lists the registers and their values after a core reset.
 
-=========  ===========  ======  ============  ==========================================
-Address    Name         Access  Reset         Function
-=========  ===========  ======  ============  ==========================================
-0x00       ``ID``       R       0x4950_5201   Identification
-0x01       ``CTRL``     W/R     0x0000_0000   Bit 0 ``START``: writing 1 arms the next
-                                              picture; reads 1 while armed
-0x02       ``STATUS``   R/W1C   0x0000_0000   Bit 0 ``PIC_OPEN`` (R), bit 1 ``START``
-                                              (R), bit 4 ``DROPPED`` (sticky, write 1
-                                              to clear), bit 5 ``TRUNCATED`` (sticky,
-                                              write 1 to clear)
-0x03       ``PIC_CFG``  R/W     0x0000_0177   Bits [6:0] ``WIDTH_M1``: picture width in
-                                              macroblocks minus 1. Bit 8 ``MBAFF``
-0x04       ``MB_COUNT`` R       0x0000_0000   Bits [15:0]: macroblocks whose last block
-                                              has left, modulo 65536
-0x40-0x57  ``SL4``      R/W     0x1010_1010   4x4 scaling lists 0 to 5, four words each
-0x58-0x67  ``SL8_INTRA`` R/W    0x1010_1010   8x8 scaling list, intra luma
-0x68-0x77  ``SL8_INTER`` R/W    0x1010_1010   8x8 scaling list, inter luma
-=========  ===========  ======  ============  ==========================================
+=========  =============  ======  ============  ==========================================
+Address    Name           Access  Reset         Function
+=========  =============  ======  ============  ==========================================
+0x00       ``ID``         R       0x4950_5201   Identification
+0x01       ``CTRL``       W/R     0x0000_0000   Bit 0 ``START``: writing 1 arms the next
+                                                picture; reads 1 while armed
+0x02       ``STATUS``     R/W1C   0x0000_0000   Bit 0 ``PIC_OPEN`` (R), bit 1 ``START``
+                                                (R), bit 4 ``DROPPED`` (sticky, write 1
+                                                to clear), bit 5 ``TRUNCATED`` (sticky,
+                                                write 1 to clear), bit 6 ``ABORTED``
+                                                (sticky, write 1 to clear), bit 7
+                                                ``INTER_LOST`` (sticky, write 1 to clear)
+0x03       ``PIC_CFG``    R/W     0x0000_0177   Bits [6:0] ``WIDTH_M1``: picture width in
+                                                macroblocks minus 1. Bit 8 ``MBAFF``
+0x04       ``MB_COUNT``   R       0x0000_0000   Bits [15:0]: macroblocks whose last block
+                                                has left, modulo 65536
+0x40-0x57  ``SL4``        R/W     0x1010_1010   4x4 scaling lists 0 to 5, four words each
+0x58-0x67  ``SL8_INTRA``  R/W     0x1010_1010   8x8 scaling list, intra luma
+0x68-0x77  ``SL8_INTER``  R/W     0x1010_1010   8x8 scaling list, inter luma
+=========  =============  ======  ============  ==========================================
 
 The 4x4 lists are, in order, intra Y, intra Cb, intra Cr, inter Y, inter Cb
 and inter Cr, so list m starts at 0x40 + 4m. Every list holds its weights in
@@ -243,9 +277,14 @@ macroblock has not left.
 Outside a picture, that is after a ``pic_last`` header or a reset, the
 coefficient port accepts and discards every beat until a header with
 ``pic_first``. A ``pic_first`` header that arrives before the open picture's
-``pic_last`` header ends that picture at the input and sets ``TRUNCATED``.
-The truncated picture's accepted macroblocks are reconstructed and leave
-without ``recon_pic_end``, and its missing macroblocks are not produced.
+``pic_last`` header ends that picture at the input at once, whether
+``START`` is armed or not, and sets ``TRUNCATED``. The header then waits for
+``START`` as any other. The truncated picture's accepted macroblocks are
+reconstructed and leave without ``recon_pic_end``, and its missing
+macroblocks are not produced. ``PIC_OPEN`` therefore falls once they have
+left, and the host can load the next picture's settings. A picture whose
+``pic_last`` header was accepted is complete, so a ``pic_first`` header that
+arrives while its blocks drain waits for ``START`` and sets no status bit.
 
 ``WIDTH_M1`` and ``MBAFF`` are read when a picture opens. The unit counts
 the macroblock position from them: in an MBAFF picture the column advances
@@ -266,7 +305,7 @@ Write to ``PIC_CFG`` or a scaling list while        Dropped, ``DROPPED`` set, ac
 Write of ``START`` while a ``pic_first`` header     The header is accepted in a later cycle
 waits                                               than the write, and ``START`` reads 0
                                                     after it
-Write of 1 to ``DROPPED`` or ``TRUNCATED`` in the   The set wins; the bit stays 1
+Write of 1 to a sticky bit of ``STATUS`` in the     The set wins; the bit stays 1
 cycle the unit sets it
 Above-row memory read against write                 Never in the same cycle: the schedule
                                                     keeps at most three accesses a pair
@@ -279,8 +318,18 @@ Residual or inter data not yet there                Reconstruction waits; no blo
 Output back-pressure                                Blocks are issued against output credits,
                                                     so an issued block always completes;
                                                     issue stops while no credit is left
-Core reset during an access                         The access is performed after the reset
-                                                    ends, from the captured request
+Core reset during an access                         Acknowledged after the reset ends
+                                                    without being performed, ``ABORTED`` set,
+                                                    read data 0, unless its acknowledge was
+                                                    already crossing (section 5)
+Request high when a core reset ends, whether or     Acknowledged without being performed,
+not it was performed before the reset               ``ABORTED`` set, read data 0. Only a
+                                                    request that rises after the release is
+                                                    performed
+``pic_first`` header while the open picture's       The open picture ends at the input and
+``pic_last`` header was never accepted              ``TRUNCATED`` is set, before ``START``
+Inter macroblock of another picture at the head     Section 3.1
+of the inter buffer
 ==================================================  ==========================================
 
 5 Resets
@@ -295,7 +344,25 @@ picture, ``START``, the status bits and the settings to the values of table
 ``coef_ready`` and ``inter_ready`` are 0 and ``recon_valid`` is 0. After it
 the coefficient port discards beats up to a header with ``pic_first``, and
 the inter port discards beats up to one with ``inter_pic_start``, because
-the upstream units need not be reset with the unit.
+the upstream units need not be reset with the unit. The picture numbers of
+section 3.1 then pair each picture with its own inter samples.
+
+A register request that is high when a core reset ends is acknowledged
+without being performed, even where the core performed it before the
+reset, and sets ``ABORTED``. A write of ``START`` held across a core reset
+therefore arms no picture twice. A request counts as held when its capture
+on ``cfg_clk`` (step 2 of section 4.1) took place before ``rst_n`` rose, so
+a request raised in the first ``cfg_clk`` cycle after the release is
+performed. The host reloads the settings after a core reset in any case,
+since the reset returns them to table 4.2, and repeats the access that
+``ABORTED`` reports.
+
+A core reset can also fall while the acknowledge of an access that the
+core has already performed is crossing to ``cfg_clk``. ``reg_ack`` then
+still rises, with that access's read data, and stays at 1 until
+``reg_req`` falls. If ``reg_req`` is still 1 when the reset ends,
+``ABORTED`` is set as well. ``reg_ack`` never rises for a request that has
+already fallen.
 
 A register-port reset (``cfg_rst_n`` low) clears only the ``cfg_clk``
 handshake registers, so ``reg_ack`` is 0 after it. An access that the core

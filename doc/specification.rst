@@ -112,7 +112,8 @@ DC transforms          ``ipr_dc_xform``    Intra 16x16 luma Hadamard and chroma 
 Inverse transforms     ``ipr_itx4``,       4x4 in two cycles a block; 8x8 by rows, transpose, columns
                        ``ipr_itx8``
 Residual FIFO          ``ipr_resid_fifo``  Transformed 4x4 residual blocks in processing order
-Inter buffer           ``ipr_inter_buf``   Five macroblocks of inter samples in two two-port macros
+Inter buffer           ``ipr_inter_buf``   Five macroblocks of inter samples in two two-port macros,
+                                           with the picture number of each macroblock
 Above-row memory       ``ipr_above_mem``   Eight single-port macros, access schedule, row-30 staging
 Neighbor network       ``ipr_neighbor``    Left-pair registers, MBAFF remap, edge registers, select
 Intra predictor        ``ipr_intra_pred``  16 lanes, all 4x4, 8x8, 16x16 and chroma modes
@@ -252,14 +253,14 @@ Every port is registered, so each budget covers only a wire, the port
 buffer and the flop's setup or clock-to-output. The budgets count from the
 mean clock arrival at the registers. The following table lists them.
 
-==============================  ==========  ==========  ================================
-Interface                       Clock       Delay       Inside the block
-==============================  ==========  ==========  ================================
-Coefficients in (west)          ``clk``     465 ps      692 ps less uncertainty
-Inter samples in (north)        ``clk``     580 ps      577 ps less uncertainty
-Reconstructed blocks out (east) ``clk``     465 ps      692 ps less uncertainty
-Register port (south)           ``cfg_clk`` 9 ns        11 ns less uncertainty
-==============================  ==========  ==========  ================================
+================================  ============  ==========  ================================
+Interface                         Clock         Delay       Inside the block
+================================  ============  ==========  ================================
+Coefficients in (west)            ``clk``       465 ps      692 ps less uncertainty
+Inter samples in (north)          ``clk``       580 ps      577 ps less uncertainty
+Reconstructed blocks out (east)   ``clk``       465 ps      692 ps less uncertainty
+Register port (south)             ``cfg_clk``   9 ns        11 ns less uncertainty
+================================  ============  ==========  ================================
 
 Each input is driven by ``BUFx2_ASAP7_75t_R`` and each output loads 4 fF.
 

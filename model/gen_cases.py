@@ -17,7 +17,7 @@ from ipr_model import (Decoder, Settings, chroma_neighbors, expect_words,
 from picture import CB
 from stream import (I16X16, I4X4, I8X8, INTER, INTRA_KINDS, MASK_ALL,
                     MASK_LUMA_DC, PCM, SKIP, Header, Payload, StreamError,
-                    coef_word, inter_word, mask_luma, payload_beats,
+                    coef_word, inter_fields, inter_word, mask_luma, payload_beats,
                     payload_groups, regs_word, write_case)
 from tables import scan_order
 from transform import ConformanceError
@@ -143,6 +143,7 @@ class CaseBuilder:
             header = self._header(spec, place, plan, field)
             header.pic_first = int(index == 0)
             header.pic_last = int(index == total - 1)
+            header.pic_id = self.pictures % 8
             header.validate()
             context = self.decoder.context(header)
             self._choose_modes(spec, place, plan, header, context)
@@ -153,11 +154,11 @@ class CaseBuilder:
                 inter_blocks = plan.inter(self, place) if plan.inter else self._inter_blocks()
                 for block, samples in enumerate(inter_blocks):
                     data = sum(sample << (8 * position) for position, sample in enumerate(samples))
-                    self.inter.append(inter_word(first_inter and block == 0, block == 0, data))
+                    self.inter.append(inter_word(first_inter and block == 0, block == 0, header.pic_id, data))
                 first_inter = False
 
             blocks = self.decoder.decode(header, payload, inter_blocks)
-            self.blocks.append((blocks, bool(header.pic_last)))
+            self.blocks.append((blocks, bool(header.pic_last), bool(header.pic_first)))
             self.coef.append(coef_word(1, header.pack()))
             self.coef.extend(coef_word(0, data) for data in payload_beats(header, payload))
             self.records[(column, row, bottom)] = (header.kind, self._slice(spec, address))
@@ -335,10 +336,10 @@ class CaseBuilder:
     # Output
     def write(self, folder):
         coef_beats = [(word >> 128, word & ((1 << 128) - 1)) for word in self.coef]
-        inter_beats = [(word >> 129 & 1, word >> 128 & 1, word & ((1 << 128) - 1)) for word in self.inter]
+        inter_beats = [inter_fields(word) for word in self.inter]
         reg_writes = [(word >> 40, word >> 32 & 0xFF, word & 0xFFFFFFFF) for word in self.regs]
         outputs = run(coef_beats, inter_beats, reg_writes)
-        if [(output.blocks, output.pic_end) for output in outputs] != self.blocks:
+        if [(output.blocks, output.pic_end, output.pic_start) for output in outputs] != self.blocks:
             raise StreamError(f"{self.name}: the stream decodes differently from the macroblocks it was built from")
         expect = expect_words(outputs)
         write_case(os.path.join(folder, self.name), self.coef, self.inter, expect, self.regs)

@@ -4,6 +4,7 @@
 
 """Reconstruction of ITU-T H.264 High profile, 8-bit 4:2:0, as ipr performs it."""
 
+import collections
 import sys
 from dataclasses import dataclass
 
@@ -11,7 +12,8 @@ from dequant import chroma_dc, dequant_4x4, dequant_8x8, luma_dc
 from intra import clip1, predict_16x16, predict_4x4, predict_8x8, predict_chroma
 from picture import CB, CR, LUMA, MacroblockContext, Picture
 from stream import (I16X16, I8X8, INTER, PCM, SKIP, Header, StreamError,
-                    expect_word, parse_payload, payload_beat_count, read_case)
+                    expect_word, inter_fields, parse_payload, payload_beat_count,
+                    read_case)
 from tables import (BLOCKS_PER_MB, chroma_block_origin, inverse_scan,
                     luma_block_origin)
 from transform import inverse_4x4, inverse_8x8
@@ -329,23 +331,63 @@ class MacroblockOutput:
     header: Header
     blocks: list
     pic_end: bool
+    pic_start: bool
+    inter_lost: bool = False
+    truncates: bool = False
 
 
 def _inter_block(data):
     return [(data >> (8 * index)) & 0xFF for index in range(16)]
 
 
+def inter_macroblocks(inter_beats):
+    """Split the inter stream into macroblocks of 24 beats, each tagged with
+    the picture number of its first beat, and check the framing flags."""
+    macroblocks = []
+    previous = None
+    for start in range(0, len(inter_beats), BLOCKS_PER_MB):
+        beats = inter_beats[start:start + BLOCKS_PER_MB]
+        if len(beats) != BLOCKS_PER_MB:
+            raise StreamError("inter stream ends inside a macroblock")
+        tag = beats[0][2]
+        for index, (pic_start, mb_start, pic_id, _) in enumerate(beats):
+            if mb_start != (index == 0) or pic_start != (index == 0 and tag != previous):
+                raise StreamError(f"inter beat {start + index} has wrong start flags")
+            if pic_id != tag:
+                raise StreamError(f"inter beat {start + index} has picture number {pic_id} in a macroblock of {tag}")
+        macroblocks.append((tag, [_inter_block(data) for *_, data in beats]))
+        previous = tag
+    return macroblocks
+
+
+def pair_inter(buffered, picture):
+    """Inter blocks for an inter or skip macroblock of picture number
+    `picture`, taken from the deque `buffered` of (tag, blocks). Returns
+    (blocks, lost). A macroblock of an earlier picture is discarded, one of
+    a later picture is kept and zero samples are used instead."""
+    while buffered:
+        tag, blocks = buffered[0]
+        distance = (tag - picture) % 8
+        if distance == 0:
+            buffered.popleft()
+            return blocks, False
+        if distance <= 3:
+            return [[0] * 16 for _ in range(BLOCKS_PER_MB)], True
+        buffered.popleft()
+    raise StreamError(f"no inter macroblock is left for picture number {picture}, so the unit waits")
+
+
 def run(coef_beats, inter_beats, reg_writes):
     """coef_beats: (is_header, data) pairs. inter_beats: (pic_start, mb_start,
-    data) triples. reg_writes: (picture, address, data) triples, picture
-    counted by pic_first headers. Returns a MacroblockOutput per macroblock
-    in header order."""
+    pic_id, data) tuples. reg_writes: (picture, address, data) triples,
+    picture counted by pic_first headers. Returns a MacroblockOutput per
+    macroblock in header order."""
     decoder = Decoder()
     outputs = []
     picture_index = -1
+    picture_number = None
     pending_writes = sorted(reg_writes, key=lambda write: write[0])
-    inter_position = 0
-    first_inter_of_picture = False
+    buffered = collections.deque(inter_macroblocks(inter_beats))
     position = 0
 
     while position < len(coef_beats):
@@ -359,12 +401,19 @@ def run(coef_beats, inter_beats, reg_writes):
                 raise StreamError(f"coefficient beat {position - 1} is levels where a header is due")
             continue
 
+        # A pic_first header ends an open picture, which is then truncated
+        truncates = False
         if header.pic_first:
+            if picture_number is not None and header.pic_id != (picture_number + 1) % 8:
+                raise StreamError(f"picture number {header.pic_id} follows {picture_number}")
+            truncates = decoder.picture is not None
+            picture_number = header.pic_id
             picture_index += 1
             while pending_writes and pending_writes[0][0] == picture_index:
                 decoder.settings.write(*pending_writes.pop(0)[1:])
             decoder.open_picture()
-            first_inter_of_picture = True
+        elif header.pic_id != picture_number:
+            raise StreamError(f"picture number {header.pic_id} inside picture {picture_number}")
 
         count = payload_beat_count(header)
         level_beats = coef_beats[position:position + count]
@@ -374,26 +423,20 @@ def run(coef_beats, inter_beats, reg_writes):
         payload = parse_payload(header, [data for _, data in level_beats])
 
         inter_blocks = None
+        lost = False
         if header.kind in (INTER, SKIP):
-            beats = inter_beats[inter_position:inter_position + BLOCKS_PER_MB]
-            if len(beats) != BLOCKS_PER_MB:
-                raise StreamError("inter stream ends inside a macroblock")
-            for index, (pic_start, mb_start, _) in enumerate(beats):
-                if mb_start != (index == 0) or pic_start != (index == 0 and first_inter_of_picture):
-                    raise StreamError(f"inter beat {inter_position + index} has wrong start flags")
-            inter_position += BLOCKS_PER_MB
-            first_inter_of_picture = False
-            inter_blocks = [_inter_block(data) for _, _, data in beats]
+            inter_blocks, lost = pair_inter(buffered, header.pic_id)
 
         blocks = decoder.decode(header, payload, inter_blocks)
-        outputs.append(MacroblockOutput(header, blocks, bool(header.pic_last)))
+        outputs.append(MacroblockOutput(header, blocks, bool(header.pic_last), bool(header.pic_first),
+                                        lost, truncates))
         if header.pic_last:
             decoder.close_picture()
 
     if pending_writes:
         raise StreamError(f"register writes for picture {pending_writes[0][0]}, which never opens")
-    if inter_position != len(inter_beats):
-        raise StreamError(f"{len(inter_beats) - inter_position} inter beats are left over")
+    if buffered:
+        raise StreamError(f"{len(buffered)} inter macroblocks are left over")
     return outputs
 
 
@@ -401,7 +444,7 @@ def expect_words(outputs):
     words = []
     for output in outputs:
         for block, samples in enumerate(output.blocks):
-            words.append(expect_word(samples, block, output.pic_end))
+            words.append(expect_word(samples, block, output.pic_end, output.pic_start))
     return words
 
 
@@ -409,7 +452,7 @@ def run_case(folder):
     """Run the model on a case folder. Returns (model words, expect.hex words)."""
     coef, inter, expect, regs = read_case(folder)
     coef_beats = [(word >> 128 & 1, word & ((1 << 128) - 1)) for word in coef]
-    inter_beats = [(word >> 129 & 1, word >> 128 & 1, word & ((1 << 128) - 1)) for word in inter]
+    inter_beats = [inter_fields(word) for word in inter]
     reg_writes = [(word >> 40 & 0xF, word >> 32 & 0xFF, word & 0xFFFFFFFF) for word in regs]
     return expect_words(run(coef_beats, inter_beats, reg_writes)), expect
 

@@ -13,10 +13,11 @@ import traceback
 import intra
 from dequant import chroma_dc, dequant_4x4, dequant_8x8, level_scale_4x4, level_scale_8x8
 from gen_cases import CASE_NAMES
-from ipr_model import luma4x4_neighbors, luma8x8_neighbors, run, run_case
+from ipr_model import expect_words, luma4x4_neighbors, luma8x8_neighbors, run, run_case
 from picture import CB, LUMA, MacroblockContext, Picture
-from stream import (I16X16, I4X4, CASE_FILES, Header, StreamError,
-                    beats_from_levels, mask_luma, read_case, write_case)
+from stream import (I16X16, I4X4, SKIP, CASE_FILES, Header, StreamError,
+                    beats_from_levels, inter_fields, inter_word, mask_luma,
+                    read_case, write_case)
 from tables import FIELD_4X4, FIELD_8X8, ZIGZAG_4X4, ZIGZAG_8X8
 from transform import ConformanceError, inverse_4x4, inverse_8x8
 
@@ -323,6 +324,76 @@ def decoded_macroblocks(checker, options):
     blocks = run(beats, [], [(0, 0x03, 0x000)])[0].blocks
     checker.equal("intra 16x16 blocks", [block[0] for block in blocks[:16]], [131] * 16)
     checker.equal("chroma untouched", blocks[16], [128] * 16)
+
+
+# ============================================================================
+# Pictures and picture numbers
+# ============================================================================
+
+def _skip_header(pic_id, first=1, last=1):
+    return (1, Header(kind=SKIP, pic_first=first, pic_last=last, pic_id=pic_id).pack())
+
+
+def _inter_macroblock(tag, value, first):
+    data = int.from_bytes(bytes([value]) * 16, "little")
+    return [(int(first and block == 0), int(block == 0), tag, data) for block in range(24)]
+
+
+@check
+def picture_number_fields(checker, options):
+    header = Header(kind=SKIP, pic_first=1, pic_last=1, pic_id=5)
+    checker.equal("pic_id in header bits [127:125]", header.pack() >> 125, 5)
+    checker.equal("pic_id read back", Header.unpack(header.pack()).pic_id, 5)
+    word = inter_word(1, 1, 6, 0x1234)
+    checker.equal("inter_pic_id in bits [132:130]", word >> 130, 6)
+    checker.equal("inter word fields", list(inter_fields(word)), [1, 1, 6, 0x1234])
+
+
+@check
+def picture_pairing(checker, options):
+    # Skip macroblocks show their inter samples unchanged. Picture 2 discards
+    # the macroblocks of pictures 1 and 6, (2 - 6) mod 8 = 4 being earlier.
+    settings = [(0, 0x03, 0x001)]
+    inter = _inter_macroblock(1, 11, True) + _inter_macroblock(6, 66, True) + _inter_macroblock(2, 22, True)
+    outputs = run([_skip_header(2)], inter, settings)
+    checker.equal("earlier pictures discarded", outputs[0].blocks[0][0], 22)
+    checker.equal("no samples lost", outputs[0].inter_lost, False)
+
+    # Picture 2 meets picture 3's macroblock, (3 - 2) mod 8 = 1: zero
+    # samples for picture 2, and picture 3 then uses the kept macroblock
+    outputs = run([_skip_header(2), _skip_header(3)], _inter_macroblock(3, 33, True), settings)
+    checker.equal("later picture kept", [output.blocks[5][0] for output in outputs], [0, 33])
+    checker.equal("INTER_LOST", [output.inter_lost for output in outputs], [True, False])
+
+    # Picture 7 meets picture 2's macroblock, (2 - 7) mod 8 = 3: kept
+    outputs = run([_skip_header(7), _skip_header(0), _skip_header(1), _skip_header(2)],
+                  _inter_macroblock(2, 44, True), settings)
+    checker.equal("later across the wrap", [output.blocks[0][0] for output in outputs], [0, 0, 0, 44])
+
+    # With nothing left after the discards the unit waits, which the model rejects
+    checker.raises("no inter macroblock left", lambda: run([_skip_header(2)], _inter_macroblock(1, 11, True),
+                                                          settings), StreamError)
+
+
+@check
+def truncated_picture(checker, options):
+    # Picture 0 of two macroblocks sends only its first, picture 1 follows
+    settings = [(0, 0x03, 0x001)]
+    beats = [_skip_header(0, 1, 0), _skip_header(1, 1, 1)]
+    inter = _inter_macroblock(0, 10, True) + _inter_macroblock(1, 20, True)
+    outputs = run(beats, inter, settings)
+    checker.equal("picture ends", [output.pic_end for output in outputs], [False, True])
+    checker.equal("picture starts", [output.pic_start for output in outputs], [True, True])
+    checker.equal("truncation by the second header", [output.truncates for output in outputs], [False, True])
+    words = expect_words(outputs)
+    checker.equal("expect.hex bit 134 on every block", [word >> 134 & 1 for word in words], [1] * 48)
+    checker.equal("expect.hex bit 133", [word >> 133 & 1 for word in words], [0] * 24 + [1] * 24)
+
+    # Picture numbers are one apart from picture to picture and equal inside one
+    checker.raises("picture number skipped", lambda: run([_skip_header(0), _skip_header(2)], inter, settings),
+                   StreamError)
+    checker.raises("picture number changes inside a picture",
+                   lambda: run([_skip_header(0, 1, 0), _skip_header(1, 0, 1)], inter, settings), StreamError)
 
 
 # ============================================================================

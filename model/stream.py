@@ -49,6 +49,7 @@ class Header:
     av_above_l: int = 0
     left_field: int = 0
     above_field: int = 0
+    pic_id: int = 0
 
     def pack(self):
         value = self.kind | self.field << 3 | self.bottom << 4
@@ -61,12 +62,13 @@ class Header:
         value |= self.av_left_top << 118 | self.av_left_bot << 119 | self.av_above << 120
         value |= self.av_above_r << 121 | self.av_above_l << 122
         value |= self.left_field << 123 | self.above_field << 124
+        value |= self.pic_id << 125
         return value
 
     @classmethod
     def unpack(cls, value):
-        if value >> 125:
-            raise StreamError(f"header {value:032x} has reserved bits set")
+        if value >> 128:
+            raise StreamError(f"header {value:x} is wider than 128 bits")
 
         def bits(low, width):
             return (value >> low) & ((1 << width) - 1)
@@ -80,7 +82,7 @@ class Header:
             qp_y=bits(100, 6), qp_cb=bits(106, 6), qp_cr=bits(112, 6),
             av_left_top=bits(118, 1), av_left_bot=bits(119, 1), av_above=bits(120, 1),
             av_above_r=bits(121, 1), av_above_l=bits(122, 1),
-            left_field=bits(123, 1), above_field=bits(124, 1),
+            left_field=bits(123, 1), above_field=bits(124, 1), pic_id=bits(125, 3),
         )
         header.validate()
         return header
@@ -91,6 +93,8 @@ class Header:
         for name in ("qp_y", "qp_cb", "qp_cr"):
             if getattr(self, name) > 51:
                 raise StreamError(f"{name} {getattr(self, name)} is above 51")
+        if not 0 <= self.pic_id <= 7:
+            raise StreamError(f"picture number {self.pic_id} does not fit 3 bits")
 
         # Transform size
         if self.kind == I8X8 and not self.t8x8:
@@ -221,7 +225,7 @@ def payload_beats(header, payload):
 
 
 # Case files
-COEF_DIGITS, INTER_DIGITS, EXPECT_DIGITS, REGS_DIGITS = 33, 33, 34, 11
+COEF_DIGITS, INTER_DIGITS, EXPECT_DIGITS, REGS_DIGITS = 33, 34, 34, 11
 CASE_FILES = ("coef.hex", "inter.hex", "expect.hex", "regs.hex")
 
 
@@ -229,15 +233,20 @@ def coef_word(is_header, data):
     return int(is_header) << 128 | data
 
 
-def inter_word(pic_start, mb_start, data):
-    return int(pic_start) << 129 | int(mb_start) << 128 | data
+def inter_word(pic_start, mb_start, pic_id, data):
+    return pic_id << 130 | int(pic_start) << 129 | int(mb_start) << 128 | data
 
 
-def expect_word(samples, block, pic_end):
+def inter_fields(word):
+    """(pic_start, mb_start, pic_id, data) of an inter.hex word."""
+    return word >> 129 & 1, word >> 128 & 1, word >> 130 & 7, word & ((1 << 128) - 1)
+
+
+def expect_word(samples, block, pic_end, pic_start):
     data = 0
     for index, sample in enumerate(samples):
         data |= sample << (8 * index)
-    return int(pic_end) << 133 | block << 128 | data
+    return int(pic_start) << 134 | int(pic_end) << 133 | block << 128 | data
 
 
 def regs_word(picture, address, data):

@@ -21,11 +21,13 @@ module ipr
   output logic         inter_ready,
   input  logic         inter_mb_start,
   input  logic         inter_pic_start,
+  input  logic [2:0]   inter_pic_id,
   input  logic [127:0] inter_data,
 
   output logic         recon_valid,
   input  logic         recon_ready,
   output logic [4:0]   recon_block,
+  output logic         recon_pic_start,
   output logic         recon_mb_end,
   output logic         recon_pic_end,
   output logic [127:0] recon_data,
@@ -72,7 +74,6 @@ module ipr
     .cfg_clk   (cfg_clk),
     .cfg_rst_n (port_rst_n),
     .clk       (clk),
-    .rst_n     (core_rst_n),
     .reg_req   (reg_req),
     .reg_we    (reg_we),
     .reg_addr  (reg_addr),
@@ -91,6 +92,7 @@ module ipr
   logic          start_armed;
   logic          start_take;
   logic          truncated_set;
+  logic          inter_lost;
   logic          in_pic;
   logic          mb_accepted;
   logic          mb_done;
@@ -100,25 +102,26 @@ module ipr
   logic [1023:0] sl8_flat;
 
   ipr_regs u_regs (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .scan_en       (scan_en),
-    .req           (req),
-    .req_we        (req_we),
-    .req_addr      (req_addr),
-    .req_wdata     (req_wdata),
-    .ack           (ack),
-    .rdata         (rdata),
-    .start_take    (start_take),
-    .truncated_set (truncated_set),
-    .in_pic        (in_pic),
-    .mb_accepted   (mb_accepted),
-    .mb_done       (mb_done),
-    .start_armed   (start_armed),
-    .pic_width_m1  (pic_width_m1),
-    .pic_mbaff     (pic_mbaff),
-    .sl4_flat      (sl4_flat),
-    .sl8_flat      (sl8_flat)
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
+    .req            (req),
+    .req_we         (req_we),
+    .req_addr       (req_addr),
+    .req_wdata      (req_wdata),
+    .ack            (ack),
+    .rdata          (rdata),
+    .start_take     (start_take),
+    .truncated_set  (truncated_set),
+    .inter_lost_set (inter_lost),
+    .in_pic         (in_pic),
+    .mb_accepted    (mb_accepted),
+    .mb_done        (mb_done),
+    .start_armed    (start_armed),
+    .pic_width_m1   (pic_width_m1),
+    .pic_mbaff      (pic_mbaff),
+    .sl4_flat       (sl4_flat),
+    .sl8_flat       (sl8_flat)
   );
 
   // Residual half
@@ -167,10 +170,12 @@ module ipr
     .inter_ready     (inter_ready),
     .inter_mb_start  (inter_mb_start),
     .inter_pic_start (inter_pic_start),
+    .inter_pic_id    (inter_pic_id),
     .inter_data      (inter_data),
     .recon_valid     (recon_valid),
     .recon_ready     (recon_ready),
     .recon_block     (recon_block),
+    .recon_pic_start (recon_pic_start),
     .recon_mb_end    (recon_mb_end),
     .recon_pic_end   (recon_pic_end),
     .recon_data      (recon_data),
@@ -181,7 +186,8 @@ module ipr
     .rf_ready        (rf_ready),
     .rf_block        (rf_block),
     .rf_data         (rf_data),
-    .mb_done         (mb_done)
+    .mb_done         (mb_done),
+    .inter_lost      (inter_lost)
   );
 
   // Scan chains are stitched by the flow, which rewires scan_out.

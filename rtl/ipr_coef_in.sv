@@ -165,6 +165,7 @@ module ipr_coef_in
   logic accept_header;
   logic drop_beat;
   logic close_fill;
+  logic close_pic;
 
   assign is_opener = beat_valid & beat_header & beat_pic_first;
   assign is_member = beat_valid & beat_header & !beat_pic_first & in_pic_q;
@@ -176,6 +177,10 @@ module ipr_coef_in
 
   // A header that arrives while levels are still due closes that macroblock as it stands
   assign close_fill = filling & beat_valid & beat_header;
+
+  // A picture header that finds the last picture still open ends it at once,
+  // before START, so that the truncated picture drains and settings can load
+  assign close_pic = is_opener & in_pic_q;
 
   assign pop = accept_header | drop_beat | is_level;
 
@@ -255,6 +260,10 @@ module ipr_coef_in
 
       if (close_fill) begin
         filling <= 1'b0;
+      end
+
+      if (close_pic) begin
+        in_pic_q <= 1'b0;
       end
 
       if (is_level) begin
@@ -338,7 +347,7 @@ module ipr_coef_in
   // Picture control pulses
   assign in_pic        = in_pic_q;
   assign start_take    = accept_header & beat_pic_first;
-  assign truncated_set = accept_header & beat_pic_first & in_pic_q;
+  assign truncated_set = close_pic;
   assign mb_accepted   = accept_header;
 
   // ==========================================================================
@@ -366,6 +375,7 @@ module ipr_coef_in
     hq_new.bottom      = hdr_bottom;
     hq_new.pic_first   = hdr_pic_first;
     hq_new.pic_last    = hdr_pic_last;
+    hq_new.pic_id      = beat[HDR_PIC_ID +: 3];
     hq_new.t8x8        = beat[HDR_T8X8];
     hq_new.chroma_mode = beat[HDR_CHROMA +: 2];
     hq_new.modes       = beat[HDR_MODES +: 64];

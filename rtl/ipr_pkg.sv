@@ -28,6 +28,7 @@ package ipr_pkg;
   localparam int HDR_AVAIL     = 118;  // [122:118]
   localparam int HDR_LEFT_FLD  = 123;
   localparam int HDR_ABOVE_FLD = 124;
+  localparam int HDR_PIC_ID    = 125;  // [127:125]
 
   // Coded-block mask bits, relative to HDR_CBP
   localparam int CBP_LUMA_DC   = 0;
@@ -62,6 +63,7 @@ package ipr_pkg;
     logic        bottom;
     logic        pic_first;
     logic        pic_last;
+    logic [2:0]  pic_id;
     logic        t8x8;
     logic [1:0]  chroma_mode;
     logic [63:0] modes;

@@ -16,6 +16,7 @@ module ipr_recon
   input  logic                 issue_intra,
   input  logic                 issue_inter,
   input  logic                 issue_mb_end,
+  input  logic                 issue_pic_start,
   input  logic                 issue_pic_end,
   input  logic [16*RES_W-1:0]  issue_residual,
 
@@ -32,6 +33,7 @@ module ipr_recon
   output logic                 recon_valid,
   input  logic                 recon_ready,
   output logic [4:0]           recon_block,
+  output logic                 recon_pic_start,
   output logic                 recon_mb_end,
   output logic                 recon_pic_end,
   output logic [127:0]         recon_data,
@@ -47,6 +49,7 @@ module ipr_recon
   localparam int COUNT_W = $clog2(DEPTH + 1);
 
   typedef struct packed {
+    logic         pic_start;
     logic         pic_end;
     logic         mb_end;
     logic [4:0]   block;
@@ -67,6 +70,8 @@ module ipr_recon
   logic [3:0]          p_inter;
   logic                n_mb_end;
   logic                p_mb_end;
+  logic                n_pic_start;
+  logic                p_pic_start;
   logic                n_pic_end;
   logic                p_pic_end;
   logic [16*RES_W-1:0] n_residual;
@@ -86,13 +91,15 @@ module ipr_recon
     n_block    <= issue_block;
     n_intra    <= issue_intra;
     n_inter    <= issue_inter;
-    n_mb_end   <= issue_mb_end;
-    n_pic_end  <= issue_pic_end;
-    n_residual <= issue_residual;
-    p_block    <= n_block;
-    p_mb_end   <= n_mb_end;
-    p_pic_end  <= n_pic_end;
-    p_residual <= n_residual;
+    n_mb_end    <= issue_mb_end;
+    n_pic_start <= issue_pic_start;
+    n_pic_end   <= issue_pic_end;
+    n_residual  <= issue_residual;
+    p_block     <= n_block;
+    p_mb_end    <= n_mb_end;
+    p_pic_start <= n_pic_start;
+    p_pic_end   <= n_pic_end;
+    p_residual  <= n_residual;
   end
 
   // Each row of four samples has its own copy of the prediction select, to
@@ -129,6 +136,7 @@ module ipr_recon
     end
   end
 
+  logic w_pic_start;
   logic w_pic_end;
 
   always_ff @(posedge clk) begin
@@ -143,6 +151,7 @@ module ipr_recon
 
   always_ff @(posedge clk) begin
     write_block   <= p_block;
+    w_pic_start   <= p_pic_start;
     w_pic_end     <= p_pic_end;
     write_samples <= sum_clipped;
   end
@@ -154,9 +163,10 @@ module ipr_recon
   entry_t incoming;
 
   always_comb begin
-    incoming.pic_end = w_pic_end;
-    incoming.mb_end  = write_mb_end;
-    incoming.block   = write_block;
+    incoming.pic_start = w_pic_start;
+    incoming.pic_end   = w_pic_end;
+    incoming.mb_end    = write_mb_end;
+    incoming.block     = write_block;
     for (int i = 0; i < 16; i++) begin
       incoming.data[8 * i +: 8] = write_samples[i];
     end
@@ -227,10 +237,11 @@ module ipr_recon
       tail          <= '0;
       count         <= '0;
       skid_valid    <= 1'b0;
-      recon_valid   <= 1'b0;
-      recon_block   <= '0;
-      recon_mb_end  <= 1'b0;
-      recon_pic_end <= 1'b0;
+      recon_valid     <= 1'b0;
+      recon_block     <= '0;
+      recon_pic_start <= 1'b0;
+      recon_mb_end    <= 1'b0;
+      recon_pic_end   <= 1'b0;
       out_taken     <= 1'b0;
       mb_done       <= 1'b0;
     end else begin
@@ -245,9 +256,10 @@ module ipr_recon
       skid_valid  <= recon_valid && !recon_ready && (skid_valid || forward);
       recon_valid <= skid_valid || forward || recon_valid && !recon_ready;
       if (port_load) begin
-        recon_block   <= port_next.block;
-        recon_mb_end  <= port_next.mb_end;
-        recon_pic_end <= port_next.pic_end;
+        recon_block     <= port_next.block;
+        recon_pic_start <= port_next.pic_start;
+        recon_mb_end    <= port_next.mb_end;
+        recon_pic_end   <= port_next.pic_end;
       end
 
       out_taken <= recon_valid && recon_ready;

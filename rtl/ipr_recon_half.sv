@@ -13,11 +13,13 @@ module ipr_recon_half
   output logic                inter_ready,
   input  logic                inter_mb_start,
   input  logic                inter_pic_start,
+  input  logic [2:0]          inter_pic_id,
   input  logic [127:0]        inter_data,
 
   output logic                recon_valid,
   input  logic                recon_ready,
   output logic [4:0]          recon_block,
+  output logic                recon_pic_start,
   output logic                recon_mb_end,
   output logic                recon_pic_end,
   output logic [127:0]        recon_data,
@@ -31,7 +33,8 @@ module ipr_recon_half
   input  logic [4:0]          rf_block,
   input  logic [16*RES_W-1:0] rf_data,
 
-  output logic                mb_done
+  output logic                mb_done,
+  output logic                inter_lost
 );
 
   localparam int CREDITS = 6;
@@ -40,6 +43,9 @@ module ipr_recon_half
   logic       inter_avail_hold;
   logic       inter_avail_take;
   logic       inter_take;
+  logic       inter_tag_valid;
+  logic [2:0] inter_tag;
+  logic       inter_drop;
   logic       above_prepare;
   logic [6:0] above_prepare_column;
   logic       above_prepare_row30;
@@ -57,6 +63,7 @@ module ipr_recon_half
   logic       issue_intra;
   logic       issue_inter;
   logic       issue_mb_end;
+  logic       issue_pic_start;
   logic       issue_pic_end;
   logic       write_valid;
   logic [4:0] write_block;
@@ -78,6 +85,10 @@ module ipr_recon_half
     .inter_avail_hold     (inter_avail_hold),
     .inter_avail_take     (inter_avail_take),
     .inter_take           (inter_take),
+    .inter_tag_valid      (inter_tag_valid),
+    .inter_tag            (inter_tag),
+    .inter_drop           (inter_drop),
+    .inter_lost           (inter_lost),
     .above_prepare        (above_prepare),
     .above_prepare_column (above_prepare_column),
     .above_prepare_row30  (above_prepare_row30),
@@ -95,6 +106,7 @@ module ipr_recon_half
     .issue_intra          (issue_intra),
     .issue_inter          (issue_inter),
     .issue_mb_end         (issue_mb_end),
+    .issue_pic_start      (issue_pic_start),
     .issue_pic_end        (issue_pic_end),
     .write_valid          (write_valid),
     .write_block          (write_block),
@@ -276,41 +288,47 @@ module ipr_recon_half
     .inter_ready     (inter_ready),
     .inter_mb_start  (inter_mb_start),
     .inter_pic_start (inter_pic_start),
+    .inter_pic_id    (inter_pic_id),
     .inter_data      (inter_data),
     .avail_hold      (inter_avail_hold),
     .avail_take      (inter_avail_take),
     .take            (inter_take),
-    .samples         (inter_samples)
+    .samples         (inter_samples),
+    .tag_valid       (inter_tag_valid),
+    .tag             (inter_tag),
+    .drop            (inter_drop)
   );
 
   // Reconstruction
   ipr_recon #(
     .CREDITS (CREDITS)
   ) u_recon (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_en        (scan_en),
-    .issue          (issue),
-    .issue_block    (issue_block),
-    .issue_intra    (issue_intra),
-    .issue_inter    (issue_inter),
-    .issue_mb_end   (issue_mb_end),
-    .issue_pic_end  (issue_pic_end),
-    .issue_residual (rf_data),
-    .pred           (pred),
-    .inter_samples  (inter_samples),
-    .write_valid    (write_valid),
-    .write_block    (write_block),
-    .write_mb_end   (write_mb_end),
-    .write_samples  (write_samples),
-    .recon_valid    (recon_valid),
-    .recon_ready    (recon_ready),
-    .recon_block    (recon_block),
-    .recon_mb_end   (recon_mb_end),
-    .recon_pic_end  (recon_pic_end),
-    .recon_data     (recon_data),
-    .out_taken      (out_taken),
-    .mb_done        (mb_done)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .issue           (issue),
+    .issue_block     (issue_block),
+    .issue_intra     (issue_intra),
+    .issue_inter     (issue_inter),
+    .issue_mb_end    (issue_mb_end),
+    .issue_pic_start (issue_pic_start),
+    .issue_pic_end   (issue_pic_end),
+    .issue_residual  (rf_data),
+    .pred            (pred),
+    .inter_samples   (inter_samples),
+    .write_valid     (write_valid),
+    .write_block     (write_block),
+    .write_mb_end    (write_mb_end),
+    .write_samples   (write_samples),
+    .recon_valid     (recon_valid),
+    .recon_ready     (recon_ready),
+    .recon_block     (recon_block),
+    .recon_pic_start (recon_pic_start),
+    .recon_mb_end    (recon_mb_end),
+    .recon_pic_end   (recon_pic_end),
+    .recon_data      (recon_data),
+    .out_taken       (out_taken),
+    .mb_done         (mb_done)
   );
 
 endmodule

@@ -6,7 +6,6 @@ module ipr_reg_port (
   input  logic        cfg_clk,
   input  logic        cfg_rst_n,
   input  logic        clk,
-  input  logic        rst_n,
 
   input  logic        reg_req,
   input  logic        reg_we,
@@ -56,9 +55,11 @@ module ipr_reg_port (
   end
 
   // Request into the core
+  // The synchronizer keeps running through a core reset, so that the core
+  // can tell at the release whether the request was already high.
   ipr_sync u_req_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (request_q),
     .q     (req)
   );
@@ -77,11 +78,15 @@ module ipr_reg_port (
 
   // Read data is taken once, as the returned acknowledge rises. The core
   // holds it stable for as long as its own acknowledge is high.
+  // reg_ack rises only while the request is up and then stays up until the
+  // request has fallen. A core reset can clear the core's acknowledge while
+  // it crosses, and the host must still see one whole acknowledge. One that
+  // the core raises for a request that has already fallen is not passed on.
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
       ack_q <= 1'b0;
     end else begin
-      ack_q <= ack_sync;
+      ack_q <= request_q && ack_sync || ack_q && (request_q || ack_sync);
     end
   end
 

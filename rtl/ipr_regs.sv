@@ -18,6 +18,7 @@ module ipr_regs
 
   input  logic          start_take,
   input  logic          truncated_set,
+  input  logic          inter_lost_set,
   input  logic          in_pic,
   input  logic          mb_accepted,
   input  logic          mb_done,
@@ -40,6 +41,26 @@ module ipr_regs
   logic        access_we;
   logic [7:0]  access_addr;
   logic [31:0] access_wdata;
+  logic        held_request;
+  logic        perform;
+  logic        abort;
+
+  // Requests held across a core reset
+  // The request synchronizer is not reset with the core, so req is valid
+  // throughout a core reset. A request that is still high at the release
+  // was raised before it, and it is acknowledged without being performed,
+  // so that a write is never performed twice. One that rises after the
+  // release is performed.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_request <= req;
+    end else if (copy_valid || !req) begin
+      held_request <= 1'b0;
+    end
+  end
+
+  assign perform = copy_valid && !held_request;
+  assign abort   = copy_valid && held_request;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -68,7 +89,7 @@ module ipr_regs
   logic       list_hit;
   logic [5:0] list_word;
 
-  assign write     = copy_valid && access_we;
+  assign write     = perform && access_we;
   assign list_hit  = access_addr >= REG_SL_BASE && access_addr <= REG_SL_LAST;
   assign list_word = 6'(access_addr - REG_SL_BASE);
 
@@ -81,6 +102,9 @@ module ipr_regs
   logic        settings_write;
   logic        dropped;
   logic        truncated;
+  logic        aborted;
+  logic        inter_lost;
+  logic        status_clear;
   logic [15:0] mb_count;
 
   assign pic_open = in_pic || outstanding != 6'd0 || start_take || mb_accepted;
@@ -119,20 +143,34 @@ module ipr_regs
 
   // Sticky status
   // A set in the same cycle as a write of 1 to clear wins.
+  assign status_clear = write && access_addr == REG_STATUS;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      dropped   <= 1'b0;
-      truncated <= 1'b0;
+      dropped    <= 1'b0;
+      truncated  <= 1'b0;
+      aborted    <= 1'b0;
+      inter_lost <= 1'b0;
     end else begin
       if (settings_write && pic_open) begin
         dropped <= 1'b1;
-      end else if (write && access_addr == REG_STATUS && access_wdata[4]) begin
+      end else if (status_clear && access_wdata[4]) begin
         dropped <= 1'b0;
       end
       if (truncated_set) begin
         truncated <= 1'b1;
-      end else if (write && access_addr == REG_STATUS && access_wdata[5]) begin
+      end else if (status_clear && access_wdata[5]) begin
         truncated <= 1'b0;
+      end
+      if (abort) begin
+        aborted <= 1'b1;
+      end else if (status_clear && access_wdata[6]) begin
+        aborted <= 1'b0;
+      end
+      if (inter_lost_set) begin
+        inter_lost <= 1'b1;
+      end else if (status_clear && access_wdata[7]) begin
+        inter_lost <= 1'b0;
       end
     end
   end
@@ -186,7 +224,7 @@ module ipr_regs
     assign sl8_flat[32*word +: 32] = list_words[SL4_WORDS+word];
   end
 
-  // Read data, loaded on every access
+  // Read data, loaded on every access and 0 for an aborted one
   logic [31:0] read_value;
 
   always_comb begin
@@ -196,7 +234,7 @@ module ipr_regs
       case (access_addr)
         REG_ID:       read_value = ID_VALUE;
         REG_CTRL:     read_value = {31'd0, start_armed};
-        REG_STATUS:   read_value = {26'd0, truncated, dropped, 2'd0, start_armed, pic_open};
+        REG_STATUS:   read_value = {24'd0, inter_lost, aborted, truncated, dropped, 2'd0, start_armed, pic_open};
         REG_PIC_CFG:  read_value = {23'd0, pic_mbaff, 1'b0, pic_width_m1};
         REG_MB_COUNT: read_value = {16'd0, mb_count};
         default:      read_value = 32'd0;
@@ -206,7 +244,7 @@ module ipr_regs
 
   always_ff @(posedge clk) begin
     if (copy_valid) begin
-      rdata <= read_value;
+      rdata <= abort ? 32'd0 : read_value;
     end
   end
 

@@ -26,6 +26,12 @@ module ipr_sched
   input  logic       inter_avail_take,
   output logic       inter_take,
 
+  // Picture number of the oldest buffered inter macroblock
+  input  logic       inter_tag_valid,
+  input  logic [2:0] inter_tag,
+  output logic       inter_drop,
+  output logic       inter_lost,
+
   output logic       above_prepare,
   output logic [6:0] above_prepare_column,
   output logic       above_prepare_row30,
@@ -45,6 +51,7 @@ module ipr_sched
   output logic       issue_intra,
   output logic       issue_inter,
   output logic       issue_mb_end,
+  output logic       issue_pic_start,
   output logic       issue_pic_end,
 
   input  logic       write_valid,
@@ -117,7 +124,9 @@ module ipr_sched
   logic [2:0]        kind;
   logic              mbaff;
   logic              bottom;
+  logic              pic_first;
   logic              pic_last;
+  logic              take_inter;
   logic [6:0]        column;
   logic [4:0]        slot;
   logic [15:0]       done;
@@ -128,11 +137,9 @@ module ipr_sched
 
   logic kind_intra;
   logic kind_i16;
-  logic kind_inter;
 
   assign kind_intra = kind == KIND_I4X4 || kind == KIND_I8X8 || kind == KIND_I16;
   assign kind_i16   = kind == KIND_I16;
-  assign kind_inter = kind == KIND_INTER || kind == KIND_SKIP;
 
   // Luma write-back. Blocks are written back in issue order, so the block
   // that ends the macroblock (write_mb_end) is the last of its 24.
@@ -151,9 +158,12 @@ module ipr_sched
   // these flops alone. The neighbor network keeps its own copies the same way.
   logic       head_stable;
   logic [2:0] head_kind;
+  logic       head_inter;
   logic       head_mbaff;
   logic       head_bottom;
+  logic       head_pic_first;
   logic       head_pic_last;
+  logic [2:0] head_pic_id;
   logic [6:0] head_column;
 
   always_ff @(posedge clk) begin
@@ -165,11 +175,40 @@ module ipr_sched
   end
 
   always_ff @(posedge clk) begin
-    head_kind     <= hq_info.kind;
-    head_mbaff    <= hq_info.mbaff;
-    head_bottom   <= hq_info.bottom;
-    head_pic_last <= hq_info.pic_last;
-    head_column   <= hq_info.column;
+    head_kind      <= hq_info.kind;
+    head_inter     <= hq_info.kind == KIND_INTER || hq_info.kind == KIND_SKIP;
+    head_mbaff     <= hq_info.mbaff;
+    head_bottom    <= hq_info.bottom;
+    head_pic_first <= hq_info.pic_first;
+    head_pic_last  <= hq_info.pic_last;
+    head_pic_id    <= hq_info.pic_id;
+    head_column    <= hq_info.column;
+  end
+
+  // Picture pairing of inter macroblocks
+  // The head's picture number and the oldest buffered tag are compared a
+  // cycle ahead, so that a start and a discard read flops only. The result
+  // counts only after the head has stayed for two cycles and no discard was
+  // made in the last one, because either changes what is compared.
+  logic [2:0] pair_distance;
+  logic       pair_settled;
+  logic       pair_use;
+  logic       pair_lost;
+  logic       pair_drop;
+
+  assign pair_distance = inter_tag - head_pic_id;
+  assign pair_settled  = head_stable && !mb_start && !inter_drop && inter_tag_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pair_use  <= 1'b0;
+      pair_lost <= 1'b0;
+      pair_drop <= 1'b0;
+    end else begin
+      pair_use  <= pair_settled && pair_distance == 3'd0;
+      pair_lost <= pair_settled && pair_distance >= 3'd1 && pair_distance <= 3'd3;
+      pair_drop <= pair_settled && pair_distance >= 3'd4;
+    end
   end
 
   // A pair's first macroblock waits for its above-row columns
@@ -177,8 +216,13 @@ module ipr_sched
   logic next_first;
 
   assign head_first = !head_mbaff || !head_bottom;
-  assign mb_start   = mb_idle && head_stable && (!head_first || prepared && !above_busy);
+  assign mb_start   = mb_idle && head_stable && (!head_first || prepared && !above_busy) &&
+                      (!head_inter || pair_use || pair_lost);
   assign hq_ready   = mb_start;
+
+  // An inter macroblock of an earlier picture at the buffer head is dropped
+  // only between macroblocks, when no block of the head is taken
+  assign inter_drop = mb_idle && head_stable && head_inter && pair_drop;
 
   // A row start reads columns 0 and 1, which the last pair may just have written
   assign next_first           = !hq_info.mbaff || !hq_info.bottom;
@@ -209,12 +253,13 @@ module ipr_sched
   // ahead into candidate_ready.
   assign issue = rf_valid && candidate_ready;
 
-  assign rf_ready      = issue;
-  assign inter_take    = issue && kind_inter;
-  assign issue_intra   = kind_intra;
-  assign issue_inter   = kind_inter;
-  assign issue_mb_end  = slot == 5'd23;
-  assign issue_pic_end = slot == 5'd23 && pic_last;
+  assign rf_ready        = issue;
+  assign inter_take      = issue && take_inter;
+  assign issue_intra     = kind_intra;
+  assign issue_inter     = take_inter;
+  assign issue_mb_end    = slot == 5'd23;
+  assign issue_pic_start = slot == 5'd0 && pic_first;
+  assign issue_pic_end   = slot == 5'd23 && pic_last;
 
   // Next candidate in processing order
   logic [4:0] next_slot;
@@ -236,17 +281,17 @@ module ipr_sched
   assign credits_kept = (CREDIT_W + 1)'(credits) + (CREDIT_W + 1)'(out_taken);
 
   assign ready_after_start = head_kind != KIND_I16 && credits_kept != '0 &&
-                             (!(head_kind == KIND_INTER || head_kind == KIND_SKIP) || inter_avail_hold);
+                             (!head_inter || pair_lost || inter_avail_hold);
 
   assign ready_after_issue = slot != 5'd23 && credits_kept > (CREDIT_W + 1)'(1) &&
                              (next_deps & ~done_next) == '0 &&
                              age_next >= ready_age(kind, next_block[4], next_block[2]) &&
-                             (!kind_inter || inter_avail_take);
+                             (!take_inter || inter_avail_take);
 
   assign ready_kept = active && slot != 5'd24 && credits_kept != '0 &&
                       (candidate_deps & ~done_next) == '0 &&
                       age_next >= ready_age(kind, issue_block[4], issue_block[2]) &&
-                      (!kind_inter || inter_avail_hold);
+                      (!take_inter || inter_avail_hold);
 
   // --------------------------------------------------------------------------
   // State
@@ -259,7 +304,10 @@ module ipr_sched
       kind            <= KIND_SKIP;
       mbaff           <= 1'b0;
       bottom          <= 1'b0;
+      pic_first       <= 1'b0;
       pic_last        <= 1'b0;
+      take_inter      <= 1'b0;
+      inter_lost      <= 1'b0;
       column          <= '0;
       slot            <= '0;
       done            <= '0;
@@ -272,6 +320,8 @@ module ipr_sched
       prepared        <= 1'b0;
     end else begin
       credits <= credits - CREDIT_W'(issue) + CREDIT_W'(out_taken);
+
+      inter_lost <= mb_start && head_inter && pair_lost;
 
       if (above_prepare) begin
         prepared <= 1'b1;
@@ -300,7 +350,9 @@ module ipr_sched
         kind           <= head_kind;
         mbaff          <= head_mbaff;
         bottom         <= head_bottom;
+        pic_first      <= head_pic_first;
         pic_last       <= head_pic_last;
+        take_inter     <= head_inter && !pair_lost;
         column         <= head_column;
         slot           <= '0;
         done           <= '0;

@@ -27,7 +27,7 @@ module four_state_tb;
   reg rst_n = 1'b1;
   reg cfg_rst_n = 1'b1;
   reg running = 1'b0;
-  wire coef_ready, inter_ready, recon_valid, recon_mb_end, recon_pic_end, reg_ack;
+  wire coef_ready, inter_ready, recon_valid, recon_pic_start, recon_mb_end, recon_pic_end, reg_ack;
   wire [4:0] recon_block;
   wire [127:0] recon_data;
   wire [31:0] reg_rdata;
@@ -42,9 +42,9 @@ module four_state_tb;
     .clk(clk), .rst_n(rst_n), .cfg_clk(cfg_clk), .cfg_rst_n(cfg_rst_n),
     .coef_valid(1'b0), .coef_ready(coef_ready), .coef_header(1'b0), .coef_data(128'd0),
     .inter_valid(1'b0), .inter_ready(inter_ready), .inter_mb_start(1'b0), .inter_pic_start(1'b0),
-    .inter_data(128'd0),
+    .inter_pic_id(3'd0), .inter_data(128'd0),
     .recon_valid(recon_valid), .recon_ready(1'b1), .recon_block(recon_block),
-    .recon_mb_end(recon_mb_end), .recon_pic_end(recon_pic_end), .recon_data(recon_data),
+    .recon_pic_start(recon_pic_start), .recon_mb_end(recon_mb_end), .recon_pic_end(recon_pic_end), .recon_data(recon_data),
     .reg_req(1'b0), .reg_we(1'b0), .reg_addr(8'd0), .reg_wdata(32'd0),
     .reg_ack(reg_ack), .reg_rdata(reg_rdata),
     .scan_en(1'b0), .scan_in(16'd0), .scan_out(scan_out)
@@ -55,11 +55,11 @@ module four_state_tb;
 
   always @(negedge clk) if (judging) begin
     core_samples = core_samples + 1;
-    if (^{coef_ready, inter_ready, recon_valid, recon_mb_end, recon_pic_end} === 1'bx) begin
+    if (^{coef_ready, inter_ready, recon_valid, recon_pic_start, recon_mb_end, recon_pic_end} === 1'bx) begin
       core_faults = core_faults + 1;
       if (core_faults <= 10)
-        $display("UNKNOWN at %0t: coef_ready=%b inter_ready=%b recon_valid=%b recon_mb_end=%b recon_pic_end=%b",
-                 $time, coef_ready, inter_ready, recon_valid, recon_mb_end, recon_pic_end);
+        $display("UNKNOWN at %0t: coef_ready=%b inter_ready=%b recon_valid=%b recon_pic_start=%b recon_mb_end=%b recon_pic_end=%b",
+                 $time, coef_ready, inter_ready, recon_valid, recon_pic_start, recon_mb_end, recon_pic_end);
     end
   end
 

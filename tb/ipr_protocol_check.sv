@@ -17,10 +17,12 @@ module ipr_protocol_check (
   input  logic         inter_ready,
   input  logic         inter_mb_start,
   input  logic         inter_pic_start,
+  input  logic [2:0]   inter_pic_id,
   input  logic [127:0] inter_data,
   input  logic         recon_valid,
   input  logic         recon_ready,
   input  logic [4:0]   recon_block,
+  input  logic         recon_pic_start,
   input  logic         recon_mb_end,
   input  logic         recon_pic_end,
   input  logic [127:0] recon_data,
@@ -50,7 +52,7 @@ module ipr_protocol_check (
     else violation("recon_valid fell before its block was taken");
 
   recon_stable: assert property (@(posedge clk) disable iff (!rst_n || !judge)
-      recon_valid && !recon_ready |=> $stable({recon_block, recon_mb_end, recon_pic_end, recon_data}))
+      recon_valid && !recon_ready |=> $stable({recon_block, recon_pic_start, recon_mb_end, recon_pic_end, recon_data}))
     else violation("recon_* changed while recon_ready was 0");
 
   coef_held: assert property (@(posedge clk) disable iff (!judge)
@@ -58,7 +60,7 @@ module ipr_protocol_check (
     else violation("testbench coefficient source dropped or changed a beat");
 
   inter_held: assert property (@(posedge clk) disable iff (!judge)
-      inter_valid && !inter_ready |=> inter_valid && $stable({inter_mb_start, inter_pic_start, inter_data}))
+      inter_valid && !inter_ready |=> inter_valid && $stable({inter_mb_start, inter_pic_start, inter_pic_id, inter_data}))
     else violation("testbench inter source dropped or changed a beat");
 
   // ==========================================================================
@@ -70,7 +72,7 @@ module ipr_protocol_check (
       core_known: assert (!$isunknown({coef_ready, inter_ready, recon_valid}))
         else violation("coef_ready, inter_ready or recon_valid is unknown");
       if (recon_valid) begin
-        recon_known: assert (!$isunknown({recon_block, recon_mb_end, recon_pic_end}))
+        recon_known: assert (!$isunknown({recon_block, recon_pic_start, recon_mb_end, recon_pic_end}))
           else violation("recon sideband is unknown while recon_valid is 1");
       end
     end
@@ -129,6 +131,8 @@ module ipr_protocol_check (
           else violation($sformatf("block %0d left twice in one macroblock", recon_block));
         blocks_seen[recon_block] = 1'b1;
       end
+      pic_start_place: assert (!recon_pic_start || block_count == 0)
+        else violation($sformatf("recon_pic_start on block %0d of 24 in a macroblock", block_count + 1));
       block_count++;
       mb_end_place: assert (recon_mb_end == (block_count == 24))
         else violation($sformatf("recon_mb_end is %b on block %0d of 24 in a macroblock",

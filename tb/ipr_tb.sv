@@ -22,10 +22,12 @@ module ipr_tb #(
   logic         inter_ready;
   logic         inter_mb_start = 1'b0;
   logic         inter_pic_start = 1'b0;
+  logic [2:0]   inter_pic_id = '0;
   logic [127:0] inter_data = '0;
   logic         recon_valid;
   logic         recon_ready = 1'b0;
   logic [4:0]   recon_block;
+  logic         recon_pic_start;
   logic         recon_mb_end;
   logic         recon_pic_end;
   logic [127:0] recon_data;
@@ -53,8 +55,8 @@ module ipr_tb #(
   ipr_protocol_check check (
     .clk, .rst_n, .cfg_clk, .cfg_rst_n, .judge, .cfg_judge,
     .coef_valid, .coef_ready, .coef_header, .coef_data,
-    .inter_valid, .inter_ready, .inter_mb_start, .inter_pic_start, .inter_data,
-    .recon_valid, .recon_ready, .recon_block, .recon_mb_end, .recon_pic_end, .recon_data,
+    .inter_valid, .inter_ready, .inter_mb_start, .inter_pic_start, .inter_pic_id, .inter_data,
+    .recon_valid, .recon_ready, .recon_block, .recon_pic_start, .recon_mb_end, .recon_pic_end, .recon_data,
     .reg_req, .reg_we, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata,
     .violations (protocol_errors)
   );
@@ -65,6 +67,7 @@ module ipr_tb #(
 
   localparam int          PIC_FIRST_BIT  = 5;
   localparam int          PIC_LAST_BIT   = 6;
+  localparam int          PIC_ID_BIT     = 125;
   localparam logic [2:0]  KIND_INTER     = 3'd4;
   localparam logic [2:0]  KIND_SKIP      = 3'd5;
 
@@ -86,13 +89,16 @@ module ipr_tb #(
   localparam int          START_ARMED    = 1;
   localparam int          DROPPED        = 4;
   localparam int          TRUNCATED      = 5;
-  localparam logic [31:0] STATUS_MASK    = 32'h0000_0033;
+  localparam int          ABORTED        = 6;
+  localparam int          INTER_LOST     = 7;
+  localparam logic [31:0] STATUS_MASK    = 32'h0000_00f3;
 
   // ==========================================================================
   // Bench limits
   // ==========================================================================
 
   localparam int  MAX_LINES       = 1 << 16;
+  localparam int  NO_LIMIT        = 1 << 30;
   localparam int  MAX_WRITES      = 1 << 12;
   localparam int  WATCHDOG_CYCLES = 50000;
   localparam int  ERROR_LIMIT     = 30;
@@ -126,6 +132,14 @@ module ipr_tb #(
     $display("BENCH FAIL: run %s stopped", test_name);
     $error("run %s stopped: %s", test_name, text);
     $finish;
+  endfunction
+
+  function automatic void verdict(input bit pass, input string check);
+    if (pass) begin
+      $display("PASS: %s", check);
+    end else begin
+      error({"FAIL: ", check});
+    end
   endfunction
 
   // ==========================================================================
@@ -183,9 +197,10 @@ module ipr_tb #(
   } macroblock_t;
 
   typedef struct {
-    int first;
-    int count;
-    bit settings;
+    int         first;
+    int         count;
+    bit         settings;
+    logic [2:0] id;
   } picture_t;
 
   macroblock_t macroblocks [$];
@@ -272,12 +287,12 @@ module ipr_tb #(
       end
     end
     for (int i = 0; i <= inter_lines; i++) begin
-      if ((i < inter_lines) ? (inter_mem[i][135:130] != 0) : (inter_mem[i] != NO_LINE)) begin
+      if ((i < inter_lines) ? (inter_mem[i][135:133] != 0) : (inter_mem[i] != NO_LINE)) begin
         abort($sformatf("%s line %0d does not agree with count.hex or its format", file_of("inter.hex"), i + 1));
       end
     end
     for (int i = 0; i <= expect_lines; i++) begin
-      if ((i < expect_lines) ? (expect_mem[i][135:134] != 0 || expect_mem[i][132:128] != 5'(i % 24)) : (expect_mem[i] != NO_LINE)) begin
+      if ((i < expect_lines) ? (expect_mem[i][135] != 0 || expect_mem[i][132:128] != 5'(i % 24)) : (expect_mem[i] != NO_LINE)) begin
         abort($sformatf("%s line %0d does not agree with count.hex or its format", file_of("expect.hex"), i + 1));
       end
     end
@@ -309,11 +324,21 @@ module ipr_tb #(
           abort($sformatf("%s: kind %0d is not sent", where, beat[2:0]));
         end
         if (beat[PIC_FIRST_BIT]) begin
-          pictures.push_back('{first: macroblocks.size(), count: 0, settings: 1'b0});
+          pictures.push_back('{first: macroblocks.size(), count: 0, settings: 1'b0, id: beat[PIC_ID_BIT +: 3]});
           open = 1'b1;
           inter_seen = 1'b0;
         end else if (!open) begin
           abort($sformatf("%s: header outside a picture, which the bench does not replay", where));
+        end
+
+        // Files written before picture numbers existed fail here or at the block checks below
+        if (beat[PIC_ID_BIT +: 3] != pictures[pictures.size() - 1].id) begin
+          abort($sformatf("%s: pic_id %0d differs from %0d of the picture's first header", where,
+                          beat[PIC_ID_BIT +: 3], pictures[pictures.size() - 1].id));
+        end
+        if (beat[PIC_FIRST_BIT] && pictures.size() > 1 && beat[PIC_ID_BIT +: 3] != pictures[pictures.size() - 2].id + 3'd1) begin
+          abort($sformatf("%s: pic_id %0d is not one more than %0d of the picture before, so the case has no picture numbers",
+                          where, beat[PIC_ID_BIT +: 3], pictures[pictures.size() - 2].id));
         end
         macroblocks.push_back('{header: i, beats: 1, inter_line: -1, picture: pictures.size() - 1,
                                 kind: beat[2:0], field: beat[3], bottom: beat[4]});
@@ -328,6 +353,10 @@ module ipr_tb #(
           for (int k = 0; k < 24; k++) begin
             if (inter_mem[inter_next + k][128] != (k == 0) || inter_mem[inter_next + k][129] != (k == 0 && !inter_seen)) begin
               abort($sformatf("%s line %0d: mb_start or pic_start is misplaced", file_of("inter.hex"), inter_next + k + 1));
+            end
+            if (inter_mem[inter_next + k][132:130] != beat[PIC_ID_BIT +: 3]) begin
+              abort($sformatf("%s line %0d: inter_pic_id %0d in bits [132:130] differs from pic_id %0d of its macroblock",
+                              file_of("inter.hex"), inter_next + k + 1, inter_mem[inter_next + k][132:130], beat[PIC_ID_BIT +: 3]));
             end
           end
           macroblocks[macroblocks.size() - 1].inter_line = inter_next;
@@ -345,6 +374,13 @@ module ipr_tb #(
         for (int k = 1; k < 24; k++) begin
           if (expect_mem[24 * m + k][133] != expect_mem[24 * m][133]) begin
             abort($sformatf("%s line %0d: picture end differs within a macroblock", file_of("expect.hex"), 24 * m + k + 1));
+          end
+        end
+        for (int k = 0; k < 24; k++) begin
+          if (expect_mem[24 * m + k][134] != coef_mem[macroblocks[m].header][PIC_FIRST_BIT]) begin
+            abort($sformatf("%s line %0d: picture start bit 134 is %b, the header's pic_first is %b",
+                            file_of("expect.hex"), 24 * m + k + 1, expect_mem[24 * m + k][134],
+                            coef_mem[macroblocks[m].header][PIC_FIRST_BIT]));
           end
         end
       end
@@ -370,8 +406,11 @@ module ipr_tb #(
 
   typedef struct {
     int mb;
+    int header_at;
+    int inter_at;
     bit truncated;
     bit framing_only;
+    bit zero_inter;
   } expected_t;
 
   typedef struct {
@@ -396,6 +435,8 @@ module ipr_tb #(
     slots.push_back('{picture: picture, settings: settings, first_expected: expected.size()});
     last = pictures[picture].first + pictures[picture].count - (drop_last ? 2 : 1);
     for (int m = pictures[picture].first; m <= last; m++) begin
+      expected.push_back('{mb: m, header_at: coef_plan.size(), inter_at: macroblocks[m].inter_line >= 0 ? inter_plan.size() : -1,
+                           truncated: drop_last, framing_only: cut_last && m == last, zero_inter: 1'b0});
       beats = macroblocks[m].beats;
       if (cut_last && m == last) begin
         if (beats < 3) begin
@@ -411,7 +452,6 @@ module ipr_tb #(
           inter_plan.push_back(macroblocks[m].inter_line + i);
         end
       end
-      expected.push_back('{mb: m, truncated: drop_last, framing_only: cut_last && m == last});
     end
   endfunction
 
@@ -430,6 +470,7 @@ module ipr_tb #(
   bit inter_hold  = 1'b0;
   int coef_sent   = 0;
   int inter_sent  = 0;
+  int coef_limit  = 0;
   int inter_limit = 0;
 
   // Gap rates are per mille of the cycles where a beat could be offered
@@ -457,7 +498,7 @@ module ipr_tb #(
       end else if (roll(coef_gap_rate)) begin
         coef_idle = $urandom_range(coef_gap_max - 1);
         coef_valid <= 1'b0;
-      end else if (sources_on && coef_sent < coef_plan.size()) begin
+      end else if (sources_on && coef_sent < coef_plan.size() && coef_sent < coef_limit) begin
         coef_valid  <= 1'b1;
         coef_header <= coef_mem[coef_plan[coef_sent]][128];
         coef_data   <= coef_mem[coef_plan[coef_sent]][127:0];
@@ -484,6 +525,7 @@ module ipr_tb #(
         inter_valid     <= 1'b1;
         inter_pic_start <= inter_mem[inter_plan[inter_sent]][129];
         inter_mb_start  <= inter_mem[inter_plan[inter_sent]][128];
+        inter_pic_id    <= inter_mem[inter_plan[inter_sent]][132:130];
         inter_data      <= inter_mem[inter_plan[inter_sent]][127:0];
       end else begin
         inter_valid <= 1'b0;
@@ -527,6 +569,7 @@ module ipr_tb #(
     logic [127:0] want;
     bit           last;
     bit           want_end;
+    bit           want_start;
 
     blocks_taken++;
     if (out_index >= expected.size()) begin
@@ -546,9 +589,15 @@ module ipr_tb #(
       error($sformatf("%s: block %0d left twice", mb_name(mb), block));
       return;
     end
+    want_start = out_seen == '0 && expect_mem[24 * mb][134];
+    if (recon_pic_start !== want_start) begin
+      error($sformatf("%s block %0d: recon_pic_start is %b, expected %b", mb_name(mb), block, recon_pic_start, want_start));
+    end
     out_seen[block] = 1'b1;
     want = expect_mem[24 * mb + block][127:0];
-    if (!expected[out_index].framing_only && recon_data != want) begin
+    if (expected[out_index].zero_inter) begin
+      compare_zero_inter(mb, block);
+    end else if (!expected[out_index].framing_only && recon_data != want) begin
       mismatches++;
       for (int s = 0; s < 16; s++) begin
         if (recon_data[8 * s +: 8] != want[8 * s +: 8]) begin
@@ -573,6 +622,32 @@ module ipr_tb #(
       out_index++;
       out_seen = '0;
       mbs_done++;
+    end
+  endfunction
+
+  // Block of an inter macroblock rebuilt with inter samples of 0. Its
+  // residual is the expected sample less the inter sample, except where the
+  // expected sample clipped at 255, which leaves only a lower bound. A skip
+  // macroblock has no residual, so it must come out as 0.
+  function automatic void compare_zero_inter(input int mb, input int block);
+    logic [127:0] inter;
+    logic [127:0] full;
+    int           low;
+    int           high;
+    int           got;
+    inter = inter_mem[macroblocks[mb].inter_line + block][127:0];
+    full  = expect_mem[24 * mb + block][127:0];
+    for (int s = 0; s < 16; s++) begin
+      got = int'(recon_data[8 * s +: 8]);
+      low = int'(full[8 * s +: 8]) - int'(inter[8 * s +: 8]);
+      low = (low < 0 || macroblocks[mb].kind == KIND_SKIP) ? 0 : low;
+      high = (full[8 * s +: 8] == 8'd255 && macroblocks[mb].kind != KIND_SKIP) ? 255 : low;
+      if (got < low || got > high) begin
+        mismatches++;
+        error($sformatf("%s block %0d with inter samples of 0: got %032h, sample (%0d,%0d) is %0d, expected %0d to %0d",
+                        mb_name(mb), block, recon_data, s % 4, s / 4, got, low, high));
+        break;
+      end
     end
   endfunction
 
@@ -708,6 +783,23 @@ module ipr_tb #(
     end
   endtask
 
+  task automatic expect_reg(input logic [7:0] address, input logic [31:0] mask, input logic [31:0] want, input string check);
+    logic [31:0] value;
+    read_reg(address, value);
+    verdict((value & mask) == (want & mask),
+            $sformatf("%s (register 0x%02h reads 0x%08h, expected 0x%08h under mask 0x%08h)", check, address, value, want, mask));
+  endtask
+
+  // Polls STATUS until the bit has the wanted value or the reads run out
+  task automatic await_status(input int position, input bit want, input int reads, output logic [31:0] value);
+    for (int i = 0; i < reads; i++) begin
+      read_reg(ADDR_STATUS, value);
+      if (value[position] == want) begin
+        return;
+      end
+    end
+  endtask
+
   // Settings of one picture, or of every picture up to it after a core reset
   task automatic write_settings(input int picture, input bit earlier_too);
     for (int i = 0; i < regs_lines; i++) begin
@@ -779,7 +871,8 @@ module ipr_tb #(
     first_block_cycle = new[expected.size()];
     foreach (first_block_cycle[i]) first_block_cycle[i] = -1;
     cycle_limit = cycle + 4000 * expected.size() + 200000;
-    inter_limit = inter_plan.size();
+    coef_limit = NO_LIMIT;
+    inter_limit = NO_LIMIT;
     watching = 1'b1;
     sources_on = 1'b1;
   endtask
@@ -911,6 +1004,144 @@ module ipr_tb #(
     end_stream(1'b0);
   endtask
 
+  // Core reset in mid-traffic with the sources left running
+  task automatic pulse_core_reset(input int resume);
+    resume_index = resume;
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    coef_limit = NO_LIMIT;
+    inter_limit = NO_LIMIT;
+    repeat (60) @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+  endtask
+
+  function automatic bit has_inter(input int picture);
+    for (int m = pictures[picture].first; m < pictures[picture].first + pictures[picture].count; m++) begin
+      if (macroblocks[m].inter_line >= 0) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int first_inter(input int slot);
+    int last;
+    last = (slot + 1 < slots.size()) ? slots[slot + 1].first_expected : expected.size();
+    for (int e = slots[slot].first_expected; e < last; e++) begin
+      if (expected[e].inter_at >= 0) begin
+        return e;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic await_window(input int coef_at_least, input int coef_at_most, input int inter_count, input string window);
+    int waited;
+    waited = 0;
+    while (!(coef_sent >= coef_at_least && coef_sent <= coef_at_most && inter_sent == inter_count) && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    verdict(coef_sent >= coef_at_least && coef_sent <= coef_at_most && inter_sent == inter_count,
+            $sformatf("%s (coefficient beats %0d, inter beats %0d)", window, coef_sent, inter_sent));
+  endtask
+
+  // Core resets after which the two input streams resume at different
+  // pictures, in a second pass over the case. First the inter stream lags a
+  // picture behind, then it runs a picture ahead.
+  task automatic run_inter_resets();
+    int          first;
+    int          lagging;
+    int          leading;
+    int          victim;
+    int          behind;
+    int          ahead;
+    int          earlier_mismatches;
+    logic [31:0] value;
+
+    lagging = -1;
+    leading = -1;
+    for (int p = 0; p + 2 < pictures.size(); p++) begin
+      if (lagging < 0 && has_inter(p) && has_inter(p + 1) && has_inter(p + 2)) begin
+        lagging = p;
+      end else if (lagging >= 0 && leading < 0 && p >= lagging + 3 && has_inter(p + 1) && has_inter(p + 2)) begin
+        leading = p;
+      end
+    end
+    if (lagging < 0 || leading < 0) begin
+      abort($sformatf("case %s lacks two runs of three pictures with inter macroblocks in the last two", case_name));
+    end
+
+    // Second pass from the reset settings
+    pulse_core_reset(expected.size());
+    first = slots.size();
+    foreach (pictures[p]) begin
+      plan_picture(p, pictures[p].settings, 1'b0);
+    end
+    begin_stream();
+
+    // Inter stream 10 beats into the last inter macroblock of a picture
+    // while the coefficient stream is inside the next one
+    behind = first + lagging;
+    ahead = first + leading;
+    victim = -1;
+    for (int e = slots[behind].first_expected; e < slots[behind + 1].first_expected; e++) begin
+      if (expected[e].inter_at >= 0) begin
+        victim = e;
+      end
+    end
+    inter_limit = expected[victim].inter_at + 10;
+    write_settings(lagging, 1'b1);
+    write_reg(ADDR_CTRL, 32'h1);
+    wait_start_taken();
+    write_reg(ADDR_CTRL, 32'h1);
+    await_window(expected[slots[behind + 1].first_expected].header_at + 3, NO_LIMIT, inter_limit,
+                 "reset window: next picture's header accepted, inter stream inside the picture before");
+    pulse_core_reset(slots[behind + 2].first_expected);
+
+    // Limits of the second reset, set before the sources can pass them
+    coef_limit = expected[slots[ahead + 1].first_expected].header_at - 1;
+    inter_limit = expected[first_inter(ahead + 1)].inter_at + 24;
+
+    // Earlier picture's inter beats must be discarded
+    earlier_mismatches = mismatches;
+    write_settings(lagging + 2, 1'b1);
+    write_reg(ADDR_CTRL, 32'h1);
+    wait (out_index == slots[behind + 3].first_expected);
+    verdict(mismatches == earlier_mismatches, "picture after the reset uses its own inter samples, the earlier picture's are discarded");
+    await_status(PIC_OPEN, 1'b0, 20, value);
+    verdict((value & STATUS_MASK) == 32'h0, $sformatf("no status bit once the earlier picture's inter beats were discarded (STATUS 0x%08h)", value));
+
+    // Inter stream a picture ahead: the first inter macroblock of the next
+    // picture is taken while the last levels of this one arrive
+    for (int q = behind + 3; q <= ahead; q++) begin
+      host_slot(q);
+    end
+    await_window(coef_limit, coef_limit, inter_limit,
+                 "reset window: last coefficient beat of a picture held, first inter macroblock of the next one taken");
+    for (int e = first_inter(ahead + 1); e < slots[ahead + 2].first_expected; e++) begin
+      expected[e].zero_inter = expected[e].inter_at >= 0;
+      expected[e].framing_only = expected[e].inter_at < 0;
+    end
+    pulse_core_reset(slots[ahead + 1].first_expected);
+
+    // Lost samples give inter samples of 0 and INTER_LOST
+    earlier_mismatches = mismatches;
+    write_settings(leading + 1, 1'b1);
+    write_reg(ADDR_CTRL, 32'h1);
+    wait (out_index == slots[ahead + 2].first_expected);
+    verdict(mismatches == earlier_mismatches, "inter macroblocks whose samples were lost are rebuilt with inter samples of 0");
+    expect_reg(ADDR_STATUS, 32'h1 << INTER_LOST, 32'h1 << INTER_LOST, "INTER_LOST after inter samples were lost");
+    write_reg(ADDR_STATUS, 32'h1 << INTER_LOST);
+    earlier_mismatches = mismatches;
+    host_slots(ahead + 2, slots.size() - 1);
+    await_output();
+    verdict(mismatches == earlier_mismatches, "picture after the one that lost its samples uses its own inter samples");
+    end_stream(1'b0);
+  endtask
+
   // Core reset after about ten beats of an inter macroblock, upstream left running
   task automatic run_core_reset();
     int          victim;
@@ -945,7 +1176,7 @@ module ipr_tb #(
     @(posedge clk);
     #(period_ns * 0.3);
     rst_n = 1'b0;
-    inter_limit = inter_plan.size();
+    inter_limit = NO_LIMIT;
     repeat (60) @(posedge clk);
     #(period_ns * 0.3);
     if (!coef_valid) begin
@@ -953,7 +1184,7 @@ module ipr_tb #(
     end
     rst_n = 1'b1;
 
-    // First access, in the first cfg_clk cycle after the release
+    // First access, in the first cfg_clk cycle after the reset ends
     read_reg(ADDR_ID, value);
     if (value != ID_VALUE) begin
       error($sformatf("ID reads 0x%08h in the first access after a core reset", value));
@@ -970,23 +1201,84 @@ module ipr_tb #(
     await_output();
     end_stream(1'b0);
 
-    // Accesses caught by a core reset are performed after it from the
-    // captured request, which the port holds through the reset. Each bit of
-    // the written words is 1 in one of them and 0 in another.
+    // Accesses held across a core reset are acknowledged without being performed
     access_across_reset(1'b1, ADDR_PIC_CFG, 32'h0000_0105, value);
-    check_reg(ADDR_PIC_CFG, 32'h0000_017f, 32'h0000_0105, "PIC_CFG written across a core reset");
+    expect_reg(ADDR_PIC_CFG, 32'h0000_017f, PIC_CFG_RESET, "PIC_CFG write held across a core reset is not performed");
+    expect_aborted("a PIC_CFG write held across a core reset");
     access_across_reset(1'b1, ADDR_SL_LAST, 32'hffff_ffff, value);
-    check_reg(ADDR_SL_LAST, 32'hffff_ffff, 32'hffff_ffff, "last list word written across a core reset");
-    check_reg(ADDR_PIC_CFG, 32'h0000_017f, PIC_CFG_RESET, "PIC_CFG after a later core reset");
-    access_across_reset(1'b1, ADDR_SL4, 32'h0101_0101, value);
-    check_reg(ADDR_SL4, 32'hffff_ffff, 32'h0101_0101, "first list word written across a core reset");
-    access_across_reset(1'b1, ADDR_SL8_INTRA + 8'h3, 32'h0202_0202, value);
-    check_reg(ADDR_SL8_INTRA + 8'h3, 32'hffff_ffff, 32'h0202_0202, "intra 8x8 list word written across a core reset");
-    access_across_reset(1'b0, ADDR_SL_LAST, 32'h0, value);
-    if (value != LIST_RESET) begin
-      error($sformatf("list word 0x%02h reads 0x%08h across a core reset, expected 0x%08h", ADDR_SL_LAST, value, LIST_RESET));
+    expect_reg(ADDR_SL_LAST, 32'hffff_ffff, LIST_RESET, "list write held across a core reset is not performed");
+    expect_aborted("a list write held across a core reset");
+    access_across_reset(1'b0, ADDR_ID, 32'h0, value);
+    verdict(value == 32'h0, $sformatf("read held across a core reset returns 0 (reads 0x%08h)", value));
+    expect_aborted("a read held across a core reset");
+
+    start_across_reset();
+  endtask
+
+  task automatic expect_aborted(input string access);
+    expect_reg(ADDR_STATUS, STATUS_MASK, 32'h1 << ABORTED, {"ABORTED alone after ", access});
+    write_reg(ADDR_STATUS, 32'h1 << ABORTED);
+    expect_reg(ADDR_STATUS, STATUS_MASK, 32'h0, {"ABORTED cleared after ", access});
+  endtask
+
+  // START write performed by the core, then a 10 ns core reset before
+  // reg_ack rises. The held write must not arm the next picture again.
+  task automatic start_across_reset();
+    int          first;
+    int          header_at;
+    int          next_at;
+    int          blocks_before;
+    int          waited;
+    logic [31:0] value;
+
+    first = slots.size();
+    plan_picture(0, 1'b1, 1'b0);
+    plan_picture(1, 1'b1, 1'b0);
+    header_at = expected[slots[first].first_expected].header_at;
+    next_at = expected[slots[first + 1].first_expected].header_at;
+    resume_index = slots[first + 1].first_expected;
+
+    // Inter stream stops at the next picture's first beat, which a reset
+    // would otherwise take with it and leave that picture unpaired
+    begin_stream();
+    if (first_inter(first + 1) >= 0) begin
+      inter_limit = expected[first_inter(first + 1)].inter_at;
     end
-    check_reg(ADDR_SL_LAST, 32'hffff_ffff, LIST_RESET, "list word after a read across a core reset");
+    write_settings(slots[first].picture, 1'b0);
+    wait (coef_sent > header_at && inter_sent == inter_limit);
+    raise_request(1'b1, ADDR_CTRL, 32'h1);
+    waited = 0;
+    while (coef_sent <= header_at + 2 && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    verdict(coef_sent > header_at + 2 && !reg_ack, "START write performed, reg_ack still 0 when the core reset pulses");
+
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    inter_limit = NO_LIMIT;
+    #10.0;
+    rst_n = 1'b1;
+    await_ack(ADDR_CTRL, value);
+    drop_request(ADDR_CTRL);
+    expect_reg(ADDR_CTRL, 32'h1, 32'h0, "START write held across a core reset does not arm START again");
+    expect_reg(ADDR_STATUS, STATUS_MASK, 32'h1 << ABORTED, "ABORTED after a START write held across a core reset");
+
+    // Next picture must wait for a new START
+    blocks_before = blocks_taken;
+    watchdog_kick = 1'b1;
+    repeat (3000) @(posedge clk);
+    watchdog_kick = 1'b0;
+    verdict(coef_sent > next_at, "next pic_first header reached the port after the reset");
+    verdict(coef_sent <= next_at + 2 && blocks_taken == blocks_before,
+            $sformatf("next pic_first header waits for a new START (%0d beats past it taken, %0d blocks left)",
+                      coef_sent - next_at - 1, blocks_taken - blocks_before));
+
+    write_reg(ADDR_STATUS, 32'h1 << ABORTED);
+    write_settings(slots[first + 1].picture, 1'b1);
+    write_reg(ADDR_CTRL, 32'h1);
+    await_output();
+    end_stream(1'b0);
   endtask
 
   task automatic access_across_reset(input bit write, input logic [7:0] address, input logic [31:0] data, output logic [31:0] value);
@@ -1184,13 +1476,84 @@ module ipr_tb #(
     wait_start_taken();
     wait (out_index == expected.size() - pictures[last_picture].count);
     repeat (200) @(posedge clk);
-    check_reg(ADDR_STATUS, STATUS_MASK, (32'h1 << PIC_OPEN) | (32'h1 << TRUNCATED),
-              "STATUS while a picture cut inside a macroblock is open, after the truncation of the one before");
+    check_reg(ADDR_STATUS, STATUS_MASK, 32'h1 << TRUNCATED,
+              "STATUS once a picture cut inside a macroblock was closed by the next header and has drained");
     write_reg(ADDR_CTRL, 32'h1);
     await_output();
     end_stream(1'b1);
     write_reg(ADDR_STATUS, 32'h1 << TRUNCATED);
     check_reg(ADDR_STATUS, STATUS_MASK, 32'h0, "STATUS after TRUNCATED was cleared");
+  endtask
+
+  // Truncated picture closed by the next pic_first header before START, then
+  // a complete picture whose blocks are held while the next header arrives
+  task automatic run_truncation();
+    int          closing_at;
+    int          held;
+    int          last_at;
+    int          next_at;
+    int          waited;
+    logic [31:0] value;
+
+    if (pictures.size() < 2 || pictures[0].count < 2 || pictures[1].count < 2 || !pictures[1].settings) begin
+      abort($sformatf("case %s needs a second picture of two macroblocks or more, with its own settings", case_name));
+    end
+    plan_picture(0, pictures[0].settings, 1'b1);
+    plan_picture(1, 1'b1, 1'b0);
+    plan_picture(1, 1'b0, 1'b0);
+    closing_at = expected[slots[1].first_expected].header_at;
+
+    // Truncation before START
+    begin_stream();
+    host_slot(0);
+    wait_start_taken();
+    wait (coef_sent > closing_at);
+    await_status(TRUNCATED, 1'b1, 40, value);
+    verdict(value[TRUNCATED] && !value[START_ARMED],
+            $sformatf("next pic_first header sets TRUNCATED before START is written (STATUS 0x%08h)", value));
+    await_status(PIC_OPEN, 1'b0, 100, value);
+    verdict(!value[PIC_OPEN], "PIC_OPEN falls once the truncated picture has drained, before START");
+    verdict(out_index == slots[1].first_expected && out_seen == '0,
+            $sformatf("every accepted macroblock of the truncated picture has left (%0d of %0d)",
+                      out_index - slots[0].first_expected, slots[1].first_expected - slots[0].first_expected));
+
+    // Settings of the next picture must take effect
+    write_settings(slots[1].picture, 1'b0);
+    for (int i = 0; i < regs_lines; i++) begin
+      if (int'(regs_mem[i][43:40]) == slots[1].picture) begin
+        expect_reg(regs_mem[i][39:32], (regs_mem[i][39:32] == ADDR_PIC_CFG) ? 32'h0000_017f : 32'hffff_ffff, regs_mem[i][31:0],
+                   "setting written after the truncated picture drained takes effect");
+      end
+    end
+    expect_reg(ADDR_STATUS, STATUS_MASK, 32'h1 << TRUNCATED, "STATUS after the settings writes, TRUNCATED alone");
+    write_reg(ADDR_STATUS, (32'h1 << TRUNCATED) | (32'h1 << DROPPED));
+    write_reg(ADDR_CTRL, 32'h1);
+    wait_start_taken();
+
+    // Complete picture held at the output while the next header arrives
+    held = slots[2].first_expected - 2;
+    last_at = expected[slots[2].first_expected - 1].header_at;
+    next_at = expected[slots[2].first_expected].header_at;
+    wait (out_index == held);
+    ready_hold = 1'b1;
+    watchdog_kick = 1'b1;
+    waited = 0;
+    while ((coef_sent < last_at + 3 || coef_sent <= next_at) && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+    end
+    verdict(coef_sent >= last_at + 3 && coef_sent > next_at,
+            "last header of the picture accepted and next pic_first header arrived while its blocks are held");
+    repeat (200) @(posedge clk);
+    expect_reg(ADDR_STATUS, STATUS_MASK, 32'h1 << PIC_OPEN, "pic_first header after a complete picture sets no status bit");
+    ready_hold = 1'b0;
+    watchdog_kick = 1'b0;
+    wait (out_index == slots[2].first_expected);
+    await_status(PIC_OPEN, 1'b0, 20, value);
+    verdict((value & STATUS_MASK) == 32'h0, $sformatf("complete picture closes with no status bit (STATUS 0x%08h)", value));
+    write_reg(ADDR_CTRL, 32'h1);
+    await_output();
+    end_stream(1'b0);
   endtask
 
   // ==========================================================================
@@ -1209,7 +1572,7 @@ module ipr_tb #(
       "workload", "backpressure":                                      case_name = "workload";
       "mbaff_edges", "wide", "block_modes", "iq_extremes", "nonmbaff": case_name = test_name;
       "inter":                                                         case_name = "inter";
-      "core_reset", "cfg_reset", "regs_during_pic":                    case_name = "small";
+      "core_reset", "cfg_reset", "regs_during_pic", "truncation":      case_name = "small";
       default: abort($sformatf("unknown run %s", test_name));
     endcase
     void'($value$plusargs("case=%s", case_name));
@@ -1228,6 +1591,8 @@ module ipr_tb #(
       "inter": begin
         set_gaps(250, 250, 300, 16);
         run_starved();
+        set_gaps(60, 60, 60, 4);
+        run_inter_resets();
       end
       "backpressure": begin
         set_gaps(300, 300, 500, 40);
@@ -1244,6 +1609,10 @@ module ipr_tb #(
       "regs_during_pic": begin
         set_gaps(60, 60, 60, 4);
         run_regs_during_pic();
+      end
+      "truncation": begin
+        set_gaps(60, 60, 60, 4);
+        run_truncation();
       end
       default: begin
         set_gaps(60, 60, 60, 4);

@@ -15,10 +15,12 @@ module ipr (
   output logic         inter_ready,
   input  logic         inter_mb_start,
   input  logic         inter_pic_start,
+  input  logic [2:0]   inter_pic_id,
   input  logic [127:0] inter_data,
   output logic         recon_valid,
   input  logic         recon_ready,
   output logic [4:0]   recon_block,
+  output logic         recon_pic_start,
   output logic         recon_mb_end,
   output logic         recon_pic_end,
   output logic [127:0] recon_data,
@@ -44,12 +46,14 @@ module ipr (
       coef_ready <= 1'b0;
       inter_ready <= 1'b0;
       recon_valid <= 1'b0;
+      recon_pic_start <= 1'b0;
       recon_mb_end <= 1'b0;
       recon_pic_end <= 1'b0;
     end else begin
       coef_ready <= 1'b1;
       inter_ready <= !inter_valid;
       recon_valid <= coef_valid & recon_ready;
+      recon_pic_start <= inter_pic_id[0] & recon_valid;
       recon_mb_end <= coef_header & recon_valid;
       recon_pic_end <= inter_pic_start & recon_valid;
     end
