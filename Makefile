@@ -16,7 +16,7 @@ include $(sort $(wildcard mk/*.mk))
 
 # Continuous integration
 ci:
-	$(SIGNOFF) -j 4 --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_function
+	$(SIGNOFF) -j 4 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function
 	python3 -m pytest -q tests
 	$(MAKE) model-check
 	$(MAKE) cells
@@ -24,10 +24,10 @@ ci:
 	$(SIGNOFF) --early $(BUILD)/flow/3_place.odb --out $(BUILD)/signoff/ci_early
 	$(MAKE) check-floorplan
 
-# Full rebuild to GDS and every check
-signoff: finish
+# Full rebuild to GDS, the hand-off views and every check
+signoff: views
 	$(MAKE) checks
-	signoff run signoff/ipr.toml
+	$(SIGNOFF) --out $(BUILD)/signoff/full
 
 clean:
 	rm -rf $(BUILD)/*

@@ -58,7 +58,7 @@ endef
 
 FLOW_OPENROAD = openroad -exit -no_splash -threads $(FLOW_THREADS)
 
-.PHONY: synth floorplan place cts grt route finish flow-clean flow-figures flow-image FORCE
+.PHONY: synth floorplan place cts grt droute route finish views flow-clean flow-figures flow-image FORCE
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -69,8 +69,10 @@ floorplan: $(FLOW_DIR)/2_floorplan.odb
 place: $(FLOW_DIR)/3_place.odb
 cts: $(FLOW_DIR)/4_cts.odb
 grt: $(FLOW_DIR)/5_1_grt.odb
+droute: $(FLOW_DIR)/5_2_route.odb
 route: $(FLOW_DIR)/5_route.odb
 finish: $(FLOW_DIR)/6_final.gds
+views: $(FLOW_DIR)/views/ipr_fast.lib
 
 # The cell lists come from the kit through the checks' own target, where
 # that is part of the build.
@@ -90,8 +92,11 @@ $(FLOW_DIR)/stamps/cts: $(FLOW_DIR)/stamps/place FORCE
 $(FLOW_DIR)/stamps/grt: $(FLOW_DIR)/stamps/cts FORCE
 	$(call flow_stamp,$@,$< flow/stages/grt.tcl $(FLOW_LIBRARY) $(FLOW_CONSTRAINTS) $(FLOW_DONT_USE))
 
-$(FLOW_DIR)/stamps/route: $(FLOW_DIR)/stamps/grt FORCE
-	$(call flow_stamp,$@,$< flow/stages/route.tcl flow/ipr/eco.tcl $(FLOW_LIBRARY) $(FLOW_CONSTRAINTS) $(FLOW_DONT_USE))
+$(FLOW_DIR)/stamps/droute: $(FLOW_DIR)/stamps/grt FORCE
+	$(call flow_stamp,$@,$< flow/stages/route.tcl $(FLOW_LIBRARY) $(FLOW_CONSTRAINTS) $(FLOW_DONT_USE))
+
+$(FLOW_DIR)/stamps/route: $(FLOW_DIR)/stamps/droute FORCE
+	$(call flow_stamp,$@,$< flow/stages/eco.tcl flow/ipr/eco.tcl $(FLOW_LIBRARY) $(FLOW_CONSTRAINTS) $(FLOW_DONT_USE))
 
 $(FLOW_DIR)/stamps/finish: $(FLOW_DIR)/stamps/route FORCE
 	$(call flow_stamp,$@,$< flow/stages/finish.tcl $(FLOW_LIBRARY) $(FLOW_CONSTRAINTS))
@@ -111,11 +116,22 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/stamps/cts $(FLOW_DIR)/3_place.odb
 $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/stamps/grt $(FLOW_DIR)/4_cts.odb
 	$(call flow_run,5_1_grt,$(FLOW_OPENROAD) flow/stages/grt.tcl)
 
-$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/stamps/route $(FLOW_DIR)/5_1_grt.odb
-	$(call flow_run,5_route,$(FLOW_OPENROAD) flow/stages/route.tcl)
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/stamps/droute $(FLOW_DIR)/5_1_grt.odb
+	$(call flow_run,5_2_route,$(FLOW_OPENROAD) flow/stages/route.tcl)
+
+# The last timing misses are repaired on the routed database.
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/stamps/route $(FLOW_DIR)/5_2_route.odb
+	$(call flow_run,5_3_eco,$(FLOW_OPENROAD) flow/stages/eco.tcl)
 
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/stamps/finish $(FLOW_DIR)/5_route.odb
 	$(call flow_run,6_finish,$(FLOW_OPENROAD) flow/stages/finish.tcl)
+
+# Hand-off views: LEF, Liberty at each corner, netlist, SPEF, SDC and GDS
+$(FLOW_DIR)/views/ipr_slow.lib: $(FLOW_DIR)/6_final.gds flow/stages/views.tcl
+	$(call flow_run,7_views_slow,env FLOW_CORNER=slow $(FLOW_OPENROAD) flow/stages/views.tcl)
+
+$(FLOW_DIR)/views/ipr_fast.lib: $(FLOW_DIR)/views/ipr_slow.lib
+	$(call flow_run,7_views_fast,env FLOW_CORNER=fast $(FLOW_OPENROAD) flow/stages/views.tcl)
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -40,4 +40,3 @@ puts "flow: eco round rerouting $changed nets"
 global_route -end_incremental -congestion_report_file $build/reports/5_route.congestion_eco
 
 detailed_route -output_drc $build/reports/5_route.drc -verbose 1
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules

@@ -135,10 +135,10 @@ set pin_step  0.192
 set west [ports_matching {coef_valid coef_ready coef_header coef_data*}]
 place_pin_row $west west $pin_layer(west) [expr {$die_mid_y - [llength $west] * $pin_step / 2}] $pin_step
 
-set east [ports_matching {recon_valid recon_ready recon_block* recon_mb_end recon_pic_end recon_data*}]
+set east [ports_matching {recon_valid recon_ready recon_block* recon_pic_start recon_mb_end recon_pic_end recon_data*}]
 place_pin_row $east east $pin_layer(east) [expr {$die_mid_y - [llength $east] * $pin_step / 2}] $pin_step
 
-set north [ports_matching {inter_valid inter_ready inter_mb_start inter_pic_start inter_data*}]
+set north [ports_matching {inter_valid inter_ready inter_mb_start inter_pic_start inter_pic_id* inter_data*}]
 place_pin_row $north north $pin_layer(north) [expr {$die_mid_x - [llength $north] * $pin_step / 2}] $pin_step
 
 # South: the register port west of clk, resets and scan east of it, with

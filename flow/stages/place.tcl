@@ -38,6 +38,9 @@ check_constraints $build/reports/3_place.check_setup
 # Repair and legalization
 # ----------------------------------------------------------------------------
 
+# The functional SDC holds scan_en at 0, and repair skips a constant net,
+# so the enable is freed here to get its buffer tree.
+free_scan_enable
 estimate_parasitics -placement
 repair_design
 legalize 3_place

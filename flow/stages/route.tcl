@@ -1,5 +1,5 @@
 # ============================================================================
-# route.tcl : detailed route, antenna check and repair on extracted parasitics
+# route.tcl : detailed route and antenna check
 # ============================================================================
 
 set flow_root [file dirname [file dirname [file normalize [info script]]]]
@@ -12,14 +12,12 @@ set ::clock_tree_built 1
 load_stage $build/5_1_grt.odb
 apply_dont_use
 set_propagated_clock [all_clocks]
-free_scan_enable
 
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
 
 detailed_route -output_drc $build/reports/5_2_route.drc -save_guide_updates -verbose 1
-save_stage 5_2_droute
 
 # Antenna faults that the diodes on the guides did not clear get another
 # round of diodes and a route of the nets they touch.
@@ -31,21 +29,11 @@ if {[check_antennas -report_file $build/reports/5_2_route.antenna]} {
     check_antennas -report_file $build/reports/5_2_route.antenna
 }
 
-# ----------------------------------------------------------------------------
-# Repair on extracted parasitics
-# ----------------------------------------------------------------------------
+# Extraction drops the router's patches, so the database is written first.
+set violations [count_route_violations $build/reports/5_2_route.drc]
+puts "flow: $violations routing violations"
+save_stage 5_2_route
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
-    source $flow_root/ipr/eco.tcl
-}
-
-# ----------------------------------------------------------------------------
-# Results
-# ----------------------------------------------------------------------------
-
-set violations [count_route_violations $build/reports/5_2_route.drc]
-puts "flow: $violations routing violations"
-save_stage 5_route
-report_stage 5_route
+report_stage 5_2_route

@@ -1,0 +1,33 @@
+# ============================================================================
+# eco.tcl : timing repair round on the routed database
+# ============================================================================
+
+set flow_root [file dirname [file dirname [file normalize [info script]]]]
+source $flow_root/lib/common.tcl
+source $flow_root/lib/openroad.tcl
+source $flow_root/ipr/setup.tcl
+set_thread_count $threads
+
+set ::clock_tree_built 1
+load_stage $build/5_2_route.odb
+apply_dont_use
+set_propagated_clock [all_clocks]
+free_scan_enable
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
+# A clean database passes through unchanged.
+if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
+    source $flow_root/ipr/eco.tcl
+} else {
+    puts "flow: no timing miss on the routed database, no repair round"
+    file copy -force $build/reports/5_2_route.drc $build/reports/5_route.drc
+}
+
+set violations [count_route_violations $build/reports/5_route.drc]
+puts "flow: $violations routing violations"
+save_stage 5_route
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_stage 5_route
