@@ -153,10 +153,12 @@ blocks 3, 7, 11 and 13 keep their above-right samples unavailable.
 4.3 Neighbor loop
 -----------------
 
-The neighbor loop has four stages. N selects the block's neighbor samples,
-P computes the prediction (8x8 reference filtering included), R adds the
-residual and clips, and W writes the block's right column and bottom row to
-the edge registers. A block issued in cycle t can feed the select of a
+The neighbor loop has four stages. N selects the block's neighbor samples
+and applies the 8x8 reference filter, P computes the prediction, R clips the
+plane prediction, adds the residual and clips, and W writes the block's
+right column and bottom row to the edge registers. The filter sits in N
+because P, with it, missed the period by 185 ps at placement
+(``runs/full_pass.rst``). A block issued in cycle t can feed the select of a
 dependent block in cycle t + 4. Intra 4x4 therefore takes 10 steps of 4
 cycles, intra 8x8 4 steps of 7 cycles (four quadrants issued in 4 cycles,
 then 3 cycles to the last write), and other kinds 24 cycles.
@@ -273,8 +275,8 @@ about 31 ps, and the approved list has no delay cells, so without help each
 of the about 900 macro inputs would need three or more buffers at FF. The
 macros' clock pins therefore hang on the registers' tree and are clocked
 about 40 ps ahead of the registers that drive them. Their inputs come
-straight from flops and their outputs go straight into flops, so the read
-and write paths can give up the 40 ps.
+straight from flops, and their outputs pass at most a select and a shift
+before a flop, so the read and write paths can give up the 40 ps.
 
 7 Floorplan
 ===========

@@ -25,7 +25,10 @@ module ipr_intra_pred
   input  logic [7:0] nb_left  [8],
   input  logic [7:0] nb_above [16],
   input  logic [7:0] nb_corner,
-  input  logic       av_left, av_above, av_above_right, av_corner,
+  input  logic       av_left, av_above, av_above_right,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic       av_corner,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   output logic       pred_valid,
   output logic [7:0] pred [16]
@@ -36,7 +39,7 @@ module ipr_intra_pred
   localparam int EDGE_CORNER = 8;
 
   // Sources of a directional sample, as kind * 32 + index. The cut kind
-  // holds the few values that change when the above-right samples are
+  // holds the one 4x4 value that changes when the above-right samples are
   // missing and replaced by the last above sample.
   localparam int SOURCE_EDGE = 0;
   localparam int SOURCE_TAP2 = 1;
@@ -100,64 +103,20 @@ module ipr_intra_pred
     return source;
   endfunction
 
-  // 8x8 source without above-right: filtered edge 17 on equals above sample 7
-  function automatic int large_source(input int mode, input int x, input int y, input bit cut);
-    int source;
-    int kind;
-    int index;
-    source = source_of(mode, x, y);
-    kind   = source / 32;
-    index  = source % 32;
-    if (!cut) return source;
-    if (kind == SOURCE_EDGE && index == 16) return SOURCE_CUT * 32;
-    if (kind == SOURCE_EDGE && index > 16) return SOURCE_CUT * 32 + 1;
-    if (kind == SOURCE_TAP2 && index == 15) return SOURCE_CUT * 32 + 2;
-    if (kind == SOURCE_TAP2 && index == 16) return SOURCE_CUT * 32 + 3;
-    if (kind == SOURCE_TAP2 && index > 16) return SOURCE_CUT * 32 + 1;
-    if (kind == SOURCE_TAP3 && index == 15) return SOURCE_CUT * 32 + 4;
-    if (kind == SOURCE_TAP3 && index == 16) return SOURCE_CUT * 32 + 5;
-    if (kind == SOURCE_TAP3 && index == 17) return SOURCE_CUT * 32 + 6;
-    if (kind == SOURCE_TAP3 && index > 17) return SOURCE_CUT * 32 + 1;
-    return source;
-  endfunction
-
-  // Slots of the 8x8 directional modes, (direction * 4 + quadrant) * 2 +
-  // above-right availability, with the directions 0, 1 and 3 to 8
+  // Slots of the 8x8 directional modes, direction * 4 + quadrant, with the
+  // directions 0, 1 and 3 to 8. The samples arrive filtered, with the
+  // above-right samples already replaced where unavailable.
   function automatic int large_direction(input int direction);
     return (direction < 2) ? direction : direction + 1;
   endfunction
 
-  function automatic bit large_split(input int direction);
-    for (int x = 0; x < 8; x++) begin
-      for (int y = 0; y < 8; y++) begin
-        if (large_source(large_direction(direction), x, y, 1'b1) != large_source(large_direction(direction), x, y, 1'b0)) begin
-          return 1'b1;
-        end
-      end
-    end
-    return 1'b0;
-  endfunction
-
-  function automatic logic [7:0] large_splits();
-    logic [7:0] split;
-    for (int direction = 0; direction < 8; direction++) begin
-      split[direction] = large_split(direction);
-    end
-    return split;
-  endfunction
-
-  localparam logic [7:0] LARGE_SPLIT = large_splits();
-
-  function automatic logic [63:0] large_mask(input int source, input int x, input int y);
-    logic [63:0] mask;
+  function automatic logic [31:0] large_mask(input int source, input int x, input int y);
+    logic [31:0] mask;
     mask = '0;
     for (int direction = 0; direction < 8; direction++) begin
       for (int quadrant = 0; quadrant < 4; quadrant++) begin
-        for (int available = 0; available < 2; available++) begin
-          if (large_source(large_direction(direction), 4 * (quadrant % 2) + x, 4 * (quadrant / 2) + y,
-                           available == 0) == source) begin
-            mask[(4 * direction + quadrant) * 2 + available] = 1'b1;
-          end
+        if (source_of(large_direction(direction), 4 * (quadrant % 2) + x, 4 * (quadrant / 2) + y) == source) begin
+          mask[4 * direction + quadrant] = 1'b1;
         end
       end
     end
@@ -206,10 +165,7 @@ module ipr_intra_pred
     used = '0;
     for (int direction = 0; direction < 8; direction++) begin
       for (int quadrant = 0; quadrant < 4; quadrant++) begin
-        for (int available = 0; available < 2; available++) begin
-          used[large_source(large_direction(direction), 4 * (quadrant % 2) + x, 4 * (quadrant / 2) + y,
-                            available == 0)] = 1'b1;
-        end
+        used[source_of(large_direction(direction), 4 * (quadrant % 2) + x, 4 * (quadrant / 2) + y)] = 1'b1;
       end
     end
     return used;
@@ -245,11 +201,6 @@ module ipr_intra_pred
     logic [9:0] sum;
     sum = {2'b0, a} + {1'b0, b, 1'b0} + {2'b0, c} + 10'd2;
     return sum[9:2];
-  endfunction
-
-  // Low two bits of a 3-tap numerator, which the filter drops
-  function automatic logic [1:0] residue(input logic [7:0] a, input logic [7:0] b, input logic [7:0] c);
-    return a[1:0] + {b[0], 1'b0} + c[1:0] + 2'd2;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -296,18 +247,16 @@ module ipr_intra_pred
     end
   end
 
-  // Above-right availability joins the slot only in the directions whose
-  // samples it changes, which keeps it off the sample arithmetic.
-  logic [63:0] large_slot;
-  logic [11:0] small_slot;
+  // Above-right availability joins a 4x4 slot only in the directions whose
+  // samples it changes, which keeps it off the sample arithmetic. The slots
+  // are kept, so that every lane builds its selects from the same nets.
+  (* keep *) logic [31:0] large_slot;
+  (* keep *) logic [11:0] small_slot;
 
   always_comb begin
     for (int direction = 0; direction < 8; direction++) begin
       for (int quadrant = 0; quadrant < 4; quadrant++) begin
-        for (int available = 0; available < 2; available++) begin
-          large_slot[(4 * direction + quadrant) * 2 + available] = size_large && mode_is[large_direction(direction)]
-              && quadrant_is[quadrant] && (!LARGE_SPLIT[direction] || av_above_right == 1'(available));
-        end
+        large_slot[4 * direction + quadrant] = size_large && mode_is[large_direction(direction)] && quadrant_is[quadrant];
       end
     end
     for (int direction = 0; direction < 6; direction++) begin
@@ -395,35 +344,24 @@ module ipr_intra_pred
   assign small_cut = tap3(nb_above[2], nb_above[3], nb_above[3]);
 
   // --------------------------------------------------------------------------
-  // 8x8 reference filter and taps
+  // 8x8 taps
   // --------------------------------------------------------------------------
 
-  // The corner ends of the filter are computed for both availabilities and
-  // chosen after the adders, so the availability fanout runs beside them.
-  logic [7:0] edge_large [EDGE_LENGTH];
+  // An 8x8 block's samples are filtered by the neighbor select, which also
+  // replaces unavailable above-right samples, so only the second taps are
+  // left here.
   logic [7:0] filtered   [EDGE_LENGTH];
   logic [7:0] large_tap2 [EDGE_LENGTH - 1];
   logic [7:0] large_tap3 [EDGE_LENGTH];
-  logic [7:0] large_cut  [7];
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      edge_large[7 - i] = nb_left[i];
+      filtered[7 - i] = nb_left[i];
     end
-    edge_large[EDGE_CORNER] = nb_corner;
+    filtered[EDGE_CORNER] = nb_corner;
     for (int i = 0; i < 16; i++) begin
-      edge_large[9 + i] = nb_above[i];
+      filtered[9 + i] = nb_above[i];
     end
-    for (int i = 0; i < EDGE_LENGTH; i++) begin
-      filtered[i] = tap3(edge_large[(i == 0) ? 0 : i - 1], edge_large[i],
-                         edge_large[(i == EDGE_LENGTH - 1) ? i : i + 1]);
-    end
-    filtered[EDGE_CORNER - 1] = av_corner ? filtered[EDGE_CORNER - 1]
-                                          : tap3(edge_large[6], edge_large[7], edge_large[7]);
-    filtered[EDGE_CORNER]     = tap3(av_left ? edge_large[7] : nb_corner, nb_corner,
-                                     av_above ? edge_large[9] : nb_corner);
-    filtered[EDGE_CORNER + 1] = av_corner ? filtered[EDGE_CORNER + 1]
-                                          : tap3(edge_large[9], edge_large[9], edge_large[10]);
     for (int i = 0; i < EDGE_LENGTH - 1; i++) begin
       large_tap2[i] = tap2(filtered[i], filtered[i + 1]);
     end
@@ -431,18 +369,6 @@ module ipr_intra_pred
       large_tap3[i] = tap3(filtered[(i == 0) ? 0 : i - 1], filtered[i],
                            filtered[(i == EDGE_LENGTH - 1) ? i : i + 1]);
     end
-  end
-
-  // Values that differ without above-right, where the filtered edge ends in
-  // tap3(above 6, above 7, above 7) followed by above sample 7
-  always_comb begin
-    large_cut[0] = tap3(nb_above[6], nb_above[7], nb_above[7]);
-    large_cut[1] = nb_above[7];
-    large_cut[2] = tap2(filtered[15], large_cut[0]);
-    large_cut[3] = tap2(large_cut[0], nb_above[7]);
-    large_cut[4] = tap3(filtered[14], filtered[15], large_cut[0]);
-    large_cut[5] = tap3(filtered[15], large_cut[0], nb_above[7]);
-    large_cut[6] = tap3(large_cut[0], nb_above[7], nb_above[7]);
   end
 
   // --------------------------------------------------------------------------
@@ -465,66 +391,19 @@ module ipr_intra_pred
     end
   end
 
-  // The 8x8 DC is summed from the unfiltered samples, to keep the filter
-  // adders off its path. A side's filtered samples add up to a quarter of
-  // the sum of their 3-tap numerators less the dropped low bits. Those
-  // numerators add up to four times the side's samples, plus the end
-  // terms that the availabilities choose, plus the rounding constants.
-  logic [7:0]  left_end;
-  logic [7:0]  above_start;
-  logic [7:0]  above_end;
-  logic [1:0]  residue_left  [8];
-  logic [1:0]  residue_above [8];
-  logic [14:0] large_sum_both;
-  logic [13:0] large_sum_left;
-  logic [13:0] large_sum_above;
-
-  assign left_end    = av_corner ? nb_corner : nb_left[0];
-  assign above_start = av_corner ? nb_corner : nb_above[0];
-  assign above_end   = av_above_right ? nb_above[8] : nb_above[7];
+  // 8x8 blocks: the filtered samples of each side and both
+  logic [10:0] large_sum_left;
+  logic [10:0] large_sum_above;
+  logic [11:0] large_sum_both;
 
   always_comb begin
+    large_sum_left  = 11'd4;
+    large_sum_above = 11'd4;
+    large_sum_both  = 12'd8;
     for (int i = 0; i < 8; i++) begin
-      residue_left[i]  = residue(edge_large[(i == 0) ? 0 : i - 1], edge_large[i], edge_large[i + 1]);
-      residue_above[i] = residue(edge_large[8 + i], edge_large[9 + i], edge_large[10 + i]);
-    end
-    residue_left[7]  = residue(edge_large[6], edge_large[7], left_end);
-    residue_above[0] = residue(above_start, edge_large[9], edge_large[10]);
-    residue_above[7] = residue(edge_large[15], edge_large[16], above_end);
-  end
-
-  // Each of the three sums is one flat expression, so that it maps to a
-  // single carry-save tree and one carry-propagate adder. The subtracted
-  // terms enter inverted, with their offsets folded into the constant, so
-  // that every operand is positive and the tree columns stay short.
-  logic [7:0] left_first_inverted;
-  logic [7:0] above_first_inverted;
-  logic [7:0] above_last_inverted;
-  logic [1:0] residue_left_inverted  [8];
-  logic [1:0] residue_above_inverted [8];
-
-  assign left_first_inverted  = ~nb_left[0];
-  assign above_first_inverted = ~nb_above[0];
-  assign above_last_inverted  = ~nb_above[7];
-
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      residue_left_inverted[i]  = ~residue_left[i];
-      residue_above_inverted[i] = ~residue_above[i];
-    end
-  end
-
-  always_comb begin
-    large_sum_left  = 14'd32 - 14'd255 - 14'd24 + 14'(left_end) + 14'(left_first_inverted);
-    large_sum_above = 14'd32 - 14'd510 - 14'd24 + 14'(above_start) + 14'(above_first_inverted)
-                    + 14'(above_end) + 14'(above_last_inverted);
-    large_sum_both  = 15'd64 - 15'd765 - 15'd48 + 15'(left_end) + 15'(left_first_inverted)
-                    + 15'(above_start) + 15'(above_first_inverted) + 15'(above_end) + 15'(above_last_inverted);
-    for (int i = 0; i < 8; i++) begin
-      large_sum_left  = large_sum_left + (14'(nb_left[i]) << 2) + 14'(residue_left_inverted[i]);
-      large_sum_above = large_sum_above + (14'(nb_above[i]) << 2) + 14'(residue_above_inverted[i]);
-      large_sum_both  = large_sum_both + (15'(nb_left[i]) << 2) + 15'(residue_left_inverted[i])
-                      + (15'(nb_above[i]) << 2) + 15'(residue_above_inverted[i]);
+      large_sum_left  = large_sum_left + 11'(nb_left[i]);
+      large_sum_above = large_sum_above + 11'(nb_above[i]);
+      large_sum_both  = large_sum_both + 12'(nb_left[i]) + 12'(nb_above[i]);
     end
   end
 
@@ -618,10 +497,11 @@ module ipr_intra_pred
   assign small_dc_value = (({8{select_small_both}} & small_sum_both[10:3]) | ({8{select_small_left}} & small_sum_left[9:2]))
                         | (({8{select_small_above}} & small_sum_above[9:2]) | ({8{select_luma_dc}} & luma_dc))
                         | {select_flat, 7'd0};
-  assign large_dc_value = (({8{select_large_both}} & large_sum_both[13:6]) | ({8{select_large_left}} & large_sum_left[12:5]))
-                        | ({8{select_large_above}} & large_sum_above[12:5]);
+  assign large_dc_value = (({8{select_large_both}} & large_sum_both[11:4]) | ({8{select_large_left}} & large_sum_left[10:3]))
+                        | ({8{select_large_above}} & large_sum_above[10:3]);
 
-  logic [7:0] pred_next [16];
+  logic [7:0]  direction_next [16];
+  logic [11:0] plane_next     [16];
 
   for (genvar lane = 0; lane < 16; lane++) begin : g_lane
     localparam int                 X           = lane % 4;
@@ -632,9 +512,9 @@ module ipr_intra_pred
     localparam int                 SMALL_COUNT = count_below(SMALL_USED, SOURCES);
 
     // Directional sources of this lane, each with the OR of the slots that take it
-    logic [LARGE_COUNT-1:0] large_take;
+    (* keep *) logic [LARGE_COUNT-1:0] large_take;
     logic [7:0]             large_value [LARGE_COUNT];
-    logic [SMALL_COUNT-1:0] small_take;
+    (* keep *) logic [SMALL_COUNT-1:0] small_take;
     logic [7:0]             small_value [SMALL_COUNT];
 
     for (genvar source = 0; source < SOURCES; source++) begin : g_source
@@ -643,10 +523,9 @@ module ipr_intra_pred
 
       if (LARGE_USED[source]) begin : g_large
         localparam int          POSITION = count_below(LARGE_USED, source);
-        localparam logic [63:0] MASK     = large_mask(source, X, Y);
+        localparam logic [31:0] MASK     = large_mask(source, X, Y);
         assign large_take[POSITION]  = |(large_slot & MASK);
-        assign large_value[POSITION] = (KIND == SOURCE_CUT)  ? large_cut[INDEX % 7]
-                                     : (KIND == SOURCE_TAP2) ? large_tap2[INDEX % (EDGE_LENGTH - 1)]
+        assign large_value[POSITION] = (KIND == SOURCE_TAP2) ? large_tap2[INDEX % (EDGE_LENGTH - 1)]
                                      : (KIND == SOURCE_TAP3) ? large_tap3[INDEX % EDGE_LENGTH]
                                      : filtered[INDEX % EDGE_LENGTH];
       end
@@ -662,51 +541,97 @@ module ipr_intra_pred
       end
     end
 
-    // Plane sample
+    // Plane sum, clipped after the output registers. Its low five bits
+    // are the fraction.
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [16:0] plane_sum;
-    logic [7:0]  plane_sample;
+    /* verilator lint_on UNUSEDSIGNAL */
 
-    assign plane_sum = row_sum[Y] + row_carry[Y] + sample_b[X];
+    assign plane_sum        = row_sum[Y] + row_carry[Y] + sample_b[X];
+    assign plane_next[lane] = plane_sum[16:5];
+
+    // Directional and edge legs: in pairs, the pairs in fours, then the
+    // fours. Synthesis maps for area against its own wire-free estimate and
+    // folds a plain OR into a chain of wide gates, so every level is kept.
+    localparam int TERMS = LARGE_COUNT + SMALL_COUNT + 2;
+    localparam int PAIRS = (TERMS + 1) / 2;
+    localparam int QUADS = (PAIRS + 3) / 4;
+
+    logic [2*PAIRS-1:0] term_take;
+    logic [7:0]         term_value [2 * PAIRS];
 
     always_comb begin
-      if (plane_sum[16]) begin
-        plane_sample = 8'd0;
-      end else if (plane_sum[15:13] != 3'd0) begin
-        plane_sample = 8'd255;
-      end else begin
-        plane_sample = plane_sum[12:5];
+      term_take = (2 * PAIRS)'({select_horizontal, select_vertical, small_take, large_take});
+      for (int i = 0; i < 2 * PAIRS; i++) begin
+        term_value[i] = 8'd0;
+      end
+      for (int i = 0; i < LARGE_COUNT; i++) begin
+        term_value[i] = large_value[i];
+      end
+      for (int i = 0; i < SMALL_COUNT; i++) begin
+        term_value[LARGE_COUNT + i] = small_value[i];
+      end
+      term_value[TERMS - 2] = nb_above[X];
+      term_value[TERMS - 1] = nb_left[Y];
+    end
+
+    (* keep *) logic [PAIRS-1:0][7:0] pair;
+    (* keep *) logic [QUADS-1:0][7:0] quad;
+    (* keep *) logic [7:0]            rest;
+
+    always_comb begin
+      for (int i = 0; i < PAIRS; i++) begin
+        pair[i] = ({8{term_take[2 * i]}} & term_value[2 * i]) | ({8{term_take[2 * i + 1]}} & term_value[2 * i + 1]);
+      end
+      for (int i = 0; i < QUADS; i++) begin
+        quad[i] = '0;
+        for (int j = 4 * i; j < 4 * i + 4 && j < PAIRS; j++) begin
+          quad[i] = quad[i] | pair[j];
+        end
+      end
+      rest = '0;
+      for (int i = 0; i < QUADS; i++) begin
+        rest = rest | quad[i];
       end
     end
 
-    // Output select. Every leg but the 8x8 DC and the plane meets in one
-    // balanced OR, and those two join at the last gate because they
-    // arrive last.
-    logic [LARGE_COUNT-1:0] large_bit [8];
-    logic [SMALL_COUNT-1:0] small_bit [8];
-    logic [7:0]             rest;
-
-    always_comb begin
-      for (int b = 0; b < 8; b++) begin
-        for (int i = 0; i < LARGE_COUNT; i++) begin
-          large_bit[b][i] = large_take[i] && large_value[i][b];
-        end
-        for (int i = 0; i < SMALL_COUNT; i++) begin
-          small_bit[b][i] = small_take[i] && small_value[i][b];
-        end
-        rest[b] = |{large_bit[b], small_bit[b], select_vertical && nb_above[X][b],
-                    select_horizontal && nb_left[Y][b], small_dc_value[b]};
-        pred_next[lane][b] = rest[b] || large_dc_value[b] || (select_plane && plane_sample[b]);
-      end
-    end
+    assign direction_next[lane] = rest;
   end
 
   // --------------------------------------------------------------------------
-  // Output register
+  // Output registers
   // --------------------------------------------------------------------------
 
+  // The prediction is registered in three parts and joined after the
+  // registers: the directional and edge legs of each lane, the unclipped
+  // plane sum of each lane, and the DC value that all lanes share. The
+  // add-and-clip stage that reads pred has time to spare, and the shared DC
+  // value would otherwise fan out to every lane within this stage.
+  logic [7:0]  pred_direction [16];
+  logic [11:0] pred_plane     [16];
+  logic [7:0]  pred_dc;
+  logic        pred_plane_select;
+
   always_ff @(posedge clk) begin
-    pred_valid <= blk_valid;
-    pred       <= pred_next;
+    pred_valid        <= blk_valid;
+    pred_direction    <= direction_next;
+    pred_plane        <= plane_next;
+    pred_dc           <= small_dc_value | large_dc_value;
+    pred_plane_select <= select_plane;
+  end
+
+  always_comb begin
+    logic [7:0] plane_sample;
+    for (int lane = 0; lane < 16; lane++) begin
+      if (pred_plane[lane][11]) begin
+        plane_sample = 8'd0;
+      end else if (pred_plane[lane][10:8] != 3'd0) begin
+        plane_sample = 8'd255;
+      end else begin
+        plane_sample = pred_plane[lane][7:0];
+      end
+      pred[lane] = pred_direction[lane] | pred_dc | ({8{pred_plane_select}} & plane_sample);
+    end
   end
 
 endmodule

@@ -363,30 +363,21 @@ module ipr_neighbor
       pick_av_corner = mb.av_corner;
 
     end else if (kind_8x8) begin
-      for (int i = 0; i < 8; i++) begin
-        pick_left[i]      = x8 ? column_y[{y8, 1'(i / 4)}][i % 4] : mb.left_y[{y8, 3'(i)}];
-        pick_above[i]     = y8 ? row_y[{x8, 1'(i / 4)}][i % 4] : mb.above_y[{x8, 3'(i)}];
-        pick_above[8 + i] = y8 ? (x8 ? 8'd0 : row_y[{1'b1, 1'(i / 4)}][i % 4])
-                               : (x8 ? mb.right_y[i] : mb.above_y[8 + i]);
-      end
+      // Samples come from the 8x8 reference filter below
       case ({y8, x8})
         2'b00: begin
-          pick_corner    = mb.corner_y;
           pick_av_corner = mb.av_corner;
           pick_av_right  = mb.av_above;
         end
         2'b01: begin
-          pick_corner    = mb.above_y[7];
           pick_av_corner = mb.av_above;
           pick_av_right  = mb.av_right;
         end
         2'b10: begin
-          pick_corner    = mb.left_y[7];
           pick_av_corner = mb.av_rows_y[7];
           pick_av_right  = 1'b1;
         end
         default: begin
-          pick_corner    = inner_corner_y[1][1];
           pick_av_corner = 1'b1;
           pick_av_right  = 1'b0;
         end
@@ -440,6 +431,107 @@ module ipr_neighbor
     end
   end
 
+  // --------------------------------------------------------------------------
+  // 8x8 reference filter
+  // --------------------------------------------------------------------------
+
+  // An 8x8 block is filtered here and held filtered, in the places of its
+  // unfiltered samples, so that the predictor needs one row of adders for
+  // every mode.
+  function automatic logic [7:0] tap3(input logic [7:0] a, input logic [7:0] b, input logic [7:0] c);
+    logic [9:0] sum;
+    sum = {2'b0, a} + {1'b0, b, 1'b0} + {2'b0, c} + 10'd2;
+    return sum[9:2];
+  endfunction
+
+  function automatic logic [7:0] select4(input logic [3:0] one_hot, input logic [7:0] a, input logic [7:0] b,
+                                         input logic [7:0] c, input logic [7:0] d);
+    return ({8{one_hot[0]}} & a) | ({8{one_hot[1]}} & b) | ({8{one_hot[2]}} & c) | ({8{one_hot[3]}} & d);
+  endfunction
+
+  // Position of the 8x8 block being selected, one-hot in {y, x} order. The
+  // four 8x8 blocks issue in raster order, so the position advances with
+  // each issue of a first quadrant and restarts with the macroblock. The
+  // filter's selects then come from flops of their own instead of the
+  // candidate's decode, which has no time left for the adders. Each copy
+  // drives a quarter of the filter's inputs, and the keep attribute stops
+  // synthesis from merging the copies.
+  localparam int LARGE_COPIES = 4;
+
+  logic                         large_issue;
+  logic [LARGE_COPIES-1:0][3:0] large_at;
+
+  assign large_issue = issue && luma && kind_8x8 && issue_block[1:0] == 2'd0;
+
+  for (genvar copy = 0; copy < LARGE_COPIES; copy++) begin : g_large_at
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n || mb_start) begin
+        large_at[copy] <= 4'b0001;
+      end else if (large_issue) begin
+        large_at[copy] <= {large_at[copy][2:0], large_at[copy][3]};
+      end
+    end
+  end
+
+  // Edge: left samples 7 down to 0, corner, above samples 0 to 15, with
+  // the above-right samples replaced by above sample 7 when unavailable
+  logic [7:0]       line     [25];
+  logic [7:0]       filtered [25];
+  logic [7:0]       above_right [8];
+  logic             line_av_left;
+  logic             line_av_above;
+  logic             line_av_right;
+  logic             line_av_corner;
+  logic [7:0][7:0]  reference_left;
+  logic [15:0][7:0] reference_above;
+  logic [7:0]       reference_corner;
+  logic             reference_filter;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      line[7 - i]    = select4(large_at[0], mb.left_y[i], column_y[i / 4][i % 4], mb.left_y[8 + i],
+                               column_y[2 + i / 4][i % 4]);
+      line[9 + i]    = select4(large_at[1], mb.above_y[i], mb.above_y[8 + i], row_y[i / 4][i % 4],
+                               row_y[2 + i / 4][i % 4]);
+      above_right[i] = select4(large_at[2], mb.above_y[8 + i], mb.right_y[i], row_y[2 + i / 4][i % 4], 8'd0);
+    end
+
+    line[8]        = select4(large_at[3], mb.corner_y, mb.above_y[7], mb.left_y[7], inner_corner_y[1][1]);
+    line_av_corner = |(large_at[3] & {1'b1, mb.av_rows_y[7], mb.av_above, mb.av_corner});
+    line_av_right  = |(large_at[3] & {1'b0, 1'b1, mb.av_right, mb.av_above});
+    line_av_left   = |(large_at[3] & {1'b1, &mb.av_rows_y[15:8], 1'b1, &mb.av_rows_y[7:0]});
+    line_av_above  = |(large_at[3] & {1'b1, 1'b1, mb.av_above, mb.av_above});
+
+    for (int i = 0; i < 8; i++) begin
+      line[17 + i] = line_av_right ? above_right[i] : line[16];
+    end
+
+    for (int i = 0; i < 25; i++) begin
+      filtered[i] = tap3(line[(i == 0) ? 0 : i - 1], line[i], line[(i == 24) ? 24 : i + 1]);
+    end
+    filtered[7] = tap3(line[6], line[7], line_av_corner ? line[8] : line[7]);
+    filtered[8] = tap3(line_av_left ? line[7] : line[8], line[8], line_av_above ? line[9] : line[8]);
+    filtered[9] = tap3(line_av_corner ? line[8] : line[9], line[9], line[10]);
+  end
+
+  assign reference_filter = luma && kind_8x8;
+
+  always_comb begin
+    reference_left   = pick_left;
+    reference_above  = pick_above;
+    reference_corner = pick_corner;
+    if (reference_filter) begin
+      for (int i = 0; i < 8; i++) begin
+        reference_left[i] = filtered[7 - i];
+      end
+      for (int i = 0; i < 16; i++) begin
+        reference_above[i] = filtered[9 + i];
+      end
+      reference_corner = filtered[8];
+    end
+  end
+
   // N-stage registers. Quadrants 1 to 3 of an 8x8 block keep the samples
   // that quadrant 0 selected, since quadrant 0 overwrites the edges that
   // they would read. The registers load the candidate whenever it is ready
@@ -459,7 +551,8 @@ module ipr_neighbor
   samples_t held;
   logic     hold_load;
 
-  assign picked    = '{pick_left, pick_above, pick_corner, pick_av_left, pick_av_above, pick_av_right, pick_av_corner};
+  assign picked    = '{reference_left, reference_above, reference_corner, pick_av_left, pick_av_above, pick_av_right,
+                        pick_av_corner};
   assign hold_load = candidate_ready && kind_intra && !(field_luma && kind_8x8 && field_block[1:0] != 2'd0);
 
   ipr_gated_bank #(

@@ -27,12 +27,18 @@ global_route -congestion_report_file $build/reports/5_1_grt.congestion -verbose
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 
+# The route is saved ahead of repair, so repair can be redone from it.
+save_stage 5_1_groute
+
+# Repair inside one incremental round: without it every move reroutes
+# its nets at once, and a first round at 100,000 cells made no progress
+# in 30 minutes.
 estimate_parasitics -global_routing
+global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_ps
 legalize 5_1_grt
 global_connect
-global_route -start_incremental
 global_route -end_incremental -congestion_report_file $build/reports/5_1_grt.congestion_eco
 
 # Diodes go in on the guides, before the detailed router takes them.

@@ -32,6 +32,10 @@ stitch_scan_chains $scan_chains $scan_in_port $scan_out_port $register_clock $lo
 # Port buffers go in after stitching, so the scan ports get theirs too.
 buffer_ports -inputs -outputs
 global_connect
+
+# The lockup latch exists only now, so the constraints that bound it are
+# read again.
+read_constraints [require_env FLOW_SDC]
 check_constraints $build/reports/3_place.check_setup
 
 # ----------------------------------------------------------------------------
