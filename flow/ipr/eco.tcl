@@ -10,8 +10,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# Setup repair is bounded, so that a design far from closure still gets
+# its hold fixed and its database in bounded time.
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin_ps
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_iterations 200
 repair_timing -hold -hold_margin $hold_margin_ps
 legalize 5_route
 global_connect
