@@ -201,6 +201,12 @@ keep every intermediate of the standard at full width and hold the 8x8
 transpose in flops, and the delay-driven mapping needed at 864 MHz roughly
 doubles the cell count of the adder trees against an area-driven mapping.
 
+At the frozen RTL (commit 8fdaebd, ``runs/full_pass.rst``) synthesis maps
+100,580 cells and placement holds 103,315, with the port buffers and the
+buffer tree of ``scan_en``. The clock tree and hold repair add about 7,000
+more, so the routed block stands about 10% above the ceiling. The open
+item is listed as ``cell-count`` in ``signoff/pending``.
+
 5 Memories
 ==========
 
@@ -287,9 +293,18 @@ plan's estimate, from 8,100 um2 of cells and 4,000 um2 of macros, was
 (8,100 + 4,000) / 0.52 = 23,270 um2, or 195 x 122 um. The first synthesis
 replaced it: (13,050 um2 of cells + 1,080 um2 that the swap to scan flops
 adds + 4,013 um2 of macros) / 0.52 gives a core of about 34,900 um2, and
-with a 2.16 um margin at 1.6:1 the die is 241 x 151 um. The RTL is not
-frozen yet, so the outline can still follow the RTL. The units lie along
-the data flow, as listed in the following table.
+with a 2.16 um margin at 1.6:1 the die is 241 x 151 um.
+
+The RTL is frozen at commit 8fdaebd, and the outline is derived again from
+it. Synthesis gives 12,927 um2 of cells, the swap of 16,200 flops to scan
+flops adds 16,200 x 0.0729 = 1,181 um2, and the twelve macros take
+4,013 um2. At 52% the core needs (12,927 + 1,181 + 4,013) / 0.52 =
+34,847 um2, which at 1.6:1 is 236.1 x 147.6 um. The core of the 241 x 151 um
+die is 236.68 x 146.68 um, or 34,716 um2 at 1.61:1, which is within 0.4% of
+that and gives 52.2%. The outline therefore stays 241 x 151 um, and the
+floorplan keeps it from now on.
+
+The units lie along the data flow, as listed in the following table.
 
 =====================  ===========================================================  ============================================
 Region                 Contents                                                     Reason
@@ -362,3 +377,24 @@ activity for power, each reset alone in mid-traffic with an access in the
 first cycle after it, register writes during a picture, back-pressure on
 every port, and a case for each finding of the plan's review. Separate make
 targets run the bench at 4 and 16 lanes against the same cases.
+
+The mutants that the bench does not catch are listed in the following
+table, from ``signoff run --only mutants`` on commit 8fdaebd (28 of 30
+caught, 17 of 20 in control logic). None has a test yet that tells it
+apart at the ports. The effects are read from the RTL, not simulated.
+
+=====  ==============================================  ==========================================
+No.    Mutant                                          Effect at the ports
+=====  ==============================================  ==========================================
+8      An 8x8 transform clock-gate enable stuck at 1   The gated register bank is clocked in
+                                                       more cycles. Results are unchanged.
+25     First stage of the ``cfg_clk`` reset            The register port leaves reset one
+       synchronizer stuck at 1                         ``cfg_clk`` cycle early.
+96     Quantizer sequencer cool-down always active     Latency only. The bench compares
+                                                       results, not this latency.
+100    Register-port read data captured in every       Equal, because the core holds its read
+       cycle of the acknowledge                        data while the acknowledge is high.
+106    Reset of the coefficient input's beat counter   Equal, because the counter is loaded on
+       stuck inactive                                  every accepted header.
+=====  ==============================================  ==========================================
+

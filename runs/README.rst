@@ -29,12 +29,19 @@ First clock tree         clock tree  -0.9     -0.001   -239.0    0         -    
 Second clock tree        clock tree  -1.0     -0.001   +9.3      -         -    15,152     `<first_clock_tree.rst>`_
 Third clock tree         clock tree  -0.2     -0.000   +6.5      -         -    15,199     `<first_clock_tree.rst>`_
 Pipelined placement      placement   -129.6   -8.55    -15.5     -         -    14,054     `<pipelined_placement.rst>`_
+Pass 1                   global rt.  +0.9     0.0      +9.9      0         -    14,754     `<full_pass.rst>`_
+Pass 2, clock tree       clock tree  0.0      0.0      +5.7      -         -    15,383     `<full_pass.rst>`_
+Pass 2, global route     global rt.  -461.4   -133.7   -         0         -    15,383     `<full_pass.rst>`_
+Pass 3, placement        placement   +27.2    0.0      -15.2     -         -    14,652     `<full_pass.rst>`_
+Pass 3, clock tree       clock tree  +7.6     0.0      +9.9      -         -    15,599     `<full_pass.rst>`_
 =======================  ==========  =======  =======  ========  ========  ===  =========  =========================
 
 The timing-driven run stopped at the constraint check after 24 minutes of
 global placement and gave no figures. The overflow of the first clock tree
 is that of a global route of its database, which no stage has routed
-further.
+further. Pass 1 gives the timing after its clock tree and was stopped in
+repair after global route. The WNS of pass 2 at global route is on
+global-route parasitics, before any repair there.
 
 2 Reproducing a run
 ===================

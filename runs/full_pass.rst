@@ -1,0 +1,113 @@
+.. ============================================================================
+.. full_pass.rst : first passes of ipr through routing and sign-off
+.. ============================================================================
+
+=============================
+First full passes of ipr
+=============================
+
+1 Runs
+======
+
+Three runs of the whole flow were started on consecutive commits, each from
+an empty build folder with ``make views``. The following table gives the
+sources of each.
+
+========  ==============================  ===================================================
+Run       Sources                         What changed against the run before
+========  ==============================  ===================================================
+Pass 1    commit acf51ad                  Residual half pipelined, scan restitched after the
+                                          tree
+Pass 2    RTL of 3dfb730, flow of         Picture numbers and starts, ``scan_en`` buffered at
+          9ead367 with the global-route   placement, global-route repair in one incremental
+          stage of 8fdaebd                round
+Pass 3    commit 8fdaebd                  8x8 reference filter moved into the select stage,
+                                          constraints read again after stitching
+========  ==============================  ===================================================
+
+2 Placement and clock tree
+==========================
+
+The figures after placement and after the clock tree are listed in the
+following table. Timing uses placement parasitics, with ideal clocks after
+placement and the built tree after it. No setup repair runs before the
+tree.
+
+=================================  ==============  ==============  ==============
+Figure                             Pass 1          Pass 2          Pass 3
+=================================  ==============  ==============  ==============
+Synthesized cells                  94,909          97,300          100,580
+Placed cells (taps excluded)       96,063          100,088         103,315
+Setup WNS / TNS at SS, placed      -185.2 / -3.2   -180.7 / -29.3  +27.2 / 0
+  (ps / ns)
+Hold WNS at SS / FF, placed, ps    +28.5 / -15.7   +29.2 / -15.3   +29.6 / -15.2
+Utilization after placement        51.4%           53.1%           53.8%
+SLVT share after placement         13.1%           14.3%           15.7%
+Cells after the tree               103,240         107,537         110,380
+Hold buffers                       3,135           3,391           2,973
+Setup WNS at SS after the tree     +0.9 ps         0.0 ps          +7.6 ps
+Hold WNS at SS / FF after the      +18.2 / +9.9    +18.5 / +5.7    +17.3 / +9.9
+  tree, ps
+Utilization after the tree         54.1%           55.9%           56.5%
+Time of placement / tree stage     6.6 / 17.6 min  7.5 / 13.2 min  5.8 / 12.6 min
+=================================  ==============  ==============  ==============
+
+The placement misses of passes 1 and 2 were in the intra predictor, from
+the select control and the 8x8 reference filter into the prediction
+registers::
+
+  Startpoint: u_recon_half.u_neighbor.blk_mode[0]_reg
+  Endpoint: u_recon_half.u_intra_pred.pred[39]_reg
+  -185.2   slack (VIOLATED)
+
+In pass 2 the reset fanout into the scaling lists came out worst, from
+``u_core_reset_sync.reset_stage2_reg`` through 19 buffers to
+``u_regs.g_list[31].word_q[28]_reg`` (-180.7 ps). Commit 8fdaebd moves the
+8x8 filter into the select stage, registers the plane sum and DC value
+before their clip and builds the output select as a balanced tree. Pass 3
+then met setup at placement with +27.2 ps, worst from the remap bank
+through the new filter into the sample bank. The reset path did not fail
+in pass 3, and no change was made to it.
+
+3 Global route
+==============
+
+Pass 1 routed globally with no overflow in 27.5 minutes, at an adjustment
+of 0.25 on M2 to M7. Its most used layers were M2 (56%) and M3 (48%), and
+the crowded cells of the intermediate rounds lay over the scaling-list
+registers and their 56 clock gates. Setup on global-route parasitics was
+-127.8 ps over 212 endpoints, worst at ``u_regs.rdata[25]_reg`` (the
+register read select). Repair then ran 33 minutes without finishing a
+round, because each move rerouted its nets at once, and the run was
+stopped. The routed database of pass 1 also showed a ``scan_en`` net of
+16,188 pins: repair at placement had skipped it, as the functional
+constraints hold it at 0 by case analysis. Both are fixed in the flow from
+pass 2 on.
+
+Pass 2 routed globally with no overflow in 42.6 minutes, with 1,308,876 um
+of wire (pass 1: 1,215,949 um). The use by layer is listed in the following
+table. The router kept most wire on M2 to M4, whose resistance is far above
+that of M5 to M7.
+
+=====  ============  ============
+Layer  Pass 1 use    Pass 2 use
+=====  ============  ============
+M2     55.8%         60.9%
+M3     48.1%         55.2%
+M4     43.3%         46.3%
+M5     20.8%         22.1%
+M6     29.3%         26.6%
+M7     7.6%          4.7%
+=====  ============  ============
+
+On these parasitics pass 2 read -461.4 ps of setup over 1,590 endpoints
+(TNS -133.7 ns), worst at the weights that the scaling lists give the
+quantizer lanes (``u_resid_half.u_iq.g_weight[4].u_choice``), where
+placement parasitics after the tree had read 0.0 ps. Repair inside one
+incremental round made no progress in 5 minutes either. The global-route
+stage therefore no longer repairs timing: it routes and saves the guides,
+and the repair round on the extracted routed database is bounded
+(commit 3e7d149). Pass 2 was continued from the global route it had saved
+before repair, which is what the changed stage writes, since the kit's LEF
+gives no antenna rules and the antenna step adds nothing. Pass 3 was
+continued the same way.
