@@ -2,8 +2,12 @@
 # ipr.toml : sign-off configuration of ipr
 # ============================================================================
 
-include = "signoff/ipr.limits.toml"
-design  = "design.json"
+include  = "signoff/ipr.limits.toml"
+design   = "design.json"
+
+# About 110,000 cells after the tree, so every tool gets three times its
+# default time-out
+patience = 3
 
 [files]
 synth = "build/flow/1_synth.v"

@@ -134,3 +134,24 @@ foreach {buffer pin} $pins {
 append text [format "register mean arrival %.1f ps, planned lead %d ps\n" $register_mean $macro_lead_ps]
 write_text $build/reports/4_cts.macro_clocks $text
 puts -nonewline $text
+
+# ----------------------------------------------------------------------------
+# Clock cells in LVT
+# ----------------------------------------------------------------------------
+
+# The dummy loads that balance the tree are drawn from every Vt, and no
+# SLVT buffer or inverter may sit on a clock net, so each SLVT buffer or
+# inverter on the tree takes its LVT twin of the same footprint.
+set swapped 0
+foreach inst [clock_tree_instances [list $main_clock $register_clock]] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV|CKINV|HB)\w*_ASAP7_75t_SL$} $master]} continue
+    set twin [[ord::get_db] findMaster [regsub {_SL$} $master _L]]
+    if {$twin eq "NULL"} {
+        error "flow: no LVT twin of $master for [$inst getName]"
+    }
+    $inst swapMaster $twin
+    incr swapped
+}
+puts "flow: $swapped SLVT clock buffers and inverters swapped to LVT"
+estimate_parasitics -placement

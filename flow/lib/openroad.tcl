@@ -364,6 +364,35 @@ proc tree_levels {root} {
     return $found
 }
 
+# Buffers, inverters and clock gates on the clock trees below some ports,
+# dummy loads included.
+proc clock_tree_instances {ports} {
+    set block [ord::get_db_block]
+    set queue {}
+    foreach port $ports {
+        lappend queue [[$block findBTerm $port] getNet]
+    }
+    set seen [dict create]
+    set found {}
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|INV|CKINV|HB|ICG)} [[$inst getMaster] getName]]} continue
+            lappend found $inst
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+
 # For each level of a tree, the net whose driver lies nearest to a point
 # given in dbu.
 proc nearest_at_levels {levels x y} {
