@@ -284,6 +284,26 @@ about 40 ps ahead of the registers that drive them. Their inputs come
 straight from flops, and their outputs pass at most a select and a shift
 before a flop, so the read and write paths can give up the 40 ps.
 
+6.4 Clock tree
+--------------
+
+The tree is held to the figures in the following table. The port budgets
+count from the registers' mean arrival, so the skew bound of 5% of the
+period keeps every port register within 29 ps of it. The insertion bound
+keeps the 5% derate on the tree's own delay under 20 ps on each side.
+The macro lead is that of section 6.3 with 20 ps of tolerance.
+
+=================================  =====================  ==========
+Figure                             Bound                  Value
+=================================  =====================  ==========
+Skew of the core registers         5% of the period,      57.9 ps
+                                   at SS and at FF
+Mean insertion delay at SS         A third of the period  385.8 ps
+Macro clock lead on the registers  40 ps +- 20 ps         20 to 60 ps
+=================================  =====================  ==========
+
+``make check-clock`` measures them on the final database at both corners.
+
 7 Floorplan
 ===========
 

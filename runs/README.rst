@@ -32,6 +32,7 @@ Pipelined placement      placement   -129.6   -8.55    -15.5     -         -    
 Pass 1                   global rt.  +0.9     0.0      +9.9      0         -    14,754     `<full_pass.rst>`_
 Pass 2, clock tree       clock tree  0.0      0.0      +5.7      -         -    15,383     `<full_pass.rst>`_
 Pass 2, global route     global rt.  -461.4   -133.7   -         0         -    15,383     `<full_pass.rst>`_
+Pass 2, detailed route   det. route  -        -        -         0         59k  15,383     `<full_pass.rst>`_
 Pass 3, placement        placement   +27.2    0.0      -15.2     -         -    14,652     `<full_pass.rst>`_
 Pass 3, clock tree       clock tree  +7.6     0.0      +9.9      -         -    15,599     `<full_pass.rst>`_
 =======================  ==========  =======  =======  ========  ========  ===  =========  =========================
@@ -41,7 +42,9 @@ global placement and gave no figures. The overflow of the first clock tree
 is that of a global route of its database, which no stage has routed
 further. Pass 1 gives the timing after its clock tree and was stopped in
 repair after global route. The WNS of pass 2 at global route is on
-global-route parasitics, before any repair there.
+global-route parasitics, before any repair there. The detailed route of
+pass 2 was stopped in its second pass, with 59,015 violations after the
+first.
 
 2 Reproducing a run
 ===================

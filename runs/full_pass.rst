@@ -111,3 +111,46 @@ and the repair round on the extracted routed database is bounded
 before repair, which is what the changed stage writes, since the kit's LEF
 gives no antenna rules and the antenna step adds nothing. Pass 3 was
 continued the same way.
+
+Pass 3 routed globally with no overflow in 72.5 minutes, slower because it
+shared the machine with the detailed route of pass 2, with 1,265,216 um of
+wire. On global-route parasitics it read -290.3 ps over 261 endpoints (TNS
+-14.0 ns), worst into ``u_neighbor.u_sample_bank`` through the 8x8 filter,
+the path that led at placement with +27.2 ps. The weights path that led in
+pass 2 did not lead here. A detailed route needs about 28 GB, so only one
+runs at a time on this machine, and pass 3 waits at its global route.
+
+4 Detailed route
+================
+
+Pass 2 started the detailed router on 8 threads from its global route. The
+first pass took 62.5 minutes and 37.1 GB at its peak, and left 59,015
+violations with 1,081,633 um of wire and 1,447,345 vias, and only
+11,877 um of wire on M7. The following table gives the wire by layer.
+
+=====  ==========
+Layer  Wire, um
+=====  ==========
+M2     242,272
+M3     365,276
+M4     262,651
+M5     108,631
+M6     90,923
+M7     11,877
+=====  ==========
+
+The second pass had reached 10% after 17 minutes, which put the whole
+pass near three hours, and the run was stopped. The cause is the share of
+wire and vias on M2 and M3, which also carry the cells' pin access. The
+global route now holds those layers back (0.50 on M2, 0.40 on M3, 0.30 on
+M4 and 0.15 above, in place of 0.25 everywhere), which should also move
+the long nets that read -290 to -461 ps on global-route parasitics to the
+thicker layers. Pass 4 judges that change at global route.
+
+5 Not run
+=========
+
+No pass has a routed database yet, so the GDS, the hand-off views, the
+repair round on the routed database, the whole ``signoff run``, static IR
+drop, power and the routed scan-shift simulation have no figures. Pass 3
+waits at its global route.

@@ -19,7 +19,14 @@ set_propagated_clock [all_clocks]
 
 # global_route stops with an error on any overflow, so a stage that ends
 # has none. The guides are kept in the database for the detailed router.
-set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+# With 0.25 on every layer, M2 to M4 took 46 to 61% of their capacity and
+# most long nets, and the detailed router left 59,015 violations after its
+# first pass, so the lower layers are held back to keep room for pin access
+# and to move long nets to the thicker layers.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.40
+set_global_routing_layer_adjustment M4 0.30
+set_global_routing_layer_adjustment M5-$max_layer 0.15
 global_route -congestion_report_file $build/reports/5_1_grt.congestion -verbose
 
 # ----------------------------------------------------------------------------
