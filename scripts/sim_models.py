@@ -11,6 +11,20 @@ from check_common import fail, kit_platform
 MODEL_FILES = ("AO", "INVBUF", "OA", "SEQ", "SIMPLE")
 PRIMITIVE = re.compile(r"^primitive\s+(\w+).*?^endprimitive\s*$", re.S | re.M)
 MODULE = re.compile(r"^module\s+(\w+).*?^endmodule\s*$", re.S | re.M)
+INPUTS = re.compile(r"^\s*input\s+([^;]*);", re.M)
+DELAYED = re.compile(r"\bdelayed_(\w+)")
+SPECIFY = re.compile(r"^\s*specify\b.*?^\s*endspecify\b", re.S | re.M)
+
+
+def without_timing(module):
+    """A cell model without its specify block, delayed inputs tied to the pins."""
+    body = SPECIFY.sub("", module)
+    inputs = {name for group in INPUTS.findall(body) for name in re.findall(r"\w+", group)}
+    delayed = sorted(set(DELAYED.findall(body)) & inputs)
+    if not delayed:
+        return body
+    ties = "".join(f"\tassign delayed_{name} = {name};\n" for name in delayed)
+    return re.sub(r"^endmodule", ties + "endmodule", body, count=1, flags=re.M)
 
 
 def build_models(out_dir):
@@ -36,6 +50,11 @@ def build_models(out_dir):
         if not found:
             fail(f"no module in {path}")
         modules += found
+
+    # Specify blocks hold only timing, and Icarus rejects their ifnone
+    # paths on edges, so they are left out. Their timing checks also drove
+    # the delayed copies of the inputs, which are tied to the inputs here.
+    modules = [without_timing(module) for module in modules]
 
     # The flavours share function and differ only in name.
     lines = ["`timescale 1ns/10ps", "`celldefine"]

@@ -40,7 +40,7 @@ foreach inst [$block getInsts] {
     set root [[lindex $iterms 0] getNet]
     set name [string map {. _ \\ {} [ _ ] _} [$inst getName]]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] macro_clock_$name]
-    set net [odb::dbNet_create $block macro_clock_$name]
+    set net [odb::dbNet_create $block macro_clock_${name}_net]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     foreach iterm $iterms {

@@ -298,10 +298,13 @@ proc stitch_scan_chains {count in_port out_port register_clock lockup_master rep
                 $latch setPlacementStatus PLACED
             }
             [$latch findITerm D] connect $previous
+            # A net may not share its name with an instance in the netlist.
             set previous [[$latch findITerm Q] getNet]
             if {$previous eq "NULL"} {
-                set previous [odb::dbNet_create $block scan_lockup_$chain]
+                set previous [odb::dbNet_create $block scan_lockup_${chain}_q]
                 [$latch findITerm Q] connect $previous
+            } elseif {[$previous getName] eq [$latch getName]} {
+                $previous rename scan_lockup_${chain}_q
             }
             lappend order [$latch getName]
         }
