@@ -35,6 +35,7 @@ Pass 2, global route     global rt.  -461.4   -133.7   -         0         -    
 Pass 2, detailed route   det. route  -        -        -         0         59k  15,383     `<full_pass.rst>`_
 Pass 3, placement        placement   +27.2    0.0      -15.2     -         -    14,652     `<full_pass.rst>`_
 Pass 3, clock tree       clock tree  +7.6     0.0      +9.9      -         -    15,599     `<full_pass.rst>`_
+Pass 4, clock tree       clock tree  +7.6     0.0      +9.8      -         -    15,599     `<full_pass.rst>`_
 =======================  ==========  =======  =======  ========  ========  ===  =========  =========================
 
 The timing-driven run stopped at the constraint check after 24 minutes of

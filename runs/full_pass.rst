@@ -23,6 +23,9 @@ Pass 2    RTL of 3dfb730, flow of         Picture numbers and starts, ``scan_en`
           stage of 8fdaebd                round
 Pass 3    commit 8fdaebd                  8x8 reference filter moved into the select stage,
                                           constraints read again after stitching
+Pass 4    commit 0b4e631                  SLVT clock cells swapped to LVT after the tree,
+                                          M2 to M4 held back in global route, nets named
+                                          apart from instances
 ========  ==============================  ===================================================
 
 2 Placement and clock tree
@@ -68,6 +71,22 @@ before their clip and builds the output select as a balanced tree. Pass 3
 then met setup at placement with +27.2 ps, worst from the remap bank
 through the new filter into the sample bank. The reset path did not fail
 in pass 3, and no change was made to it.
+
+Pass 4 rebuilt the placement of pass 3 from the same netlist and built the
+tree again with the SLVT swap. Its figures after the tree equal those of
+pass 3 within 0.1 ps (setup +7.6 ps, hold +17.3 ps and +9.8 ps, 110,375
+cells, 2,968 hold buffers), and the swap took 544 SLVT clock buffers and
+inverters to LVT, so ``make check-cells`` passes on its database. The SLVT
+share falls from 15.2% to 14.7%. ``make check-clock`` still fails on it::
+
+  slow    clk        16128    364.5    423.3    472.0    107.5
+  problem: clk skew 79.8 ps at fast, over 57.9
+  problem: clk skew 107.5 ps at slow, over 57.9
+  problem: clk insertion 423.3 ps at slow, over 385.8
+
+The tree builder's clusters and buffer distance are still the defaults, so
+the skew and insertion bounds of section 6.4 of the specification are
+open.
 
 3 Global route
 ==============
@@ -147,10 +166,32 @@ M4 and 0.15 above, in place of 0.25 everywhere), which should also move
 the long nets that read -290 to -461 ps on global-route parasitics to the
 thicker layers. Pass 4 judges that change at global route.
 
-5 Not run
+5 Netlist checks
+================
+
+The scan-shift and four-state simulations ran on the netlist of the pass-3
+tree. Both first failed to compile. Icarus rejected the ifnone edge paths
+in the kit's specify blocks, and the netlist named 13 nets like instances
+(the lockup latch's output and the outputs of the macro clock buffers).
+Without the specify blocks every scan flop then read X, because their
+timing checks drove the delayed copies of the inputs. Commit 0b4e631 ties
+those copies to the pins and names the nets apart in the flow. On the
+pass-3 database with the 13 nets renamed, both checks pass::
+
+  CHECKED 16473 ERRORS 0
+  SCAN SHIFT PASS
+  RESULT: PASS (16 chains, 16199 flops)
+
+  SAMPLES core 207 port 12
+  FOUR STATE PASS
+
+The scan shift took about 20 minutes in Icarus at 110,000 cells, against a
+time-out of 30.
+
+6 Not run
 =========
 
 No pass has a routed database yet, so the GDS, the hand-off views, the
 repair round on the routed database, the whole ``signoff run``, static IR
-drop, power and the routed scan-shift simulation have no figures. Pass 3
-waits at its global route.
+drop, power and the routed netlist checks have no figures. Pass 3 waits at
+its global route.
