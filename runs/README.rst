@@ -36,6 +36,7 @@ Pass 2, detailed route   det. route  -        -        -         0         59k  
 Pass 3, placement        placement   +27.2    0.0      -15.2     -         -    14,652     `<full_pass.rst>`_
 Pass 3, clock tree       clock tree  +7.6     0.0      +9.9      -         -    15,599     `<full_pass.rst>`_
 Pass 4, clock tree       clock tree  +7.6     0.0      +9.8      -         -    15,599     `<full_pass.rst>`_
+Pass 4, global route     global rt.  -        -        -         >0        -    15,599     `<full_pass.rst>`_
 =======================  ==========  =======  =======  ========  ========  ===  =========  =========================
 
 The timing-driven run stopped at the constraint check after 24 minutes of
@@ -45,7 +46,8 @@ further. Pass 1 gives the timing after its clock tree and was stopped in
 repair after global route. The WNS of pass 2 at global route is on
 global-route parasitics, before any repair there. The detailed route of
 pass 2 was stopped in its second pass, with 59,015 violations after the
-first.
+first. The global route of pass 4 still had overflow after 50 extra
+rounds and had not ended.
 
 2 Reproducing a run
 ===================

@@ -166,6 +166,15 @@ M4 and 0.15 above, in place of 0.25 everywhere), which should also move
 the long nets that read -290 to -461 ps on global-route parasitics to the
 thicker layers. Pass 4 judges that change at global route.
 
+Pass 4 ran the global route with M2 to M4 held back. The held-back
+layers leave the router a capacity of 531,013 on M2 and 854,236 on M3 (in
+its own units), above the 488,770 and 615,897 that pass 2 used there, so
+the route can fit. It had not removed its overflow after the first 50
+extra rounds, which took 64 minutes, and it was in its second set of
+rounds when this record was written, so the change is not judged yet. A
+setting between the two, or held-back layers only over the crowded
+register region, is the next step.
+
 5 Netlist checks
 ================
 

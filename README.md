@@ -24,7 +24,8 @@ recorded in [runs/full_pass.rst](runs/full_pass.rst):
 - global route on pass 3 (commit 8fdaebd) and pass 2 (RTL of 3dfb730);
 - a detailed route on pass 2 (RTL of 3dfb730, flow of 3e7d149), which was
   stopped in its second pass;
-- global route with the lower layers held back on pass 4 (commit 0b4e631).
+- clock tree and a global route with the lower layers held back on pass 4
+  (commit 0b4e631), which had not converged when these figures were taken.
 
 Closed:
 - RTL of every unit, frozen at commit 8fdaebd, with a bit-exact reference
@@ -48,7 +49,9 @@ record):
   and has not run on a routed database yet.
 - Detailed routing, GDS and the whole sign-off. The detailed route of
   pass 2 left 59,015 violations after its first pass (62.5 minutes) and
-  was stopped in the second, which was heading for three hours. No GDS
+  was stopped in the second, which was heading for three hours. Pass 4
+  holds M2 to M4 back in global route to leave room for pin access; its
+  global route had not removed its overflow after 50 extra rounds. No GDS
   exists, and `signoff run` has run only its function and early checks.
 - Clock tree: skew 79.8 ps at FF and 107.5 ps at SS against 57.9 ps, mean
   insertion 423.3 ps at SS against 385.8 ps (passes 3 and 4).
