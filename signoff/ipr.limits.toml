@@ -3,7 +3,8 @@
 kind = "block"
 kit  = "asap7"
 
-# Ceiling of twice the planned 50,000 placed cells
+# Planned cells at 8 lanes, as corrected at the first synthesis from the
+# first estimate of 50,000
 cells = 100000
 
 [limits]
@@ -80,3 +81,8 @@ macro_mw.fakeregfile_128x64  = 3.0
 [[goal]]
 figure = "bench_mb_cycles"
 max    = 64
+
+# Outline fixed at RTL freeze from 52% utilization, 241 x 151 um
+[[goal]]
+figure = "die_area_um2"
+max    = 36391
