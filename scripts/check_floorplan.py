@@ -27,7 +27,9 @@ MACRO_ORIENTS = {"N", "FN"}                    # R0 and MY
 PIN_KEEPOUT_UM = 4.0
 MIN_ROW_UM = 14.0
 CENTRE_TOLERANCE = 0.10                        # of the edge length
-CLOCK_PIN_TOLERANCE_UM = 5.0
+CENTRED_EDGES = ("west", "east", "north")
+MACRO_EDGE_UM = 10.0                           # a macro this near an edge shadows its pins
+CHANNEL_MIN_UM = 10.0
 
 # Interface ports, their edge and pin layer
 EDGES = [
@@ -254,21 +256,64 @@ def main():
                   else f"{len(misplaced)} misplaced: {'; '.join(misplaced[:3])}")
     off_centre = []
     for edge, points in centres.items():
+        if edge not in CENTRED_EDGES:
+            continue
         along = [x for x, _ in points] if edge in ("north", "south") else [y for _, y in points]
         length = width if edge in ("north", "south") else height
         middle = (x0 + x1) / 2 if edge in ("north", "south") else (y0 + y1) / 2
         centre = (min(along) + max(along)) / 2
         if abs(centre - middle) > CENTRE_TOLERANCE * length:
             off_centre.append(f"{edge} {centre - middle:+.1f} um")
+    register_x = [(box[0] + box[2]) / 2 for port, pin in data.pins.items()
+                  if port.replace("\\", "").startswith("reg_") and pin["shapes"] for _, box in pin["shapes"][:1]]
+    if not register_x:
+        off_centre.append("no register-port pin")
+    elif max(register_x) > (x0 + x1) / 2:
+        off_centre.append(f"register port reaches x {max(register_x):.1f} um, east of the middle")
+    verdicts.item("pin_centres", not off_centre,
+                  "west, east and north centred, register port south-west" if not off_centre else "; ".join(off_centre))
+
+    # Pins clear of the macros along their edge, clk in a pin channel
+    shadows = {"west": [], "east": [], "north": [], "south": []}
+    for name, box in boxes.items():
+        if box[0] - x0 <= MACRO_EDGE_UM:
+            shadows["west"].append((box[1], box[3], name))
+        if x1 - box[2] <= MACRO_EDGE_UM:
+            shadows["east"].append((box[1], box[3], name))
+        if box[1] - y0 <= MACRO_EDGE_UM:
+            shadows["south"].append((box[0], box[2], name))
+        if y1 - box[3] <= MACRO_EDGE_UM:
+            shadows["north"].append((box[0], box[2], name))
+    shadowed = []
+    for port, pin in data.pins.items():
+        if pin["use"] in ("POWER", "GROUND") or not pin["shapes"]:
+            continue
+        box = pin["shapes"][0][1]
+        edge = edge_of(box, data.die)
+        if edge is None:
+            continue
+        low, high = (box[0], box[2]) if edge in ("north", "south") else (box[1], box[3])
+        for start, end, name in shadows[edge]:
+            if high > start and low < end:
+                shadowed.append(f"{port.replace(chr(92), '')} under {name}")
+                break
     clock_pin = data.pins.get("clk")
+    channel = None
     if clock_pin and clock_pin["shapes"]:
         box = clock_pin["shapes"][0][1]
-        if abs((box[0] + box[2]) / 2 - (x0 + x1) / 2) > CLOCK_PIN_TOLERANCE_UM:
-            off_centre.append(f"clk {(box[0] + box[2]) / 2 - (x0 + x1) / 2:+.1f} um from the middle of the south edge")
+        centre = (box[0] + box[2]) / 2
+        spans = sorted(shadows["south"])
+        for (_, west_end, _), (east_start, _, _) in zip(spans, spans[1:]):
+            if east_start - west_end >= CHANNEL_MIN_UM and west_end < centre < east_start:
+                channel = (west_end, east_start)
+        if channel is None:
+            shadowed.append(f"clk at x {centre:.1f} um is not in a pin channel of the south macros")
     else:
-        off_centre.append("clk has no pin")
-    verdicts.item("pin_centres", not off_centre,
-                  "each interface centred on its edge, clk mid-south" if not off_centre else "; ".join(off_centre))
+        shadowed.append("clk has no pin")
+    verdicts.item("pins_clear", not shadowed,
+                  f"no pin under a macro within {MACRO_EDGE_UM:g} um of its edge, clk in the channel "
+                  f"{channel[0]:.1f} to {channel[1]:.1f} um" if not shadowed
+                  else f"{len(shadowed)}: {'; '.join(shadowed[:4])}")
 
     # Routing layers and the reserved M7 tracks
     wrong = []

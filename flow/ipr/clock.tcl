@@ -128,6 +128,47 @@ write_text $build/reports/4_cts.macro_clocks $text
 puts -nonewline $text
 
 # ----------------------------------------------------------------------------
+# Register clock insertion
+# ----------------------------------------------------------------------------
+
+# In shift mode the tester drives clk and cfg_clk from one source, and the
+# register port's paths into the core are timed against clk. The cfg_clk
+# tree holds fewer than a hundred registers and arrives about 280 ps before
+# the clk tree, which in pass 5 left those paths 219 ps short of hold. A
+# chain of tree buffers ahead of the cfg_clk tree brings its mean arrival
+# to that of the clk registers. One buffer is measured first, and the
+# chain is then built again at the length that closes the rest.
+set register_target [register_mean_arrival $main_clock slow]
+set register_before [register_mean_arrival $register_clock slow]
+set register_buffer [lindex $clock_buffers 0]
+delay_clock_port $register_clock $register_buffer 1
+estimate_parasitics -placement
+set register_step [expr {[register_mean_arrival $register_clock slow] - $register_before}]
+set register_chain [expr {max(1, round(($register_target - $register_before) / $register_step))}]
+remove_clock_port_delay $register_clock
+delay_clock_port $register_clock $register_buffer $register_chain
+estimate_parasitics -placement
+set register_after [register_mean_arrival $register_clock slow]
+
+# The buffers of a long chain lie further apart than the one measured, so
+# the chain is measured again and its length corrected once (17 buffers
+# overshot by 70 ps).
+set register_step [expr {($register_after - $register_before) / $register_chain}]
+set register_error [expr {$register_target - $register_after}]
+if {abs($register_error) > $register_step / 2} {
+    set register_chain [expr {max(1, $register_chain + round($register_error / $register_step))}]
+    remove_clock_port_delay $register_clock
+    delay_clock_port $register_clock $register_buffer $register_chain
+    estimate_parasitics -placement
+    set register_after [register_mean_arrival $register_clock slow]
+}
+set text [format "%s mean arrival %.1f ps before, %.1f ps after %d %s, %s mean %.1f ps\n" \
+    $register_clock $register_before $register_after $register_chain $register_buffer \
+    $main_clock $register_target]
+write_text $build/reports/4_cts.register_clock $text
+puts -nonewline $text
+
+# ----------------------------------------------------------------------------
 # Clock cells in LVT
 # ----------------------------------------------------------------------------
 
@@ -147,3 +188,138 @@ foreach inst [clock_tree_instances [list $main_clock $register_clock]] {
 }
 puts "flow: $swapped SLVT clock buffers and inverters swapped to LVT"
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Skew trim
+# ----------------------------------------------------------------------------
+
+# The tree builder balances each gated group's mean arrival against the
+# others, but the macro taps, the LVT swap and its own estimates leave
+# the groups' means spread over about 80 ps, and the ungated registers
+# over 60 ps, against a skew bound of 57.9 ps. Groups and then leaf nets
+# that arrive early get one more tree buffer ahead of their loads in each
+# round, until every mean lies within half a buffer of the target. The
+# target is the arrival that 97% of the registers meet, so that a few
+# late leaves do not pull the whole tree later.
+set trim_buffer [lindex $clock_buffers 0]
+set trim_tolerance_ps 10.0
+set trim_rounds 6
+
+proc trim_registers {clock} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^ICG} [$master getName]]} continue
+        set pin [$inst findITerm CLK]
+        if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+        if {[clock_port $pin] ne $clock} continue
+        lappend found $pin
+    }
+    return $found
+}
+
+proc gate_above {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+            return $inst
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+proc trim_arrivals {pins} {
+    estimate_parasitics -placement
+    set arrivals {}
+    foreach pin $pins {
+        set inst [$pin getInst]
+        lappend arrivals [pin_arrival_ps [sta::find_pin [$inst getName]/CLK] slow]
+    }
+    return $arrivals
+}
+
+set trim_pins [trim_registers $main_clock]
+set arrivals [trim_arrivals $trim_pins]
+set sorted [lsort -real $arrivals]
+set trim_target [lindex $sorted [expr {int(0.97 * [llength $sorted])}]]
+set trim_before [format "%.1f to %.1f ps, mean %.1f" [lindex $sorted 0] [lindex $sorted end] \
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+
+# Each register belongs to its leaf net and to the clock gate above it,
+# if any. A group is fed by the net that now drives its loads.
+set gate_of [dict create]
+set pin_gates {}
+foreach pin $trim_pins {
+    set leaf [[$pin getNet] getName]
+    if {![dict exists $gate_of $leaf]} {
+        set gate [gate_above [$pin getNet]]
+        dict set gate_of $leaf [expr {$gate eq "" ? "" : [$gate getName]}]
+    }
+    lappend pin_gates [dict get $gate_of $leaf]
+}
+set trim_added 0
+foreach level {gate leaf} {
+    set feeds [dict create]
+    for {set round 0} {$round < $trim_rounds} {incr round} {
+        if {$round > 0} {
+            set arrivals [trim_arrivals $trim_pins]
+        }
+        set sums [dict create]
+        set members [dict create]
+        foreach pin $trim_pins arrival $arrivals gate $pin_gates {
+            if {$level eq "gate"} {
+                set key $gate
+                if {$key eq ""} continue
+            } else {
+                set key [[$pin getNet] getName]
+            }
+            dict lappend sums $key $arrival
+            dict lappend members $key $pin
+        }
+        set lifted 0
+        dict for {key values} $sums {
+            set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+            if {$mean >= $trim_target - $trim_tolerance_ps} continue
+            set block [ord::get_db_block]
+            if {$level eq "gate"} {
+                set feed [expr {[dict exists $feeds $key] ? [dict get $feeds $key] :
+                    [[[$block findInst $key] findITerm GCLK] getNet]}]
+            } else {
+                set feed [$block findNet $key]
+            }
+            set prefix [string map {. _ \\ {} [ _ ] _ / _} [$feed getName]]_trim_$round
+
+            # A leaf net can also drive the buffers of a lower level, which
+            # would then move with it, so only its registers move.
+            if {$level eq "gate"} {
+                set net [delay_net_loads $feed $trim_buffer 1 $prefix]
+            } else {
+                set net [delay_net_loads $feed $trim_buffer 1 $prefix [dict get $members $key]]
+            }
+            if {$level eq "gate"} {
+                dict set feeds $key $net
+            }
+            incr lifted
+        }
+        incr trim_added $lifted
+        puts "flow: skew trim of each $level, round $round, $lifted lifted"
+        if {!$lifted} break
+    }
+}
+set arrivals [trim_arrivals $trim_pins]
+set sorted [lsort -real $arrivals]
+set text [format "registers of %s at slow before trim: %s\n" $main_clock $trim_before]
+append text [format "target %.1f ps, tolerance %.1f ps, %d buffers added\n" $trim_target $trim_tolerance_ps $trim_added]
+append text [format "after trim: %.1f to %.1f ps, mean %.1f\n" [lindex $sorted 0] [lindex $sorted end] \
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+write_text $build/reports/4_cts.skew_trim $text
+puts -nonewline $text

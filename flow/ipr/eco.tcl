@@ -41,6 +41,4 @@ dict for {name net} $touched {
     }
 }
 puts "flow: eco round rerouting $changed nets"
-global_route -end_incremental -congestion_report_file $build/reports/5_route.congestion_eco
-
-detailed_route -output_drc $build/reports/5_route.drc -verbose 1 -droute_end_iter $route_rounds
+global_route -end_incremental -congestion_report_file $build/reports/5_3_repair.congestion

@@ -73,14 +73,17 @@ set file_height 33.6
 set north_y [expr {floor(($core_y1 - $file_height) / 0.048) * 0.048}]
 
 # Above-row memory: four face-to-face pairs, two by two, flush with the
-# south edge of the core. Each pair's pins face its own channel.
+# south edge of the core. Each pair's pins face its own channel. The two
+# rows stand 0.576 um (12 M4 tracks) apart: abutting, the upper macro's
+# lowest pins broke M4 spacing to the macro below.
 set pair_width  [expr {2 * $ram_width + $channel}]
 set above_x0    [snap_to_site [expr {($core_x0 + $core_x1 - 2 * $pair_width) / 2}]]
+set stack_gap   0.576
 set slot 0
 foreach row {0 1} {
     foreach pair {0 1} {
         set x [expr {$above_x0 + $pair * $pair_width}]
-        set y [expr {$core_y0 + $row * $ram_height}]
+        set y [expr {$core_y0 + $row * ($ram_height + $stack_gap)}]
         place_macro -macro_name [lindex $above_macros $slot] -location [list $x $y] -orientation MY
         place_macro -macro_name [lindex $above_macros [expr {$slot + 1}]] \
             -location [list [expr {$x + $ram_width + $channel}] $y] -orientation R0
@@ -90,7 +93,7 @@ foreach row {0 1} {
 set channel_spans {}
 foreach pair {0 1} {
     set x [expr {$above_x0 + $pair * $pair_width + $ram_width}]
-    soft_blockage $x $core_y0 [expr {$x + $channel}] [expr {$core_y0 + 2 * $ram_height}]
+    soft_blockage $x $core_y0 [expr {$x + $channel}] [expr {$core_y0 + 2 * $ram_height + $stack_gap}]
     lappend channel_spans $x [expr {$x + $channel}]
 }
 
@@ -128,9 +131,11 @@ foreach inst [$block getInsts] {
 # Rows beside a macro that would be shorter than 14 um get no tap, so
 # they are removed. The tap command cuts rows itself, with a 2 um halo
 # when given none or 0, which left 10 um rows in the pin channels; it is
-# given one site.
+# given one site. Above and below a macro one row is cut, because the
+# rails of a row that starts at a macro's edge lie on the macro's M2
+# obstruction (4 shorts of the VSS rail over the upper above-row macros).
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
-    -halo_width_x 0.054 -halo_width_y 0 -row_min_width 14
+    -halo_width_x 0.054 -halo_width_y 0.27 -row_min_width 14
 
 # Every pin channel holds rows, for the clock and hold buffers of its
 # macros.
@@ -168,13 +173,18 @@ place_pin_row $east east $pin_layer(east) [expr {$die_mid_y - [llength $east] * 
 set north [ports_matching {inter_valid inter_ready inter_mb_start inter_pic_start inter_pic_id* inter_data*}]
 place_pin_row $north north $pin_layer(north) [expr {$die_mid_x - [llength $north] * $pin_step / 2}] $pin_step
 
-# South: the register port west of clk, resets and scan east of it, with
-# clk in the middle of the edge.
+# South: the register port in the south-west beside its logic, resets
+# and scan east of the above-row macros, and clk at the south end of the
+# eastern pin channel, so that no south net crosses a macro on M1 to M4.
 set south_west [ports_matching {reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata* cfg_rst_n cfg_clk}]
 set south_east [ports_matching {rst_n scan_en scan_in* scan_out*}]
-place_pin_row $south_west south $pin_layer(south) [expr {$die_mid_x - ([llength $south_west] + 1) * $pin_step}] $pin_step
-place_pin_row clk south $pin_layer(south) $die_mid_x $pin_step
-place_pin_row $south_east south $pin_layer(south) [expr {$die_mid_x + 2 * $pin_step}] $pin_step
+set register_port_x 45.0
+set above_x1 [expr {$above_x0 + 2 * $pair_width}]
+set clock_x [expr {[lindex $channel_spans 2] + $channel / 2}]
+place_pin_row $south_west south $pin_layer(south) \
+    [expr {$register_port_x - [llength $south_west] * $pin_step / 2}] $pin_step
+place_pin_row clk south $pin_layer(south) [snap_to_site $clock_x] $pin_step
+place_pin_row $south_east south $pin_layer(south) [expr {$above_x1 + 4.0}] $pin_step
 
 check_all_pins_placed
 

@@ -287,6 +287,84 @@ proc insert_macro_clock_buffers {master pins} {
     puts "flow: $count macro clock buffers fixed beside their pins"
 }
 
+# A chain of buffers between a net and its loads, all of them or those
+# given, placed on the line from the net's driver to the loads' centre.
+# Returns the chain's last net.
+proc delay_net_loads {net master count prefix {only {}}} {
+    set block [ord::get_db_block]
+    set buffer_master [[ord::get_db] findMaster $master]
+    set loads {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[llength $only] && $iterm ni $only} continue
+        lappend loads $iterm
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    if {![llength $loads]} {
+        error "flow: [$net getName] drives no load"
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+        lassign [$driver getAvgXY] found start_x start_y
+    } else {
+        lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found start_x start_y
+    }
+    set load_x [expr {$sum_x / [llength $loads]}]
+    set load_y [expr {$sum_y / [llength $loads]}]
+    set current $net
+    for {set index 0} {$index < $count} {incr index} {
+        set buffer [odb::dbInst_create $block $buffer_master ${prefix}_$index]
+        set output [odb::dbNet_create $block ${prefix}_${index}_net]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $current
+        [$buffer findITerm Y] connect $output
+        set share [expr {($index + 1.0) / ($count + 1)}]
+        $buffer setLocation [expr {round($start_x + $share * ($load_x - $start_x))}] \
+            [expr {round($start_y + $share * ($load_y - $start_y))}]
+        $buffer setPlacementStatus PLACED
+        set current $output
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $current
+    }
+    return $current
+}
+
+proc delay_clock_port {port master count} {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    return [delay_net_loads $net $master $count ${port}_delay]
+}
+
+proc remove_clock_port_delay {port} {
+    set block [ord::get_db_block]
+    set root [[$block findBTerm $port] getNet]
+    set index 0
+    while {[set buffer [$block findInst ${port}_delay_$index]] ne "NULL"} {
+        lappend chain $buffer
+        incr index
+    }
+    if {!$index} {
+        error "flow: clock port $port has no delay chain"
+    }
+    set last [[[lindex $chain end] findITerm Y] getNet]
+    foreach iterm [$last getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $root
+        }
+    }
+    foreach buffer $chain {
+        set output [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+    }
+}
+
 # The first free site outside the macro's edge nearest to a point, in
 # the row that holds the point.
 proc place_beside_macro {buffer macro x y} {

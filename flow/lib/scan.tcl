@@ -115,6 +115,19 @@ proc remove_dangling {net} {
     }
 }
 
+proc port_buffer_output {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return 0
+        }
+        set input [[$inst findITerm A] getNet]
+        return [expr {$input ne "NULL" && [llength [$input getBTerms]] > 0}]
+    }
+    return 0
+}
+
 proc port_net {name} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $name]
@@ -225,8 +238,12 @@ proc unstitch_scan_chains {count out_port} {
             [$inst findITerm D] disconnect
         }
     }
+    # A scan input's port buffer stays, with its output net, for the chain
+    # to be stitched to again; removed, five scan_in ports lost their buffer.
     foreach net [lsort -unique $loose] {
-        remove_dangling $net
+        if {![port_buffer_output $net]} {
+            remove_dangling $net
+        }
     }
     for {set chain 0} {$chain < $count} {incr chain} {
         set bterm [$block findBTerm "$out_port\[$chain\]"]

@@ -15,9 +15,11 @@ apply_dont_use
 set_propagated_clock [all_clocks]
 free_scan_enable
 
-# Extraction drops the router's patches, so a database that passes
-# through is copied as it was written, and a repaired one gets them back
-# from its own detailed route.
+# The repaired database keeps its global-route guides for the detailed
+# route of the next stage, which runs in a session of its own. Routed in
+# this session, beside two corners of parasitics, the resizer and the
+# global router, the repair round's route was stopped by the kernel at
+# 48.9 GB in pass 5.
 if {![require_env FLOW_ECO]} {
     puts "flow: repair round switched off, routed database passed through"
     set repaired 0
@@ -30,14 +32,8 @@ if {![require_env FLOW_ECO]} {
 }
 if {$repaired} {
     source $flow_root/ipr/eco.tcl
-    save_stage 5_route
+    save_stage 5_3_repair
 } else {
-    file copy -force $build/reports/5_2_route.drc $build/reports/5_route.drc
-    file copy -force $build/5_2_route.odb $build/5_route.odb
+    file copy -force $build/5_2_route.odb $build/5_3_repair.odb
 }
-
-set violations [count_route_violations $build/reports/5_route.drc]
-puts "flow: $violations routing violations"
-
-extract_routed $build/5_route.spef
-report_stage 5_route
+write_text $build/5_3_repair.state "repaired $repaired\n"

@@ -16,6 +16,16 @@ apply_dont_use
 # Global placement
 # ----------------------------------------------------------------------------
 
+# The scaling lists' registers crowded around (55, 25) um in pass 5, where
+# 3 of the 4 signal shorts and every end-of-line marker lay, so they get
+# two more sites on each side.
+set list_cells [get_cells u_regs.*]
+if {![llength $list_cells]} {
+    error "flow: no scaling-list cell found"
+}
+set_placement_padding -instances $list_cells -left 3 -right 3
+puts "flow: [llength $list_cells] scaling-list cells padded"
+
 set placement_args [list -density $place_density -pad_left 1 -pad_right 1]
 if {$place_timing} {
     lappend placement_args -timing_driven

@@ -21,6 +21,7 @@ set_propagated_clock [all_clocks]
 # The router's rounds are bounded, so that a layout that does not converge
 # still reaches fill, GDS and sign-off in bounded time, with its remaining
 # violations counted. A report is written after every round.
+set_thread_count $route_threads
 detailed_route -output_drc $build/reports/5_2_route.drc -save_guide_updates -verbose 1 \
     -droute_end_iter $route_rounds -drc_report_iter_step 1
 
@@ -33,6 +34,8 @@ if {[check_antennas -report_file $build/reports/5_2_route.antenna]} {
     detailed_route -output_drc $build/reports/5_2_route.drc -verbose 1 -droute_end_iter $route_rounds
     check_antennas -report_file $build/reports/5_2_route.antenna
 }
+
+set_thread_count $threads
 
 # Extraction drops the router's patches, so the database is written first.
 set violations [count_route_violations $build/reports/5_2_route.drc]

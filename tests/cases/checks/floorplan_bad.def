@@ -13,7 +13,7 @@ COMPONENTS 3 ;
     - u_gate NAND2x1_ASAP7_75t_R + PLACED ( 3000 2160 ) N ;
     - u_flop DFFHQNx1_ASAP7_75t_L + PLACED ( 4000 2160 ) N ;
 END COMPONENTS
-PINS 3 ;
+PINS 4 ;
     - coef_valid + NET coef_valid + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -12 -12 ) ( 12 12 )
@@ -26,5 +26,9 @@ PINS 3 ;
       + PORT
         + LAYER M5 ( -12 -12 ) ( 12 12 )
         + PLACED ( 97500 12 ) N ;
+    - reg_req + NET reg_req + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M5 ( -12 -12 ) ( 12 12 )
+        + PLACED ( 55000 12 ) N ;
 END PINS
 END DESIGN
