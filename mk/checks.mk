@@ -13,8 +13,10 @@ CHECK_SETTINGS  ?= flow/ipr/setup.tcl
 CHECK_SPEF_SLOW ?= $(BUILD)/flow/6_final.spef
 CHECK_SPEF_FAST ?= $(CHECK_SPEF_SLOW)
 CHECK_SPEF_ARGS =  $(if $(CHECK_SPEF_SLOW),--spef-slow $(CHECK_SPEF_SLOW) --spef-fast $(CHECK_SPEF_FAST))
+CHECK_ABSTRACT  ?= $(BUILD)/flow/views/ipr.lef
+CHECK_FINAL_DEF ?= $(BUILD)/flow/6_final.def
 
-.PHONY: cells checks check-cells check-vt check-scan check-clock check-m7 check-floorplan \
+.PHONY: cells checks check-cells check-vt check-scan check-clock check-m7 check-abstract check-floorplan \
         four-state four-state-netlist scan-check check-tests
 
 # ----------------------------------------------------------------------------
@@ -33,7 +35,8 @@ $(CHECK_TABLE): scripts/cell_list.py
 # Every check runs, and the target fails after the last if any failed.
 checks: cells
 	@failed=""; \
-	for target in check-cells check-vt check-scan check-clock check-m7 four-state four-state-netlist scan-check; do \
+	for target in check-cells check-vt check-scan check-clock check-m7 check-abstract four-state four-state-netlist \
+	              scan-check; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "checks: failed:$$failed" >&2; exit 1; fi; \
@@ -53,6 +56,9 @@ check-clock:
 
 check-m7:
 	$(CHECK_PYTHON) scripts/check_m7_tracks.py $(CHECK_FINAL) --need-wires --work $(CHECK_BUILD)/m7
+
+check-abstract:
+	$(CHECK_PYTHON) scripts/check_abstract.py $(CHECK_ABSTRACT) --def $(CHECK_FINAL_DEF) --work $(CHECK_BUILD)/abstract
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan check of the placed design, run in CI

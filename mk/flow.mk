@@ -59,7 +59,10 @@ endef
 
 FLOW_OPENROAD = openroad -exit -no_splash -threads $(FLOW_THREADS)
 
-.PHONY: synth floorplan place cts grt droute route finish views flow-clean flow-figures flow-image FORCE
+# The routes' time and peak memory go into their logs.
+FLOW_MEASURED = /usr/bin/time -f 'flow: peak memory %M kB, %e s' $(FLOW_OPENROAD)
+
+.PHONY: synth floorplan place cts grt droute route finish views reports pin-order flow-clean flow-figures flow-image FORCE
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -73,7 +76,7 @@ grt: $(FLOW_DIR)/5_1_grt.odb
 droute: $(FLOW_DIR)/5_2_route.odb
 route: $(FLOW_DIR)/5_route.odb
 finish: $(FLOW_DIR)/6_final.gds
-views: $(FLOW_DIR)/views/ipr_fast.lib
+views: $(FLOW_DIR)/views/ipr.sha256
 
 # The cell lists come from the kit through the checks' own target, where
 # that is part of the build.
@@ -99,7 +102,10 @@ $(FLOW_DIR)/stamps/droute: $(FLOW_DIR)/stamps/grt FORCE
 $(FLOW_DIR)/stamps/route: $(FLOW_DIR)/stamps/droute FORCE
 	$(call flow_stamp,$@,$< flow/stages/eco.tcl flow/ipr/eco.tcl flow/ipr/route.tcl $(FLOW_LIBRARY) $(FLOW_CONSTRAINTS) $(FLOW_DONT_USE),eco=$(FLOW_ECO))
 
-$(FLOW_DIR)/stamps/finish: $(FLOW_DIR)/stamps/route FORCE
+$(FLOW_DIR)/stamps/eco_route: $(FLOW_DIR)/stamps/route FORCE
+	$(call flow_stamp,$@,$< flow/stages/eco_route.tcl flow/ipr/route.tcl $(FLOW_LIBRARY) $(FLOW_CONSTRAINTS))
+
+$(FLOW_DIR)/stamps/finish: $(FLOW_DIR)/stamps/eco_route FORCE
 	$(call flow_stamp,$@,$< flow/stages/finish.tcl $(FLOW_LIBRARY) $(FLOW_CONSTRAINTS))
 
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/stamps/synth
@@ -118,22 +124,81 @@ $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/stamps/grt $(FLOW_DIR)/4_cts.odb
 	$(call flow_run,5_1_grt,$(FLOW_OPENROAD) flow/stages/grt.tcl)
 
 $(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/stamps/droute $(FLOW_DIR)/5_1_grt.odb
-	$(call flow_run,5_2_route,$(FLOW_OPENROAD) flow/stages/route.tcl)
+	$(call flow_run,5_2_route,$(FLOW_MEASURED) flow/stages/route.tcl)
 
 # The last timing misses are repaired on the routed database. FLOW_ECO=0
 # passes the routed database through unrepaired.
-$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/stamps/route $(FLOW_DIR)/5_2_route.odb
-	$(call flow_run,5_3_eco,$(FLOW_OPENROAD) flow/stages/eco.tcl)
+$(FLOW_DIR)/5_3_repair.odb: $(FLOW_DIR)/stamps/route $(FLOW_DIR)/5_2_route.odb
+	$(call flow_run,5_3_repair,$(FLOW_OPENROAD) flow/stages/eco.tcl)
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/stamps/eco_route $(FLOW_DIR)/5_3_repair.odb
+	$(call flow_run,5_4_eco_route,$(FLOW_MEASURED) flow/stages/eco_route.tcl)
 
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/stamps/finish $(FLOW_DIR)/5_route.odb
 	$(call flow_run,6_finish,$(FLOW_OPENROAD) flow/stages/finish.tcl)
 
-# Hand-off views: LEF, Liberty at each corner, netlist, SPEF, SDC and GDS
-$(FLOW_DIR)/views/ipr_slow.lib: $(FLOW_DIR)/6_final.gds flow/stages/views.tcl
-	$(call flow_run,7_views_slow,env FLOW_CORNER=slow $(FLOW_OPENROAD) flow/stages/views.tcl)
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
 
-$(FLOW_DIR)/views/ipr_fast.lib: $(FLOW_DIR)/views/ipr_slow.lib
-	$(call flow_run,7_views_fast,env FLOW_CORNER=fast $(FLOW_OPENROAD) flow/stages/views.tcl)
+FLOW_VIEWS       := $(FLOW_DIR)/views
+FLOW_VIEW_COPIES := $(addprefix $(FLOW_VIEWS)/ipr.,odb gds def v)
+FLOW_VIEW_FILES  := $(addprefix $(FLOW_VIEWS)/,ipr.lef ipr_pins.txt ipr_slow.lib ipr_fast.lib ipr_slow.spef \
+                      ipr_fast.spef ipr_func.sdc ipr_shift.sdc ipr.cells.rpt ipr.vt.rpt) $(FLOW_VIEW_COPIES)
+
+# A final database without stage stamps was copied in from another build
+# folder and is taken as it stands. Any other is brought up to date first.
+FLOW_FINAL := $(if $(and $(wildcard $(FLOW_DIR)/6_final.odb),$(if $(wildcard $(FLOW_DIR)/stamps/finish),,copied)),,$(FLOW_DIR)/6_final.gds)
+
+$(FLOW_DIR)/stamps/views: $(FLOW_FINAL) FORCE
+	$(call flow_stamp,$@,$(addprefix $(FLOW_DIR)/6_final.,odb gds def v) flow/stages/views.tcl \
+	  scripts/abstract_lef.tcl scripts/pin_order.tcl $(FLOW_LIBRARY) $(wildcard constraints/*))
+
+# Each session loads the whole database, so they run one after another.
+$(FLOW_VIEWS)/ipr_slow.lib: $(FLOW_DIR)/stamps/views
+	$(call flow_run,7_views_slow,env FLOW_CORNER=slow FLOW_SDC=constraints/ipr_func.sdc $(FLOW_OPENROAD) flow/stages/views.tcl)
+
+$(FLOW_VIEWS)/ipr_fast.lib: $(FLOW_VIEWS)/ipr_slow.lib
+	$(call flow_run,7_views_fast,env FLOW_CORNER=fast FLOW_SDC=constraints/ipr_func.sdc $(FLOW_OPENROAD) flow/stages/views.tcl)
+
+$(FLOW_VIEWS)/ipr_func.sdc: $(FLOW_VIEWS)/ipr_fast.lib
+	$(call flow_run,7_views_func,env FLOW_MODE=func FLOW_SDC=constraints/ipr_func.sdc $(FLOW_OPENROAD) flow/stages/views.tcl)
+
+$(FLOW_VIEWS)/ipr_shift.sdc: $(FLOW_VIEWS)/ipr_func.sdc
+	$(call flow_run,7_views_shift,env FLOW_MODE=shift FLOW_SDC=constraints/ipr_shift.sdc $(FLOW_OPENROAD) flow/stages/views.tcl)
+
+# Written by the sessions above
+$(FLOW_VIEWS)/ipr_slow.spef: $(FLOW_VIEWS)/ipr_slow.lib
+$(FLOW_VIEWS)/ipr_fast.spef: $(FLOW_VIEWS)/ipr_fast.lib
+$(FLOW_VIEWS)/ipr.lef $(FLOW_VIEWS)/ipr_pins.txt: $(FLOW_VIEWS)/ipr_func.sdc
+$(FLOW_VIEWS)/ipr_slow.spef $(FLOW_VIEWS)/ipr_fast.spef $(FLOW_VIEWS)/ipr.lef $(FLOW_VIEWS)/ipr_pins.txt:
+	@test -f $@ || { echo "flow: the views session wrote no $@"; exit 1; }
+
+$(FLOW_VIEW_COPIES): $(FLOW_VIEWS)/ipr.%: $(FLOW_DIR)/stamps/views
+	@mkdir -p $(FLOW_VIEWS)
+	cp $(FLOW_DIR)/6_final.$* $@
+
+# The cell-list and Vt-mix reports of the final netlist. They run every
+# time, so a failed report can never stand as a passed one.
+$(FLOW_VIEWS)/ipr.cells.rpt $(FLOW_VIEWS)/ipr.vt.rpt: reports
+
+reports: $(FLOW_VIEWS)/ipr.v $(CHECK_TABLE)
+	@failed=""; \
+	$(CHECK_PYTHON) scripts/cell_report.py $(FLOW_VIEWS)/ipr.v --cells $(CHECK_TABLE) --work $(FLOW_VIEWS) \
+	  --report $(FLOW_VIEWS)/ipr.cells.rpt > /dev/null || failed="$$failed cell-list"; \
+	$(CHECK_PYTHON) scripts/vt_mix.py $(FLOW_VIEWS)/ipr.v --cells $(CHECK_TABLE) --work $(FLOW_VIEWS) \
+	  --report $(FLOW_VIEWS)/ipr.vt.rpt > /dev/null || failed="$$failed vt-mix"; \
+	tail -n 1 $(FLOW_VIEWS)/ipr.cells.rpt $(FLOW_VIEWS)/ipr.vt.rpt; \
+	if [ -n "$$failed" ]; then echo "reports: failed:$$failed" >&2; exit 1; fi
+
+# Checksums of every hand-off file, which also lists them apart from the
+# flow's own files in the same folder
+$(FLOW_VIEWS)/ipr.sha256: $(FLOW_VIEW_FILES)
+	cd $(FLOW_VIEWS) && sha256sum $(notdir $(FLOW_VIEW_FILES)) > $(notdir $@)
+
+# The committed pin order in doc/ is refreshed from the views.
+pin-order: $(FLOW_VIEWS)/ipr_pins.txt
+	cp $< doc/ipr_pins.txt
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -151,7 +216,7 @@ flow-image:
 	@echo "read_db $(FLOW_DIR)/$(FLOW_IMAGE).odb; write_def $(FLOW_DIR)/$(FLOW_IMAGE).def" > $(FLOW_DIR)/picture.tcl
 	$(call flow_run,picture_def,openroad -exit -no_splash $(FLOW_DIR)/picture.tcl)
 	$(call flow_run,picture,klayout -zz -r flow/lib/picture.py -rd def=$(FLOW_DIR)/$(FLOW_IMAGE).def \
-	  -rd png=$(FLOW_DIR)/$(FLOW_IMAGE).png -rd layers=OUTLINE)
+	  -rd png=$(FLOW_DIR)/$(FLOW_IMAGE).png -rd width=800)
 
 flow-clean:
 	rm -rf $(FLOW_DIR)

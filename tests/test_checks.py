@@ -162,8 +162,9 @@ def test_floorplan_bad(cells, tmp_path):
     code, output = run("check_floorplan.py", CASES / "floorplan_bad.def", "--settings", CASES / "setup_bad.tcl",
                        "--cells", cells, "--no-chains", "--work", tmp_path)
     assert code == 1, output
-    for item in ("macro_orient", "pin_sides", "settings", "rows", "m7_reserved", "keepouts"):
+    for item in ("macro_orient", "pin_sides", "settings", "rows", "m7_reserved", "keepouts", "pins_clear"):
         assert f"FAIL  {item}" in output, output
+    assert "reg_req under u_ram" in output and "not in a pin channel" in output, output
 
 
 def test_floorplan_missing_settings(cells, tmp_path):
@@ -176,3 +177,61 @@ def test_clock_report_bad(tmp_path):
     code, output = run("clock_report.py", CASES / "clock_bad.def", "--sdc", CASES / "clock_bad.sdc", "--work", tmp_path)
     assert code == 1, output
     assert "no built tree" in output and "macro clock pins lead" in output
+
+
+# ----------------------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------------------
+
+def check_abstract(lef, tmp_path):
+    return run("check_abstract.py", lef, "--def", CASES / "abstract.def", "--work", tmp_path)
+
+
+def test_abstract(tmp_path):
+    code, output = check_abstract(CASES / "abstract_good.lef", tmp_path)
+    assert code == 0, output
+    code, output = check_abstract(CASES / "abstract_bad_tracks.lef", tmp_path)
+    assert code == 1 and "Tracks covered:    11" in output, output
+    assert "OBS on M7 0.000 to 2.000 covers the track at x = 0.016" in output
+
+
+def test_abstract_pins_and_gaps(tmp_path):
+    text = (CASES / "abstract_good.lef").read_text()
+    text = text.replace("RECT 1.616 0.488 2.000 0.512", "RECT 1.616 0.680 2.000 0.704")
+    text = text.replace("    PIN clk\n", "    PIN clock\n").replace("    END clk\n", "    END clock\n")
+    text = text.replace("            RECT 0.448 0.000 0.544 1.000 ;\n", "")
+    text = text.replace("        LAYER M3 ;\n            RECT 0.000 0.000 2.000 1.000 ;\n", "")
+    changed = tmp_path / "changed.lef"
+    changed.write_text(text)
+    code, output = check_abstract(changed, tmp_path)
+    assert code == 1, output
+    assert "pin clk is missing from the abstract" in output and "pin clock is not in the layout" in output
+    assert "pin y on M4 at 1.616 0.488 2.000 0.512 is not in the abstract" in output
+    assert "M7 open from x = 0.352 to 0.640, off the reserved tracks" in output
+    assert "no obstruction on M3" in output
+
+
+@pytest.mark.parametrize("old, new, message", [
+    ("SIZE 2.000 BY 1.000 ;", "SIZE 2.000 BY ;", "cannot parse 'SIZE 2.000 BY'"),
+    ("    SYMMETRY X ;\n", "    SYMMETRY X ;\n    PROPERTY area 2.0 ;\n", "cannot parse 'PROPERTY area 2.0'"),
+    ("RECT 0.200 0.100 1.800 0.300 ;", "RECT 0.200 0.100 1.800 ;", "cannot parse RECT"),
+    ("END LIBRARY\n", "", "without END LIBRARY"),
+])
+def test_abstract_unreadable(tmp_path, old, new, message):
+    text = (CASES / "abstract_good.lef").read_text()
+    assert old in text
+    broken = tmp_path / "broken.lef"
+    broken.write_text(text.replace(old, new))
+    code, output = check_abstract(broken, tmp_path)
+    assert code == 2 and message in output, output
+
+
+def test_abstract_unreadable_def(tmp_path):
+    text = (CASES / "abstract.def").read_text()
+    broken = tmp_path / "broken.def"
+    broken.write_text(text.replace("+ PLACED ( 1808 500 ) N ;", "+ PLACED ( 1808 500 ) N + VIA VIA45 ( 0 0 ) ;"))
+    code, output = run("check_abstract.py", CASES / "abstract_good.lef", "--def", broken, "--work", tmp_path)
+    assert code == 2 and "pin y: cannot judge '+ VIA'" in output, output
+    broken.write_text(text.replace("END PINS\n", ""))
+    code, output = run("check_abstract.py", CASES / "abstract_good.lef", "--def", broken, "--work", tmp_path)
+    assert code == 2 and "no complete PINS section" in output, output

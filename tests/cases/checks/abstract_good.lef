@@ -1,0 +1,77 @@
+VERSION 5.8 ;
+BUSBITCHARS "[]" ;
+DIVIDERCHAR "/" ;
+
+UNITS
+    DATABASE MICRONS 1000 ;
+END UNITS
+
+MACRO small
+    CLASS BLOCK ;
+    FOREIGN small 0 0 ;
+    ORIGIN 0 0 ;
+    SIZE 2.000 BY 1.000 ;
+    SYMMETRY X ;
+    PIN a
+        DIRECTION INPUT ;
+        USE SIGNAL ;
+        PORT
+            LAYER M4 ;
+                RECT 0.000 0.488 0.384 0.512 ;
+        END
+    END a
+    PIN clk
+        DIRECTION INPUT ;
+        USE CLOCK ;
+        PORT
+            LAYER M5 ;
+                RECT 0.988 0.000 1.012 0.384 ;
+        END
+    END clk
+    PIN y
+        DIRECTION OUTPUT ;
+        USE SIGNAL ;
+        PORT
+            LAYER M4 ;
+                RECT 1.616 0.488 2.000 0.512 ;
+        END
+    END y
+    PIN VDD
+        DIRECTION INOUT ;
+        USE POWER ;
+        PORT
+            LAYER M9 ;
+                RECT 0.200 0.100 1.800 0.300 ;
+        END
+    END VDD
+    OBS
+        LAYER M1 ;
+            RECT 0.000 0.000 2.000 1.000 ;
+        LAYER M2 ;
+            RECT 0.000 0.000 2.000 1.000 ;
+        LAYER M3 ;
+            RECT 0.000 0.000 2.000 1.000 ;
+        LAYER M4 ;
+            RECT 0.500 0.000 1.500 1.000 ;
+        LAYER M5 ;
+            RECT 0.500 0.000 1.500 1.000 ;
+        LAYER M6 ;
+            RECT 0.000 0.000 2.000 1.000 ;
+        LAYER M7 ;
+            RECT 0.064 0.000 0.160 1.000 ;
+            RECT 0.256 0.000 0.352 1.000 ;
+            RECT 0.448 0.000 0.544 1.000 ;
+            RECT 0.640 0.000 0.736 1.000 ;
+            RECT 0.832 0.000 0.928 1.000 ;
+            RECT 1.024 0.000 1.120 1.000 ;
+            RECT 1.216 0.000 1.312 1.000 ;
+            RECT 1.408 0.000 1.504 1.000 ;
+            RECT 1.600 0.000 1.696 1.000 ;
+            RECT 1.792 0.000 1.888 1.000 ;
+            RECT 1.984 0.000 2.000 1.000 ;
+        LAYER M8 ;
+            RECT 0.000 0.000 2.000 1.000 ;
+    END
+END small
+
+END LIBRARY
