@@ -66,109 +66,6 @@ stitch_scan_chains $scan_chains $scan_in_port $scan_out_port $register_clock $lo
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Macro clock pins on an early tap
-# ----------------------------------------------------------------------------
-
-# Each macro is clocked about 40 ps ahead of the registers, so its 50 ps of
-# hold needs fewer buffers. For each level of the register tree, every
-# macro buffer tries the net of that level driven nearest to it, with one
-# timing update a level, and keeps the level whose lead came closest.
-# Higher nets are earlier but longer, so the lead is measured.
-set macro_lead_ps 40
-set register_mean [register_mean_arrival $main_clock slow]
-set choices [dict create]
-set pins {}
-foreach {buffer root} $macro_buffers {
-    lassign [$buffer getLocation] x y
-    dict set choices $buffer [nearest_at_levels [tree_levels $root] $x $y]
-    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-            set macro_pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        }
-    }
-    lappend pins $buffer $macro_pin
-}
-set deepest [tcl::mathfunc::max {*}[concat {*}[lmap {buffer levels} $choices {dict keys $levels}]]]
-set best [dict create]
-for {set level $deepest} {$level >= 0} {incr level -1} {
-    set tried {}
-    foreach {buffer pin} $pins {
-        set levels [dict get $choices $buffer]
-        if {![dict exists $levels $level]} continue
-        set input [$buffer findITerm A]
-        if {[$input getNet] ne "NULL"} {
-            $input disconnect
-        }
-        $input connect [dict get $levels $level]
-        lappend tried $buffer $pin
-    }
-    estimate_parasitics -placement
-    foreach {buffer pin} $tried {
-        set lead [expr {$register_mean - [pin_arrival_ps $pin slow]}]
-        if {![dict exists $best $buffer] || abs($lead - $macro_lead_ps) < abs([lindex [dict get $best $buffer] 1] - $macro_lead_ps)} {
-            dict set best $buffer [list [[$buffer findITerm A] getNet] $lead]
-        }
-    }
-}
-foreach {buffer pin} $pins {
-    set input [$buffer findITerm A]
-    $input disconnect
-    $input connect [lindex [dict get $best $buffer] 0]
-}
-estimate_parasitics -placement
-
-set text [format "%-48s %-36s %10s %10s\n" pin tap arrival_ps lead_ps]
-foreach {buffer pin} $pins {
-    set arrival [pin_arrival_ps $pin slow]
-    append text [format "%-48s %-36s %10.1f %10.1f\n" [sta::get_full_name $pin] \
-        [[[$buffer findITerm A] getNet] getName] $arrival [expr {$register_mean - $arrival}]]
-}
-append text [format "register mean arrival %.1f ps, planned lead %d ps\n" $register_mean $macro_lead_ps]
-write_text $build/reports/4_cts.macro_clocks $text
-puts -nonewline $text
-
-# ----------------------------------------------------------------------------
-# Register clock insertion
-# ----------------------------------------------------------------------------
-
-# In shift mode the tester drives clk and cfg_clk from one source, and the
-# register port's paths into the core are timed against clk. The cfg_clk
-# tree holds fewer than a hundred registers and arrives about 280 ps before
-# the clk tree, which in pass 5 left those paths 219 ps short of hold. A
-# chain of tree buffers ahead of the cfg_clk tree brings its mean arrival
-# to that of the clk registers. One buffer is measured first, and the
-# chain is then built again at the length that closes the rest.
-set register_target [register_mean_arrival $main_clock slow]
-set register_before [register_mean_arrival $register_clock slow]
-set register_buffer [lindex $clock_buffers 0]
-delay_clock_port $register_clock $register_buffer 1
-estimate_parasitics -placement
-set register_step [expr {[register_mean_arrival $register_clock slow] - $register_before}]
-set register_chain [expr {max(1, round(($register_target - $register_before) / $register_step))}]
-remove_clock_port_delay $register_clock
-delay_clock_port $register_clock $register_buffer $register_chain
-estimate_parasitics -placement
-set register_after [register_mean_arrival $register_clock slow]
-
-# The buffers of a long chain lie further apart than the one measured, so
-# the chain is measured again and its length corrected once (17 buffers
-# overshot by 70 ps).
-set register_step [expr {($register_after - $register_before) / $register_chain}]
-set register_error [expr {$register_target - $register_after}]
-if {abs($register_error) > $register_step / 2} {
-    set register_chain [expr {max(1, $register_chain + round($register_error / $register_step))}]
-    remove_clock_port_delay $register_clock
-    delay_clock_port $register_clock $register_buffer $register_chain
-    estimate_parasitics -placement
-    set register_after [register_mean_arrival $register_clock slow]
-}
-set text [format "%s mean arrival %.1f ps before, %.1f ps after %d %s, %s mean %.1f ps\n" \
-    $register_clock $register_before $register_after $register_chain $register_buffer \
-    $main_clock $register_target]
-write_text $build/reports/4_cts.register_clock $text
-puts -nonewline $text
-
-# ----------------------------------------------------------------------------
 # Clock cells in LVT
 # ----------------------------------------------------------------------------
 
@@ -194,9 +91,9 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 # The tree builder balances each gated group's mean arrival against the
-# others, but the macro taps, the LVT swap and its own estimates leave
-# the groups' means spread over about 80 ps, and the ungated registers
-# over 60 ps, against a skew bound of 57.9 ps. Groups and then leaf nets
+# others, but the LVT swap and its own estimates leave the groups' means
+# spread over about 80 ps, and the ungated registers over 60 ps, against
+# a skew bound of 57.9 ps. Groups and then leaf nets
 # that arrive early get one more tree buffer ahead of their loads in each
 # round, until every mean lies within half a buffer of the target. The
 # target is the arrival that 97% of the registers meet, so that a few
@@ -322,4 +219,109 @@ append text [format "target %.1f ps, tolerance %.1f ps, %d buffers added\n" $tri
 append text [format "after trim: %.1f to %.1f ps, mean %.1f\n" [lindex $sorted 0] [lindex $sorted end] \
     [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
 write_text $build/reports/4_cts.skew_trim $text
+puts -nonewline $text
+
+# ----------------------------------------------------------------------------
+# Register clock insertion
+# ----------------------------------------------------------------------------
+
+# In shift mode the tester drives clk and cfg_clk from one source, and the
+# register port's paths into the core are timed against clk. The cfg_clk
+# tree holds fewer than a hundred registers and arrives about 280 ps before
+# the clk tree, which in pass 5 left those paths 219 ps short of hold. A
+# chain of tree buffers ahead of the cfg_clk tree brings its mean arrival
+# to that of the clk registers. One buffer is measured first, and the
+# chain is then built again at the length that closes the rest.
+set register_target [register_mean_arrival $main_clock slow]
+set register_before [register_mean_arrival $register_clock slow]
+set register_buffer [lindex $clock_buffers 0]
+delay_clock_port $register_clock $register_buffer 1
+estimate_parasitics -placement
+set register_step [expr {[register_mean_arrival $register_clock slow] - $register_before}]
+set register_chain [expr {max(1, round(($register_target - $register_before) / $register_step))}]
+remove_clock_port_delay $register_clock
+delay_clock_port $register_clock $register_buffer $register_chain
+estimate_parasitics -placement
+set register_after [register_mean_arrival $register_clock slow]
+
+# The buffers of a long chain lie further apart than the one measured, so
+# the chain is measured again and its length corrected once (17 buffers
+# overshot by 70 ps).
+set register_step [expr {($register_after - $register_before) / $register_chain}]
+set register_error [expr {$register_target - $register_after}]
+if {abs($register_error) > $register_step / 2} {
+    set register_chain [expr {max(1, $register_chain + round($register_error / $register_step))}]
+    remove_clock_port_delay $register_clock
+    delay_clock_port $register_clock $register_buffer $register_chain
+    estimate_parasitics -placement
+    set register_after [register_mean_arrival $register_clock slow]
+}
+set text [format "%s mean arrival %.1f ps before, %.1f ps after %d %s, %s mean %.1f ps\n" \
+    $register_clock $register_before $register_after $register_chain $register_buffer \
+    $main_clock $register_target]
+write_text $build/reports/4_cts.register_clock $text
+puts -nonewline $text
+
+# ----------------------------------------------------------------------------
+# Macro clock pins on an early tap
+# ----------------------------------------------------------------------------
+
+# Each macro is clocked about 40 ps ahead of the registers, so its 50 ps
+# of hold needs fewer buffers. For each level of the register tree, every
+# macro buffer tries the net of that level driven nearest to it, with one
+# timing update a level, and keeps the level whose lead came closest.
+# Higher nets are earlier but longer, so the lead is measured. The taps
+# are chosen after the trim, which moved the registers' mean arrival by
+# 25 ps and left 10 macros leading by up to 89 ps in pass 6.
+set macro_lead_ps 40
+set register_mean [register_mean_arrival $main_clock slow]
+set choices [dict create]
+set pins {}
+foreach {buffer root} $macro_buffers {
+    lassign [$buffer getLocation] x y
+    dict set choices $buffer [nearest_at_levels [tree_levels $root] $x $y]
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set macro_pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    lappend pins $buffer $macro_pin
+}
+set deepest [tcl::mathfunc::max {*}[concat {*}[lmap {buffer levels} $choices {dict keys $levels}]]]
+set best [dict create]
+for {set level $deepest} {$level >= 0} {incr level -1} {
+    set tried {}
+    foreach {buffer pin} $pins {
+        set levels [dict get $choices $buffer]
+        if {![dict exists $levels $level]} continue
+        set input [$buffer findITerm A]
+        if {[$input getNet] ne "NULL"} {
+            $input disconnect
+        }
+        $input connect [dict get $levels $level]
+        lappend tried $buffer $pin
+    }
+    estimate_parasitics -placement
+    foreach {buffer pin} $tried {
+        set lead [expr {$register_mean - [pin_arrival_ps $pin slow]}]
+        if {![dict exists $best $buffer] || abs($lead - $macro_lead_ps) < abs([lindex [dict get $best $buffer] 1] - $macro_lead_ps)} {
+            dict set best $buffer [list [[$buffer findITerm A] getNet] $lead]
+        }
+    }
+}
+foreach {buffer pin} $pins {
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect [lindex [dict get $best $buffer] 0]
+}
+estimate_parasitics -placement
+
+set text [format "%-48s %-36s %10s %10s\n" pin tap arrival_ps lead_ps]
+foreach {buffer pin} $pins {
+    set arrival [pin_arrival_ps $pin slow]
+    append text [format "%-48s %-36s %10.1f %10.1f\n" [sta::get_full_name $pin] \
+        [[[$buffer findITerm A] getNet] getName] $arrival [expr {$register_mean - $arrival}]]
+}
+append text [format "register mean arrival %.1f ps, planned lead %d ps\n" $register_mean $macro_lead_ps]
+write_text $build/reports/4_cts.macro_clocks $text
 puts -nonewline $text

@@ -125,6 +125,37 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Neighbor network region
+# ----------------------------------------------------------------------------
+
+# The neighbor network's remap and sample banks spread over 160 um when
+# placed freely, and the path between them, through the 8x8 filter, missed
+# setup by 144 ps at placement in pass 6. Its registers are kept in a
+# region above the eastern half of the above-row macros, between the
+# macros that it reads and the predictor; the same placement then missed
+# by 17.5 ps. Other cells may also use the region.
+set neighbor_x0 [expr {$above_x0 + $pair_width}]
+set neighbor_x1 [expr {$above_x0 + 2 * $pair_width + 30.0}]
+set neighbor_y0 [expr {$core_y0 + 2 * $ram_height + $stack_gap + 2.0}]
+set neighbor_y1 [expr {$neighbor_y0 + 42.0}]
+set region [odb::dbRegion_create $block neighbor_region]
+odb::dbBox_create $region [expr {round($neighbor_x0 * $dbu)}] [expr {round($neighbor_y0 * $dbu)}] \
+    [expr {round($neighbor_x1 * $dbu)}] [expr {round($neighbor_y1 * $dbu)}]
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region neighbor_group]
+set members 0
+foreach inst [$block getInsts] {
+    if {[string match u_recon_half.u_neighbor.* [$inst getName]]} {
+        $group addInst $inst
+        incr members
+    }
+}
+if {!$members} {
+    error "flow: no cell of the neighbor network found"
+}
+puts "flow: $members neighbor network cells in its region"
+
+# ----------------------------------------------------------------------------
 # Rows and taps
 # ----------------------------------------------------------------------------
 
