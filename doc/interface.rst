@@ -173,6 +173,25 @@ and ``inter_pic_start`` on block 0 of the first inter or skip macroblock of a
 picture. Intra and PCM macroblocks take no inter beats. ``inter_pic_id`` is
 the ``pic_id`` of the picture that the beat belongs to, on every beat.
 
+The port frames macroblocks by these flags. After a core reset it discards
+beats up to the first beat with ``inter_pic_start`` (section 5). From then
+on, every beat with ``inter_mb_start`` or ``inter_pic_start`` set is block 0
+of a new macroblock, whatever the block count of the current one. A
+macroblock that such a beat cuts short after 1 to 23 blocks is still buffered
+as one inter macroblock and is paired as in section 3.1. An unflagged beat
+that arrives where a block 0 is due, because the current macroblock already
+has 24 blocks, is discarded, and so is every further unflagged beat up to the
+next flagged one. Each discarded beat sets ``INTER_LOST``. A macroblock whose
+first beat was lost upstream is therefore dropped whole. A stream that keeps
+the order above loses no beat and sets no status bit.
+
+A macroblock counts as buffered once its 24th block has arrived, or once the
+flagged beat that cuts it short has arrived. An inter macroblock is thus
+reconstructed only after all of its beats are in, and a macroblock cut short
+at the end of a stream waits for the next flagged beat. The buffer holds 120
+blocks and up to eight complete or cut macroblocks, so a run of short
+macroblocks can hold ``inter_ready`` low before the blocks fill it.
+
 Each reconstructed block leaves as one beat with the same sample layout and
 its index on ``recon_block``. Macroblocks leave in the order of their
 headers. Within a macroblock the 24 blocks can leave in any order, each
@@ -193,19 +212,20 @@ buffered inter macroblock, after these rules are applied to it in turn:
 
 1. A buffered macroblock of an earlier picture, that is with (P - id) mod 8
    from 1 to 4, is discarded.
-2. A buffered macroblock of picture P is used.
+2. A buffered macroblock of picture P is used. If it was cut short, its
+   samples count as lost. The macroblock is then reconstructed with inter
+   samples of 0, ``INTER_LOST`` is set and the blocks of the cut macroblock
+   are discarded.
 3. A buffered macroblock of a later picture, that is with (id - P) mod 8 from
    1 to 3, is kept for its own picture. Picture P's samples are lost, so the
    macroblock is reconstructed with inter samples of 0 and ``INTER_LOST`` is
    set.
 
-While no inter macroblock is buffered, reconstruction waits. The beats of a
-discarded macroblock that have not arrived yet are discarded as they
-arrive. The port counts macroblocks as groups of 24 beats from the beat with
-``inter_pic_start`` on which it aligned after the reset. In a stream that
-keeps the order of section 3, rule 2 always applies. Rules 1 and 3 apply
-only after a core reset, where the two streams resume at different
-pictures.
+Rules 1 and 3 treat a macroblock cut short like any other. While no inter
+macroblock is buffered, reconstruction waits. In a stream that keeps the
+order of section 3, rule 2 always applies to a complete macroblock. Rules 1
+and 3 apply after a core reset, where the two streams resume at different
+pictures, and after the inter stream has lost or cut macroblocks.
 
 4 Register port
 ===============

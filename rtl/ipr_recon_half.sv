@@ -46,6 +46,9 @@ module ipr_recon_half
   logic       inter_tag_valid;
   logic [2:0] inter_tag;
   logic       inter_drop;
+  logic       inter_short;
+  logic       sched_lost;
+  logic       buffer_lost;
   logic       above_prepare;
   logic [6:0] above_prepare_column;
   logic       above_prepare_row30;
@@ -88,7 +91,7 @@ module ipr_recon_half
     .inter_tag_valid      (inter_tag_valid),
     .inter_tag            (inter_tag),
     .inter_drop           (inter_drop),
-    .inter_lost           (inter_lost),
+    .inter_lost           (sched_lost),
     .above_prepare        (above_prepare),
     .above_prepare_column (above_prepare_column),
     .above_prepare_row30  (above_prepare_row30),
@@ -278,8 +281,9 @@ module ipr_recon_half
     .pred            (pred)
   );
 
-  // Inter buffer
+  // Inter buffer. A macroblock cut short is rebuilt with inter samples of 0.
   logic [127:0] inter_samples;
+  logic         recon_inter;
 
   ipr_inter_buf u_inter_buf (
     .clk             (clk),
@@ -296,8 +300,13 @@ module ipr_recon_half
     .samples         (inter_samples),
     .tag_valid       (inter_tag_valid),
     .tag             (inter_tag),
-    .drop            (inter_drop)
+    .drop            (inter_drop),
+    .short_head      (inter_short),
+    .lost            (buffer_lost)
   );
+
+  assign inter_lost  = sched_lost || buffer_lost;
+  assign recon_inter = issue_inter && !inter_short;
 
   // Reconstruction
   ipr_recon #(
@@ -309,7 +318,7 @@ module ipr_recon_half
     .issue           (issue),
     .issue_block     (issue_block),
     .issue_intra     (issue_intra),
-    .issue_inter     (issue_inter),
+    .issue_inter     (recon_inter),
     .issue_mb_end    (issue_mb_end),
     .issue_pic_start (issue_pic_start),
     .issue_pic_end   (issue_pic_end),
