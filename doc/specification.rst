@@ -113,7 +113,7 @@ Inverse transforms     ``ipr_itx4``,       4x4 in two cycles a block; 8x8 by row
                        ``ipr_itx8``
 Residual FIFO          ``ipr_resid_fifo``  Transformed 4x4 residual blocks in processing order
 Inter buffer           ``ipr_inter_buf``   Five macroblocks of inter samples in two two-port macros,
-                                           with the picture number of each macroblock
+                                           with the picture number and length of each macroblock
 Above-row memory       ``ipr_above_mem``   Eight single-port macros, access schedule, row-30 staging
 Neighbor network       ``ipr_neighbor``    Left-pair registers, MBAFF remap, edge registers, select
 Intra predictor        ``ipr_intra_pred``  16 lanes, all 4x4, 8x8, 16x16 and chroma modes
@@ -354,8 +354,13 @@ blocked, because shorter rows get no taps. A pin channel is 14.58 um wide, so
 that its rows stay 14.42 um long after the cut at each macro, and it holds
 each macro's clock buffer, fixed beside the clock pin at the floorplan, and
 the hold buffers of its inputs. Pins sit on M4 (west, east) and M5
-(north, south), each interface centred on its edge, with ``clk`` in the middle
-of the south edge.
+(north, south). The west, east and north interfaces are centred on their
+edges. On the south edge no pin lies under a macro, because the macros cover
+M1 to M4 and a net from such a pin would cross 43 um of macro before it
+reached a cell. The register port sits in the south-west beside its logic,
+the resets and scan ports east of the above-row macros, and ``clk`` at the
+south end of the eastern pin channel, so that its trunk reaches the tree
+without crossing a macro.
 
 Signals route on M1 to M7. Every third M7 track (index 0, 3, 6 and so on from
 the die origin, 0.192 um apart on the 0.064 um M7 pitch) belongs to the
@@ -407,51 +412,142 @@ first cycle after it, register writes during a picture, back-pressure on
 every port, and a case for each finding of the plan's review. Separate make
 targets run the bench at 4 and 16 lanes against the same cases. Because
 the runs start from zeros, ``make sim-starts`` repeats each of them from
-eight random initial states of the registers and memories.
+eight random initial states of the registers and memories. Every run ends
+with a STATUS read in which no bit may be set but those the run provokes,
+so ``INTER_LOST`` stays 0 on every well-formed stream.
 
-The mutants that the bench does not catch are listed in the following
-table, from ``signoff run --only bench,coverage,mutants`` on the RTL with
-the chroma DC select loaded during reset (29 of 30 caught, 18 of 20 in
-control logic, the same three survivors as on the frozen RTL of commit
-8fdaebd, where the first was numbered 8). Mutant 25 is caught by the ``cfg_reset`` run, which
-checks that the register port takes its first request on the third
-``cfg_clk`` edge after its release, and mutant 100 by the ``core_reset``
-run, which holds an acknowledged read across a core reset. The effects of
-9 and 106 are read from the RTL. That of 96 was measured with the mutant
-applied to a copy of the RTL outside the repository.
+11.1 Inter framing
+------------------
 
-=====  ==============================================  ==========================================
-No.    Mutant                                          Effect at the ports
-=====  ==============================================  ==========================================
-9      An 8x8 transform clock-gate enable stuck at 1   Equal. The extra load at column pair 2 is
-                                                       overwritten by pair 3 in the next cycle,
-                                                       before any output reads the bank.
-96     Quantizer sequencer cool-down always active     About one cycle a macroblock on mixes
-                                                       with 8x8 blocks (62 to 63 on the
-                                                       workload with 8 FIFO entries). No
-                                                       stated bound separates it.
-106    Reset of the coefficient input's beat counter   Equal, because the counter is loaded on
-       stuck inactive                                  every accepted header.
-=====  ==============================================  ==========================================
+The ``inter`` run ends, after a core reset, with the case
+``inter_framing``, whose inter stream breaks the order of the interface's
+section 3. The following table lists its faults, each between well-formed
+inter macroblocks.
+
+=======  ===========================================  ===================
+Picture  Inter stream                                 ``INTER_LOST``
+=======  ===========================================  ===================
+0        Macroblock cut after 10 blocks               Set
+1        5 unflagged beats after a complete           Set
+         macroblock
+2        Well-formed                                  Clear
+3        Macroblocks cut after 23 and after 1 block,  Set
+         1 unflagged beat after a complete one
+4        Nine macroblocks of 1 to 3 blocks in a row,  Set
+         more than the inter buffer holds at once
+=======  ===========================================  ===================
+
+The model reconstructs each cut macroblock with inter samples of 0 and
+writes the STATUS that each picture must leave to ``status.hex``. The bench
+sends the inter stream line by line as the case holds it. Each picture's
+inter beats wait until the picture before has drained, so that the STATUS
+read after a picture closes holds that picture's ``INTER_LOST`` alone. The
+bench compares it with ``status.hex`` and clears the bit. The case then
+runs a second time, with the inter stream stopped for 600 cycles in front
+of every beat that cuts a macroblock short. The unit cannot yet tell that
+the blocks it holds will not be used, so at the end of the stop every
+macroblock before the cut one must have left and none of its blocks.
+``make sim-inter-framing`` runs the case alone.
+
+11.2 Rate
+---------
 
 The run ``make sim-rate`` replays one picture of each macroblock kind with
-every block coded and checks the rate of section 2 on each. The following
-table gives the measured rates at 8 lanes, with the residual FIFO of 8
-entries (RTL of commit 8fdaebd) and of 10 entries.
+every block coded and checks the rate of section 2 on each. At 8 lanes it
+also holds the cycles from the first block of macroblock 12 to that of
+macroblock 36 of each picture to the figures in the following table, which
+are those of the RTL with the residual FIFO of 10 entries. They do not move
+with the clock period or the initial state, so a change of the RTL that
+costs or saves a cycle on any kind fails the run until the table and the
+bench are updated together. The last column gives the rate of the RTL of
+commit 8fdaebd, with 8 entries, in whole cycles.
 
-=========================  ==========  ===========
-Macroblock kind            8 entries   10 entries
-=========================  ==========  ===========
-Intra 4x4                  51          51
-Intra 8x8                  76          55
-Intra 16x16                54          54
-PCM                        50          50
-Inter, 4x4 transform       51          51
-Inter, 8x8 transform       65          60
-Skip                       29          29
-Mixed workload             62          55
-=========================  ==========  ===========
+=========================  ===========  ==============  ==============
+Macroblock kind            Cycles (24)  Per macroblock  8 entries
+=========================  ===========  ==============  ==============
+Intra 4x4                  1,212        50.5            51
+Intra 8x8                  1,320        55.0            76
+Intra 16x16                1,296        54.0            54
+PCM                        1,188        49.5            50
+Inter, 4x4 transform       1,212        50.5            51
+Inter, 8x8 transform       1,440        60.0            65
+Skip                       682          28.4            29
+=========================  ===========  ==============  ==============
 
-The run is outside the sign-off runs. At 4 lanes five kinds take 97 to 102
-cycles against 96 with either depth, within the 94 to 102 of section 4.4.
+The mixed workload takes 55 cycles a macroblock (62 with 8 entries), which
+the ``workload`` run holds only to the 64 of section 2. Sign-off runs the
+rate run as an extra bench of ``signoff/ipr.toml``, so that it counts for
+coverage and mutants, though not at a release. At 4 lanes five kinds take 97
+to 102 cycles against 96 with either depth, within the 94 to 102 of section
+4.4.
 
+11.3 Mutants
+------------
+
+``signoff run --only bench,coverage,mutants`` draws 30 mutants over all
+modules and 20 in control logic, and replaces one that a proof shows equal.
+The following table gives the result with the twelve runs on the RTL before
+the inter framing of the interface's section 3, and with the rate run added
+on the RTL with it. The inter buffer's new logic replaced three of the
+drawn mutants and renumbered a few others, so the cool-down mutant below,
+95, was 96 before.
+
+=============================  ===========  ===========
+Mutants caught                 Before       After
+=============================  ===========  ===========
+All modules                    29 of 30     29 of 30
+Control logic                  18 of 20     19 of 20
+=============================  ===========  ===========
+
+At a release, where an extra bench does not count, control logic stays at
+18 of 20.
+
+Mutant 25 is caught by the ``cfg_reset`` run, which checks that the
+register port takes its first request on the third ``cfg_clk`` edge after
+its release, and mutant 100 by the ``core_reset`` run, which holds an
+acknowledged read across a core reset. Mutant 95 keeps the quantizer
+sequencer's 8x8 cool-down counter counting down in every cycle, through 0
+to 3, so that the first beat of an 8x8 block waits up to three cycles more.
+It costs one cycle an intra 8x8 macroblock and is caught by the rate run
+(1,344 cycles against 1,320). The two survivors are listed in the following
+table.
+
+=====  ==============================================  ======================
+No.    Mutant                                          Effect at the ports
+=====  ==============================================  ======================
+9      Bit 0 of ``back_pair`` stuck at 1 in the        Equal
+       enable of the 8x8 transform's column pair 3
+       results, first 64 flops
+106    Reset of ``unit_beat`` in the coefficient        Equal
+       input lost
+=====  ==============================================  ======================
+
+Mutant 9 acts on the first clock gate of ``result`` column pair 3 in
+``ipr_itx8``, which holds column 6, rows 0 to 5 (the last in part). Its
+flops then also load in the cycle of column pair 2, with that pair's
+values, and load their own values one cycle later, at pair 3, because a
+column pass always takes pairs 0 to 3 in consecutive cycles. The only read
+of ``result`` is the quadrant output multiplexer, which ``choice_q`` drives.
+Quadrants 1 and 3 are the only ones that read column pair 3. Their ready
+bits are set by the pair 3 write, so ``choice_q`` can select them from the
+cycle after it at the earliest. In the one cycle between the two loads
+``choice_q`` holds quadrant 0, quadrant 2 or none, because ``result_start``
+at pair 0 cleared the ready bits of the block before. No output therefore
+sees the extra load. The order of the passes rests on the module's
+assertions that rows never start during the previous block's columns and
+that no result is overwritten before it has left, which every bench run
+checks.
+
+Mutant 106 leaves ``unit_beat`` of ``ipr_coef_in``, which tells the first
+from the second beat of a two-beat level unit, following its next-state
+logic during a core reset instead of clearing it. Its only reads are
+``unit_word``, the residual buffer's write address, and ``unit_last_beat``,
+which sets ``fill_last``. Both matter only together with ``is_level``,
+which needs ``filling``. ``filling`` is reset, and only an accepted header
+sets it, on the same edge that writes 0 to ``unit_beat``. Until that header
+no read of ``unit_beat`` is used, and from it on the flop holds the value it
+has with its reset. The write address reaches the residual macros through
+``waddr_q``, which they ignore while ``we_q`` is 0.
+
+Both were also applied to a copy of the RTL outside the repository, and
+all twelve runs, the rate run and two random starts of each run passed.

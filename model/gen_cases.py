@@ -11,9 +11,9 @@ import sys
 from dataclasses import dataclass
 
 import intra
-from ipr_model import (Decoder, Settings, chroma_neighbors, expect_words,
-                       luma16x16_neighbors, luma4x4_neighbors, luma8x8_neighbors,
-                       macroblock_residual, run)
+from ipr_model import (STATUS_INTER_LOST, Decoder, Settings, chroma_neighbors,
+                       expect_words, luma16x16_neighbors, luma4x4_neighbors,
+                       luma8x8_neighbors, macroblock_residual, run, status_words)
 from picture import CB
 from stream import (I16X16, I4X4, I8X8, INTER, INTRA_KINDS, MASK_ALL,
                     MASK_LUMA_DC, PCM, SKIP, Header, Payload, StreamError,
@@ -23,7 +23,7 @@ from tables import scan_order
 from transform import ConformanceError
 
 CASE_NAMES = ("small", "workload", "mbaff_edges", "wide", "block_modes",
-              "iq_extremes", "nonmbaff", "inter", "rate")
+              "iq_extremes", "nonmbaff", "inter", "rate", "inter_framing")
 
 # Chroma QP for qPI of 30 to 51, ITU-T H.264 table 8-15
 CHROMA_QP_HIGH = (29, 30, 31, 32, 32, 33, 34, 34, 35, 35, 36,
@@ -65,6 +65,8 @@ class Plan:
     chroma_mode: object = None
     levels: object = None
     inter: object = None
+    inter_beats: int = 24
+    extra_beats: int = 0
 
 
 @dataclass
@@ -97,10 +99,13 @@ class CaseBuilder:
         self.regs = []
         self.pictures = 0
         self.macroblocks = 0
+        self.picture_first = 0
         self.blocks = []
         self.coverage = collections.Counter()
         self.records = {}
         self.pair_fields = {}
+        self.status = []
+        self.framing_broken = False
 
     # Registers
     def _configure(self, spec):
@@ -122,9 +127,11 @@ class CaseBuilder:
             raise StreamError("a case holds at most 16 pictures")
         self._configure(spec)
         self.decoder.open_picture()
+        self.picture_first = self.macroblocks
         self.records = {}
         self.pair_fields = {}
         first_inter = True
+        self.status.append(0)
         total = spec.width * spec.rows * (2 if spec.mbaff else 1)
 
         for index in range(total):
@@ -152,10 +159,19 @@ class CaseBuilder:
             inter_blocks = None
             if header.kind in (INTER, SKIP):
                 inter_blocks = plan.inter(self, place) if plan.inter else self._inter_blocks()
-                for block, samples in enumerate(inter_blocks):
+                for block, samples in enumerate(inter_blocks[:plan.inter_beats]):
                     data = sum(sample << (8 * position) for position, sample in enumerate(samples))
                     self.inter.append(inter_word(first_inter and block == 0, block == 0, header.pic_id, data))
                 first_inter = False
+
+                # Cut short or followed by unflagged beats, so INTER_LOST
+                for _ in range(plan.extra_beats):
+                    self.inter.append(inter_word(0, 0, header.pic_id, self.rng.getrandbits(128)))
+                if plan.inter_beats < 24:
+                    inter_blocks = [[0] * 16 for _ in range(24)]
+                if plan.inter_beats < 24 or plan.extra_beats:
+                    self.status[-1] |= 1 << STATUS_INTER_LOST
+                    self.framing_broken = True
 
             blocks = self.decoder.decode(header, payload, inter_blocks)
             self.blocks.append((blocks, bool(header.pic_last), bool(header.pic_first)))
@@ -341,8 +357,11 @@ class CaseBuilder:
         outputs = run(coef_beats, inter_beats, reg_writes)
         if [(output.blocks, output.pic_end, output.pic_start) for output in outputs] != self.blocks:
             raise StreamError(f"{self.name}: the stream decodes differently from the macroblocks it was built from")
+        if status_words(outputs) != self.status:
+            raise StreamError(f"{self.name}: the model's status bits differ from the framing faults it was built with")
         expect = expect_words(outputs)
-        write_case(os.path.join(folder, self.name), self.coef, self.inter, expect, self.regs)
+        write_case(os.path.join(folder, self.name), self.coef, self.inter, expect, self.regs,
+                   self.status if self.framing_broken else None)
         return self.macroblocks
 
 
@@ -742,6 +761,41 @@ def case_rate(builder):
                                     plan=sequence_plan([name], (22, 34), coded=MASK_ALL)))
 
 
+def case_inter_framing(builder):
+    def framed(kinds, faults):
+        """Plan of kinds in turn, with (inter beats sent, unflagged beats
+        after them) for the macroblock numbers of faults."""
+        def plan(builder, place):
+            number = builder.macroblocks - builder.picture_first
+            kind, t8x8 = KIND_CHOICES[kinds[number % len(kinds)]]
+            beats, extra = faults.get(number, (24, 0))
+            return Plan(kind=kind, t8x8=t8x8, qp_y=builder.rng.randint(22, 34),
+                        inter_beats=beats, extra_beats=extra)
+        return plan
+
+    # Inter macroblock 4 cut after 10 blocks
+    kinds = ["inter4", "i4", "inter8", "skip", "inter4", "inter8", "i16", "inter4", "skip", "inter8", "i8", "inter4"]
+    builder.picture(PictureSpec(width=3, rows=2, mbaff=True, plan=framed(kinds, {4: (10, 0)})))
+
+    # Inter macroblock 3 followed by 5 unflagged beats
+    kinds = ["inter8", "skip", "inter4", "inter4", "i4", "inter8", "skip", "i16"]
+    builder.picture(PictureSpec(width=4, rows=2, plan=framed(kinds, {3: (24, 5)})))
+
+    # Well-formed picture after the faults
+    kinds = ["inter4", "inter8", "i8", "skip", "inter8", "inter4"]
+    builder.picture(PictureSpec(width=3, rows=2, plan=framed(kinds, {})))
+
+    # Cut after 23 blocks and after 1, one unflagged beat, in a field picture
+    kinds = ["inter4", "skip", "inter8", "i8", "inter4", "skip", "inter8", "inter4"]
+    builder.picture(PictureSpec(width=4, rows=2, field_picture=True,
+                                plan=framed(kinds, {1: (23, 0), 2: (1, 0), 4: (24, 1)})))
+
+    # Nine short macroblocks in a row, more than the buffer holds at once
+    kinds = ["inter4", "skip", "inter8", "inter4", "skip", "inter8"]
+    shorts = {number: (1 + number % 3, 0) for number in range(1, 10)}
+    builder.picture(PictureSpec(width=6, rows=2, plan=framed(kinds, shorts)))
+
+
 CASES = {
     "small": (case_small, 101),
     "workload": (case_workload, 102),
@@ -752,6 +806,7 @@ CASES = {
     "nonmbaff": (case_nonmbaff, 107),
     "inter": (case_inter, 108),
     "rate": (case_rate, 109),
+    "inter_framing": (case_inter_framing, 110),
 }
 
 

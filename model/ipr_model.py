@@ -13,7 +13,7 @@ from intra import clip1, predict_16x16, predict_4x4, predict_8x8, predict_chroma
 from picture import CB, CR, LUMA, MacroblockContext, Picture
 from stream import (I16X16, I8X8, INTER, PCM, SKIP, Header, StreamError,
                     expect_word, inter_fields, parse_payload, payload_beat_count,
-                    read_case)
+                    read_case, read_status)
 from tables import (BLOCKS_PER_MB, chroma_block_origin, inverse_scan,
                     luma_block_origin)
 from transform import inverse_4x4, inverse_8x8
@@ -24,6 +24,8 @@ REG_LIST_BASE = 0x40
 REG_LIST_LAST = 0x77
 PIC_CFG_RESET = 0x177
 PIC_CFG_MASK = 0x17F
+STATUS_TRUNCATED = 5
+STATUS_INTER_LOST = 7
 
 
 class Settings:
@@ -334,45 +336,80 @@ class MacroblockOutput:
     pic_start: bool
     inter_lost: bool = False
     truncates: bool = False
+    inter_discards: int = 0
 
 
 def _inter_block(data):
     return [(data >> (8 * index)) & 0xFF for index in range(16)]
 
 
+@dataclass
+class InterMacroblock:
+    tag: int
+    blocks: list
+    discarded: int = 0
+
+    @property
+    def cut_short(self):
+        return len(self.blocks) < BLOCKS_PER_MB
+
+
 def inter_macroblocks(inter_beats):
-    """Split the inter stream into macroblocks of 24 beats, each tagged with
-    the picture number of its first beat, and check the framing flags."""
+    """Split the inter stream into macroblocks, each tagged with the picture
+    number of its first beat. Every beat with inter_mb_start or
+    inter_pic_start begins a macroblock, however few blocks the one before
+    it holds. An unflagged beat after 24 blocks is dropped and counted in
+    `discarded` of the next macroblock."""
     macroblocks = []
-    previous = None
-    for start in range(0, len(inter_beats), BLOCKS_PER_MB):
-        beats = inter_beats[start:start + BLOCKS_PER_MB]
-        if len(beats) != BLOCKS_PER_MB:
-            raise StreamError("inter stream ends inside a macroblock")
-        tag = beats[0][2]
-        for index, (pic_start, mb_start, pic_id, _) in enumerate(beats):
-            if mb_start != (index == 0) or pic_start != (index == 0 and tag != previous):
-                raise StreamError(f"inter beat {start + index} has wrong start flags")
-            if pic_id != tag:
-                raise StreamError(f"inter beat {start + index} has picture number {pic_id} in a macroblock of {tag}")
-        macroblocks.append((tag, [_inter_block(data) for *_, data in beats]))
-        previous = tag
+    current = None
+    discarded = 0
+    for index, (pic_start, mb_start, pic_id, data) in enumerate(inter_beats):
+        if pic_start or mb_start:
+            previous = current.tag if current else None
+            if pic_start != (pic_id != previous):
+                raise StreamError(f"inter beat {index} has inter_pic_start {pic_start} after a macroblock of {previous}")
+            current = InterMacroblock(pic_id, [], discarded)
+            macroblocks.append(current)
+            discarded = 0
+        elif current is None:
+            raise StreamError("inter stream does not begin with inter_pic_start")
+        elif len(current.blocks) == BLOCKS_PER_MB:
+            discarded += 1
+            continue
+        if pic_id != current.tag:
+            raise StreamError(f"inter beat {index} has picture number {pic_id} in a macroblock of {current.tag}")
+        current.blocks.append(_inter_block(data))
+    if current and current.cut_short:
+        raise StreamError("inter stream ends inside a macroblock")
+    if discarded:
+        raise StreamError(f"inter stream ends with {discarded} beats that no macroblock follows")
     return macroblocks
+
+
+def _zero_inter():
+    return [[0] * 16 for _ in range(BLOCKS_PER_MB)]
 
 
 def pair_inter(buffered, picture):
     """Inter blocks for an inter or skip macroblock of picture number
-    `picture`, taken from the deque `buffered` of (tag, blocks). Returns
-    (blocks, lost). A macroblock of an earlier picture is discarded, one of
-    a later picture is kept and zero samples are used instead."""
+    `picture`, taken from the deque `buffered` of InterMacroblock. Returns
+    (blocks, lost, discarded). A macroblock of an earlier picture is
+    discarded, one of a later picture is kept and zero samples are used
+    instead, and so are they for one that was cut short. `discarded` counts
+    the beats dropped ahead of every macroblock looked at."""
+    discarded = 0
     while buffered:
-        tag, blocks = buffered[0]
-        distance = (tag - picture) % 8
+        macroblock = buffered[0]
+        discarded += macroblock.discarded
+        macroblock.discarded = 0
+        distance = (macroblock.tag - picture) % 8
         if distance == 0:
             buffered.popleft()
-            return blocks, False
+            if macroblock.cut_short:
+                return _zero_inter(), True, discarded
+            return macroblock.blocks, False, discarded
         if distance <= 3:
-            return [[0] * 16 for _ in range(BLOCKS_PER_MB)], True
+            return _zero_inter(), True, discarded
         buffered.popleft()
     raise StreamError(f"no inter macroblock is left for picture number {picture}, so the unit waits")
 
@@ -424,12 +461,13 @@ def run(coef_beats, inter_beats, reg_writes):
 
         inter_blocks = None
         lost = False
+        discards = 0
         if header.kind in (INTER, SKIP):
-            inter_blocks, lost = pair_inter(buffered, header.pic_id)
+            inter_blocks, lost, discards = pair_inter(buffered, header.pic_id)
 
         blocks = decoder.decode(header, payload, inter_blocks)
         outputs.append(MacroblockOutput(header, blocks, bool(header.pic_last), bool(header.pic_first),
-                                        lost, truncates))
+                                        lost, truncates, discards))
         if header.pic_last:
             decoder.close_picture()
 
@@ -438,6 +476,21 @@ def run(coef_beats, inter_beats, reg_writes):
     if buffered:
         raise StreamError(f"{len(buffered)} inter macroblocks are left over")
     return outputs
+
+
+def status_words(outputs):
+    """STATUS bits that each picture sets, one word per picture: INTER_LOST
+    for samples lost or beats discarded while its macroblocks were paired,
+    TRUNCATED when its first header cut the picture before."""
+    words = []
+    for output in outputs:
+        if output.pic_start:
+            words.append(0)
+        if output.inter_lost or output.inter_discards:
+            words[-1] |= 1 << STATUS_INTER_LOST
+        if output.truncates:
+            words[-1] |= 1 << STATUS_TRUNCATED
+    return words
 
 
 def expect_words(outputs):
@@ -449,12 +502,14 @@ def expect_words(outputs):
 
 
 def run_case(folder):
-    """Run the model on a case folder. Returns (model words, expect.hex words)."""
+    """Run the model on a case folder. Returns (model words, expect.hex
+    words, model STATUS words, status.hex words or None)."""
     coef, inter, expect, regs = read_case(folder)
     coef_beats = [(word >> 128 & 1, word & ((1 << 128) - 1)) for word in coef]
     inter_beats = [inter_fields(word) for word in inter]
     reg_writes = [(word >> 40 & 0xF, word >> 32 & 0xFF, word & 0xFFFFFFFF) for word in regs]
-    return expect_words(run(coef_beats, inter_beats, reg_writes)), expect
+    outputs = run(coef_beats, inter_beats, reg_writes)
+    return expect_words(outputs), expect, status_words(outputs), read_status(folder)
 
 
 def main(arguments):
@@ -463,7 +518,10 @@ def main(arguments):
         return 2
     failures = 0
     for folder in arguments:
-        model, expect = run_case(folder)
+        model, expect, status, status_file = run_case(folder)
+        if status_file is not None and status != status_file:
+            failures += 1
+            print(f"{folder}: STATUS words {status} from the model, {status_file} in status.hex")
         if model == expect:
             print(f"{folder}: {len(model)} blocks match")
             continue

@@ -13,9 +13,10 @@ import traceback
 import intra
 from dequant import chroma_dc, dequant_4x4, dequant_8x8, level_scale_4x4, level_scale_8x8
 from gen_cases import CASE_NAMES
-from ipr_model import expect_words, luma4x4_neighbors, luma8x8_neighbors, run, run_case
+from ipr_model import (expect_words, luma4x4_neighbors, luma8x8_neighbors, run, run_case,
+                       status_words)
 from picture import CB, LUMA, MacroblockContext, Picture
-from stream import (I16X16, I4X4, SKIP, CASE_FILES, Header, StreamError,
+from stream import (I16X16, I4X4, SKIP, CASE_FILES, STATUS_FILE, Header, StreamError,
                     beats_from_levels, inter_fields, inter_word, mask_luma,
                     read_case, write_case)
 from tables import FIELD_4X4, FIELD_8X8, ZIGZAG_4X4, ZIGZAG_8X8
@@ -334,9 +335,9 @@ def _skip_header(pic_id, first=1, last=1):
     return (1, Header(kind=SKIP, pic_first=first, pic_last=last, pic_id=pic_id).pack())
 
 
-def _inter_macroblock(tag, value, first):
+def _inter_macroblock(tag, value, first, beats=24):
     data = int.from_bytes(bytes([value]) * 16, "little")
-    return [(int(first and block == 0), int(block == 0), tag, data) for block in range(24)]
+    return [(int(first and block == 0), int(block == 0), tag, data) for block in range(beats)]
 
 
 @check
@@ -376,6 +377,41 @@ def picture_pairing(checker, options):
 
 
 @check
+def inter_framing(checker, options):
+    # Macroblock 1 is cut after 10 blocks, and 5 unflagged beats follow
+    # macroblock 2. The cut one gives zero samples, and both set INTER_LOST.
+    settings = [(0, 0x03, 0x003)]
+    skips = [_skip_header(0, 1, 0), _skip_header(0, 0, 0), _skip_header(0, 0, 0), _skip_header(0, 0, 1)]
+    extra = [(0, 0, 0, int.from_bytes(bytes([99]) * 16, "little"))] * 5
+    inter = _inter_macroblock(0, 11, True) + _inter_macroblock(0, 22, False, 10) + \
+        _inter_macroblock(0, 33, False) + extra + _inter_macroblock(0, 44, False)
+    outputs = run(skips, inter, settings)
+    checker.equal("samples after a cut and after discarded beats",
+                  [output.blocks[23][15] for output in outputs], [11, 0, 33, 44])
+    checker.equal("cut macroblock lost", [output.inter_lost for output in outputs], [False, True, False, False])
+    checker.equal("discards counted at the next macroblock", [output.inter_discards for output in outputs],
+                  [0, 0, 0, 5])
+    checker.equal("STATUS of the picture", status_words(outputs), [0x80])
+
+    # inter_pic_start alone starts a macroblock after 24 blocks
+    twenty = int.from_bytes(bytes([20]) * 16, "little")
+    inter = _inter_macroblock(0, 10, True) + [(1, 0, 1, twenty)] + [(0, 0, 1, twenty)] * 23
+    outputs = run([_skip_header(0), _skip_header(1)], inter, [(0, 0x03, 0x000)])
+    checker.equal("inter_pic_start alone", [output.blocks[0][0] for output in outputs], [10, 20])
+
+    # A cut macroblock of an earlier picture is discarded by rule 1, no status
+    inter = _inter_macroblock(1, 11, True, 5) + _inter_macroblock(2, 22, True)
+    outputs = run([_skip_header(2)], inter, [(0, 0x03, 0x000)])
+    checker.equal("earlier cut macroblock discarded", (outputs[0].blocks[0][0], status_words(outputs)), (22, [0]))
+
+    # The unit would wait for the rest of the stream, which the model rejects
+    checker.raises("stream ends inside a macroblock",
+                   lambda: run([_skip_header(0)], _inter_macroblock(0, 11, True, 23), settings), StreamError)
+    checker.raises("stream ends with discarded beats",
+                   lambda: run([_skip_header(0)], _inter_macroblock(0, 11, True) + extra, settings), StreamError)
+
+
+@check
 def truncated_picture(checker, options):
     # Picture 0 of two macroblocks sends only its first, picture 1 follows
     settings = [(0, 0x03, 0x001)]
@@ -385,6 +421,7 @@ def truncated_picture(checker, options):
     checker.equal("picture ends", [output.pic_end for output in outputs], [False, True])
     checker.equal("picture starts", [output.pic_start for output in outputs], [True, True])
     checker.equal("truncation by the second header", [output.truncates for output in outputs], [False, True])
+    checker.equal("TRUNCATED set by the second picture", status_words(outputs), [0x00, 0x20])
     words = expect_words(outputs)
     checker.equal("expect.hex bit 134 on every block", [word >> 134 & 1 for word in words], [1] * 48)
     checker.equal("expect.hex bit 133", [word >> 133 & 1 for word in words], [0] * 24 + [1] * 24)
@@ -416,10 +453,12 @@ def hex_format(checker, options):
 def case_replay(checker, options):
     for name in CASE_NAMES:
         folder = os.path.join(options.cases, name)
-        model, expect = run_case(folder)
+        model, expect, status, status_file = run_case(folder)
         checker.equal(f"{name}: model against expect.hex", len(model), len(expect))
         checker.equal(f"{name}: first differing line", next(
             (line for line, pair in enumerate(zip(model, expect), 1) if pair[0] != pair[1]), None), None)
+        if status_file is not None:
+            checker.equal(f"{name}: model against status.hex", status, status_file)
 
 
 @check
@@ -431,8 +470,12 @@ def case_regeneration(checker, options):
     if result.returncode:
         raise CheckFailure(f"gen_cases.py failed:\n{result.stderr}")
     for name in CASE_NAMES:
-        for file_name in CASE_FILES + ("count.hex",):
+        for file_name in CASE_FILES + ("count.hex", STATUS_FILE):
             path = os.path.join(options.cases, name, file_name)
+            if not os.path.exists(path) and not os.path.exists(os.path.join(target, name, file_name)):
+                continue
+            if not os.path.exists(path):
+                raise CheckFailure(f"{path} is missing, the generator writes it")
             with open(os.path.join(target, name, file_name), "rb") as handle:
                 fresh = handle.read()
             with open(path, "rb") as handle:

@@ -228,6 +228,9 @@ def payload_beats(header, payload):
 COEF_DIGITS, INTER_DIGITS, EXPECT_DIGITS, REGS_DIGITS = 33, 34, 34, 11
 CASE_FILES = ("coef.hex", "inter.hex", "expect.hex", "regs.hex")
 
+# Only a case whose inter stream breaks the framing has it
+STATUS_FILE, STATUS_DIGITS = "status.hex", 8
+
 
 def coef_word(is_header, data):
     return int(is_header) << 128 | data
@@ -253,8 +256,9 @@ def regs_word(picture, address, data):
     return picture << 40 | address << 32 | data
 
 
-def write_case(folder, coef, inter, expect, regs):
-    """Each argument is a list of integer words as the *_word functions build."""
+def write_case(folder, coef, inter, expect, regs, status=None):
+    """Each argument is a list of integer words as the *_word functions build,
+    status one STATUS word per picture or None for no status.hex."""
     os.makedirs(folder, exist_ok=True)
     contents = ((coef, COEF_DIGITS), (inter, INTER_DIGITS), (expect, EXPECT_DIGITS), (regs, REGS_DIGITS))
     for name, (words, digits) in zip(CASE_FILES, contents):
@@ -262,6 +266,9 @@ def write_case(folder, coef, inter, expect, regs):
             handle.writelines(f"{word:0{digits}x}\n" for word in words)
     with open(os.path.join(folder, "count.hex"), "w") as handle:
         handle.writelines(f"{len(words):08x}\n" for words, _ in contents)
+    if status is not None:
+        with open(os.path.join(folder, STATUS_FILE), "w") as handle:
+            handle.writelines(f"{word:0{STATUS_DIGITS}x}\n" for word in status)
 
 
 def read_hex(path, digits):
@@ -286,3 +293,9 @@ def read_case(folder):
     if counts != [len(words) for words in lists]:
         raise StreamError(f"{folder}/count.hex {counts} does not match the files")
     return lists
+
+
+def read_status(folder):
+    """STATUS words of status.hex, or None for a case without one."""
+    path = os.path.join(folder, STATUS_FILE)
+    return read_hex(path, STATUS_DIGITS) if os.path.exists(path) else None

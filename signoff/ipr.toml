@@ -126,6 +126,17 @@ reason = "lockup latch of chain 15, between the register-port and core flops"
 workload = "test=workload"
 
 # ----------------------------------------------------------------------------
+# Bench runs beyond design.json's twelve
+# ----------------------------------------------------------------------------
+
+# Cycles of each macroblock kind held to the recorded rates, so that a change
+# that costs a cycle a macroblock fails
+[[extra_bench]]
+top      = "ipr_tb"
+files    = ["tb/ipr_protocol_check.sv", "tb/ipr_tb.sv"]
+plusargs = ["+test=rate"]
+
+# ----------------------------------------------------------------------------
 # Coverage exclusions
 # ----------------------------------------------------------------------------
 

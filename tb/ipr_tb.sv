@@ -98,6 +98,7 @@ module ipr_tb #(
   // ==========================================================================
 
   localparam int  MAX_LINES       = 1 << 16;
+  localparam int  MAX_PICTURES    = 16;
   localparam int  NO_LIMIT        = 1 << 30;
   localparam int  MAX_WRITES      = 1 << 12;
   localparam int  WATCHDOG_CYCLES = 50000;
@@ -110,6 +111,13 @@ module ipr_tb #(
   // Required sustained rate, and the one of a build whose quantizer takes two passes
   localparam int  MB_CYCLES_LIMIT = (IQ_LANES >= 8) ? 64 : 96;
 
+  // Cycles over the middle 24 macroblocks of each picture of the rate case
+  // at 8 lanes: intra 4x4, 8x8, 16x16, PCM, inter, inter 8x8, skip. A change
+  // of the RTL that moves one of them must come with new figures here and
+  // in the rate table of the specification.
+  localparam int  RATE_PICTURES = 7;
+  localparam int  RATE_WINDOW_CYCLES [RATE_PICTURES] = '{1212, 1320, 1296, 1188, 1212, 1440, 682};
+
   // ==========================================================================
   // Run settings and verdict
   // ==========================================================================
@@ -119,6 +127,7 @@ module ipr_tb #(
   string case_name = "";
   real   period_ns = 0.0;
   int    errors = 0;
+  int    planned_before = 0;
 
   function automatic void error(input string text);
     errors++;
@@ -181,6 +190,7 @@ module ipr_tb #(
   logic [135:0] expect_mem [MAX_LINES];
   logic [47:0]  regs_mem   [MAX_WRITES];
   logic [35:0]  count_mem  [8];
+  logic [35:0]  status_mem [MAX_PICTURES + 1];
   int           coef_lines;
   int           inter_lines;
   int           expect_lines;
@@ -202,7 +212,15 @@ module ipr_tb #(
     int         count;
     bit         settings;
     logic [2:0] id;
+    int         inter_first;
+    int         inter_count;
   } picture_t;
+
+  // Inter stream replayed line by line as the case holds it, without the
+  // framing of one macroblock to 24 beats, and status.hex read
+  bit free_inter = 1'b0;
+  int cut_lines [$];
+  int cut_mbs [$];
 
   macroblock_t macroblocks [$];
   picture_t    pictures [$];
@@ -325,7 +343,8 @@ module ipr_tb #(
           abort($sformatf("%s: kind %0d is not sent", where, beat[2:0]));
         end
         if (beat[PIC_FIRST_BIT]) begin
-          pictures.push_back('{first: macroblocks.size(), count: 0, settings: 1'b0, id: beat[PIC_ID_BIT +: 3]});
+          pictures.push_back('{first: macroblocks.size(), count: 0, settings: 1'b0, id: beat[PIC_ID_BIT +: 3],
+                               inter_first: -1, inter_count: 0});
           open = 1'b1;
           inter_seen = 1'b0;
         end else if (!open) begin
@@ -347,7 +366,9 @@ module ipr_tb #(
         if (beat[PIC_LAST_BIT]) begin
           open = 1'b0;
         end
-        if (beat[2:0] == KIND_INTER || beat[2:0] == KIND_SKIP) begin
+        if ((beat[2:0] == KIND_INTER || beat[2:0] == KIND_SKIP) && free_inter) begin
+          pictures[pictures.size() - 1].inter_first = 0;
+        end else if (beat[2:0] == KIND_INTER || beat[2:0] == KIND_SKIP) begin
           if (inter_next + 24 > inter_lines) begin
             abort($sformatf("%s: inter.hex ends before this macroblock's 24 beats", where));
           end
@@ -365,7 +386,9 @@ module ipr_tb #(
           inter_seen = 1'b1;
         end
       end
-      if (inter_next != inter_lines) begin
+      if (free_inter) begin
+        split_inter();
+      end else if (inter_next != inter_lines) begin
         abort($sformatf("%s has %0d lines, the macroblocks take %0d", file_of("inter.hex"), inter_lines, inter_next));
       end
       if (expect_lines != 24 * macroblocks.size()) begin
@@ -397,8 +420,95 @@ module ipr_tb #(
       pictures[picture].settings = 1'b1;
     end
 
+    if (free_inter) begin
+      load_status();
+    end
+
     $display("case %s: %0d pictures, %0d macroblocks, %0d coefficient beats, %0d inter beats, %0d register writes",
              case_name, pictures.size(), macroblocks.size(), coef_lines, inter_lines, regs_lines);
+  endtask
+
+  // Inter lines of each picture with inter macroblocks, from one
+  // inter_pic_start beat to the next
+  task automatic split_inter();
+    int p;
+    int beats;
+    int started;
+    p = -1;
+    beats = 0;
+    started = 0;
+    cut_lines.delete();
+    cut_mbs.delete();
+    for (int i = 0; i < inter_lines; i++) begin
+      if (inter_mem[i][128] || inter_mem[i][129]) begin
+        if (i > 0 && beats < 24) begin
+          if (inter_mem[i][129]) begin
+            abort($sformatf("%s line %0d: a picture's first beat cuts the last macroblock of the picture before, which the bench holds back until that picture has drained",
+                            file_of("inter.hex"), i + 1));
+          end
+          cut_lines.push_back(i);
+          cut_mbs.push_back(inter_mb(p, started - 1));
+        end
+        beats = 0;
+        started++;
+      end
+      beats++;
+      if (!inter_mem[i][129]) begin
+        if (p < 0) begin
+          abort($sformatf("%s line %0d: the stream does not begin with inter_pic_start", file_of("inter.hex"), i + 1));
+        end
+        pictures[p].inter_count++;
+        continue;
+      end
+      p++;
+      while (p < pictures.size() && pictures[p].inter_first < 0) p++;
+      if (p == pictures.size()) begin
+        abort($sformatf("%s line %0d: inter_pic_start beyond the pictures with inter macroblocks", file_of("inter.hex"), i + 1));
+      end
+      if (inter_mem[i][132:130] != pictures[p].id) begin
+        abort($sformatf("%s line %0d: inter_pic_start with inter_pic_id %0d in picture %0d of pic_id %0d",
+                        file_of("inter.hex"), i + 1, inter_mem[i][132:130], p, pictures[p].id));
+      end
+      pictures[p].inter_first = i;
+      pictures[p].inter_count = 1;
+      started = 1;
+    end
+    foreach (pictures[q]) begin
+      if (pictures[q].inter_first >= 0 && pictures[q].inter_count == 0) begin
+        abort($sformatf("%s has no inter_pic_start for picture %0d", file_of("inter.hex"), q));
+      end
+    end
+  endtask
+
+  // Macroblock of the n-th inter or skip header of a picture
+  function automatic int inter_mb(input int picture, input int n);
+    int seen;
+    seen = 0;
+    for (int m = pictures[picture].first; m < pictures[picture].first + pictures[picture].count; m++) begin
+      if (macroblocks[m].kind == KIND_INTER || macroblocks[m].kind == KIND_SKIP) begin
+        if (seen == n) begin
+          return m;
+        end
+        seen++;
+      end
+    end
+    abort($sformatf("picture %0d of case %s has more inter macroblocks in inter.hex than headers", picture, case_name));
+    return -1;
+  endfunction
+
+  // STATUS after each picture has drained, one line a picture
+  task automatic load_status();
+    need_file("status.hex");
+    foreach (status_mem[i]) status_mem[i] = NO_COUNT;
+    $readmemh(file_of("status.hex"), status_mem);
+    if (pictures.size() > MAX_PICTURES) begin
+      abort($sformatf("case %s has more pictures than status.hex can hold", case_name));
+    end
+    for (int i = 0; i <= pictures.size(); i++) begin
+      if ((i < pictures.size()) ? (status_mem[i][35:32] != 4'd0) : (status_mem[i] != NO_COUNT)) begin
+        abort($sformatf("%s line %0d does not agree with the %0d pictures of the case", file_of("status.hex"), i + 1, pictures.size()));
+      end
+    end
   endtask
 
   // ==========================================================================
@@ -418,6 +528,7 @@ module ipr_tb #(
     int picture;
     bit settings;
     int first_expected;
+    int inter_end;
   } slot_t;
 
   int        coef_plan [$];
@@ -433,7 +544,7 @@ module ipr_tb #(
   function automatic void plan_picture(input int picture, input bit settings, input bit drop_last, input bit cut_last = 1'b0);
     int last;
     int beats;
-    slots.push_back('{picture: picture, settings: settings, first_expected: expected.size()});
+    slots.push_back('{picture: picture, settings: settings, first_expected: expected.size(), inter_end: 0});
     last = pictures[picture].first + pictures[picture].count - (drop_last ? 2 : 1);
     for (int m = pictures[picture].first; m <= last; m++) begin
       expected.push_back('{mb: m, header_at: coef_plan.size(), inter_at: macroblocks[m].inter_line >= 0 ? inter_plan.size() : -1,
@@ -454,6 +565,12 @@ module ipr_tb #(
         end
       end
     end
+    if (free_inter) begin
+      for (int i = 0; i < pictures[picture].inter_count; i++) begin
+        inter_plan.push_back(pictures[picture].inter_first + i);
+      end
+    end
+    slots[slots.size() - 1].inter_end = inter_plan.size();
   endfunction
 
   function automatic void plan_case();
@@ -937,6 +1054,19 @@ module ipr_tb #(
     return int'((first_block_cycle[to] - first_block_cycle[from] + (to - from) - 1) / (to - from));
   endfunction
 
+  // Cycles from the first block of the middle half to the first block past it
+  function automatic int slot_window_cycles(input int q, output int count);
+    int from;
+    int to;
+    from = slots[q].first_expected + slot_size(q) / 4;
+    to = slots[q].first_expected + (3 * slot_size(q)) / 4;
+    count = to - from;
+    if (to <= from || first_block_cycle[from] < 0 || first_block_cycle[to] < 0) begin
+      return -1;
+    end
+    return int'(first_block_cycle[to] - first_block_cycle[from]);
+  endfunction
+
   // Longest picture
   function automatic int cycles_per_mb();
     int longest;
@@ -979,8 +1109,13 @@ module ipr_tb #(
   // Required rate on every picture, each of one kind with every block coded
   task automatic run_rate();
     int          figure;
+    int          window;
+    int          count;
     macroblock_t mb;
     string       kind;
+    if (pictures.size() != RATE_PICTURES) begin
+      abort($sformatf("case %s has %0d pictures, the recorded rates %0d", case_name, pictures.size(), RATE_PICTURES));
+    end
     plan_case();
     begin_stream();
     fork
@@ -998,6 +1133,12 @@ module ipr_tb #(
       verdict(figure > 0 && figure <= MB_CYCLES_LIMIT,
               $sformatf("picture %0d of %s macroblocks: %0d cycles per macroblock at %0d lanes, required at most %0d",
                         q, kind, figure, IQ_LANES, MB_CYCLES_LIMIT));
+      if (IQ_LANES == 8) begin
+        window = slot_window_cycles(q, count);
+        verdict(window == RATE_WINDOW_CYCLES[q],
+                $sformatf("picture %0d of %s macroblocks: %0d cycles over %0d macroblocks (%0.2f each), recorded %0d",
+                          q, kind, window, count, real'(window) / real'(count), RATE_WINDOW_CYCLES[q]));
+      end
     end
     end_stream(1'b0);
   endtask
@@ -1182,6 +1323,112 @@ module ipr_tb #(
     await_output();
     verdict(mismatches == earlier_mismatches, "picture after the one that lost its samples uses its own inter samples");
     end_stream(1'b0);
+  endtask
+
+  // Inter stream with macroblocks cut short and beats past block 23. Each
+  // picture's inter beats wait until the picture before has drained, so
+  // that STATUS read then holds that picture's INTER_LOST alone. With
+  // hold_cuts the stream also stops for a while in front of each flagged
+  // beat that cuts a macroblock short, where the unit cannot yet tell that
+  // the blocks it holds will not be used.
+  task automatic run_inter_framing(input bit hold_cuts);
+    int          last;
+    int          cut;
+    int          victim;
+    string       pass;
+    logic [31:0] value;
+    logic [31:0] want;
+    pass = "";
+    if (hold_cuts) begin
+      pass = " with the cuts held";
+    end
+    plan_case();
+    begin_stream();
+    for (int q = 0; q < slots.size(); q++) begin
+      last = (q + 1 < slots.size()) ? slots[q + 1].first_expected : expected.size();
+      inter_limit = slots[q].inter_end;
+      if (hold_cuts) begin
+        inter_limit = next_cut(inter_sent, slots[q].inter_end);
+      end
+      host_slot(q);
+      while (inter_limit < slots[q].inter_end) begin
+        cut = inter_limit;
+        wait (inter_sent == cut);
+        watchdog_kick = 1'b1;
+        repeat (600) @(posedge clk);
+        watchdog_kick = 1'b0;
+        victim = expected_of(cut_mbs[cut_of(inter_plan[cut])]);
+        verdict(out_index == victim && out_seen == '0,
+                $sformatf("every macroblock before %s has left, and none of its blocks, while inter.hex line %0d that cuts it short is held back (the next to leave is %0d after it, with %0d blocks out)",
+                          mb_name(expected[victim].mb), inter_plan[cut] + 1, out_index - victim, $countones(out_seen)));
+        inter_limit = next_cut(cut + 1, slots[q].inter_end);
+      end
+      wait (out_index == last);
+      await_status(PIC_OPEN, 1'b0, 20, value);
+      want = status_mem[slots[q].picture][31:0];
+      verdict((value & STATUS_MASK) == want,
+              $sformatf("STATUS 0x%08h after picture %0d of %s%s, expected 0x%08h (INTER_LOST %b)",
+                        value, q, case_name, pass, want, want[INTER_LOST]));
+      if (value[INTER_LOST]) begin
+        write_reg(ADDR_STATUS, 32'h1 << INTER_LOST);
+      end
+    end
+    end_stream(1'b0);
+  endtask
+
+  // Plan position of the first cutting beat from position first, else limit
+  function automatic int next_cut(input int first, input int limit);
+    for (int k = first; k < limit; k++) begin
+      if (inter_plan[k] inside {cut_lines}) begin
+        return k;
+      end
+    end
+    return limit;
+  endfunction
+
+  function automatic int cut_of(input int line);
+    foreach (cut_lines[c]) begin
+      if (cut_lines[c] == line) begin
+        return c;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int expected_of(input int mb);
+    foreach (expected[e]) begin
+      if (expected[e].mb == mb) begin
+        return e;
+      end
+    end
+    abort($sformatf("macroblock %0d is not in the replay plan", mb));
+    return -1;
+  endfunction
+
+  // Next case in the same run, behind a core reset with both streams idle
+  task automatic restart_with_case(input string name, input bit free);
+    sources_on = 1'b0;
+    repeat (4) @(posedge clk);
+    if (coef_valid || inter_valid) begin
+      abort("a source still offers a beat when the run moves to its next case");
+    end
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    resume_index = 0;
+    planned_before += expected.size();
+    coef_plan.delete();
+    inter_plan.delete();
+    expected.delete();
+    slots.delete();
+    coef_sent = 0;
+    inter_sent = 0;
+    case_name = name;
+    free_inter = free;
+    load_case();
+    repeat (60) @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    repeat (4) @(posedge clk);
   endtask
 
   // Core reset after about ten beats of an inter macroblock, upstream left running
@@ -1687,10 +1934,12 @@ module ipr_tb #(
       "rate":                                                          case_name = "rate";
       "mbaff_edges", "wide", "block_modes", "iq_extremes", "nonmbaff": case_name = test_name;
       "inter":                                                         case_name = "inter";
+      "inter_framing":                                                 case_name = "inter_framing";
       "core_reset", "cfg_reset", "regs_during_pic", "truncation":      case_name = "small";
       default: abort($sformatf("unknown run %s", test_name));
     endcase
     void'($value$plusargs("case=%s", case_name));
+    free_inter = test_name == "inter_framing";
     begin
       int seed;
       if ($value$plusargs("seed=%d", seed)) begin
@@ -1709,6 +1958,16 @@ module ipr_tb #(
         run_starved();
         set_gaps(60, 60, 60, 4);
         run_inter_resets();
+        restart_with_case("inter_framing", 1'b1);
+        run_inter_framing(1'b0);
+        restart_with_case("inter_framing", 1'b1);
+        run_inter_framing(1'b1);
+      end
+      "inter_framing": begin
+        set_gaps(60, 60, 60, 4);
+        run_inter_framing(1'b0);
+        restart_with_case("inter_framing", 1'b1);
+        run_inter_framing(1'b1);
       end
       "backpressure": begin
         set_gaps(300, 300, 500, 40);
@@ -1737,7 +1996,7 @@ module ipr_tb #(
     endcase
 
     $display("run %s: %0d macroblocks of %0d planned compared, %0d blocks, %0d mismatching, %0d cycles",
-             test_name, mbs_compared, expected.size(), blocks_taken, mismatches, cycle);
+             test_name, mbs_compared, planned_before + expected.size(), blocks_taken, mismatches, cycle);
     if (errors + protocol_errors > 0) begin
       $display("BENCH FAIL: run %s has %0d errors and %0d protocol errors", test_name, errors, protocol_errors);
       $error("run %s failed", test_name);
