@@ -165,7 +165,6 @@ foreach pin $trim_pins {
 }
 set trim_added 0
 foreach level {gate leaf} {
-    set feeds [dict create]
     for {set round 0} {$round < $trim_rounds} {incr round} {
         if {$round > 0} {
             set arrivals [trim_arrivals $trim_pins]
@@ -187,24 +186,22 @@ foreach level {gate leaf} {
             set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
             if {$mean >= $trim_target - $trim_tolerance_ps} continue
             set block [ord::get_db_block]
+            # A group is lifted ahead of its gate, so that the gate's
+            # enable check keeps its clock with the registers: lifted
+            # behind the gate in pass 6, the gates' enables missed setup
+            # by up to 187 ps after routing. A leaf net can also drive the
+            # buffers of a lower level, which would then move with it, so
+            # only its registers move.
             if {$level eq "gate"} {
-                set feed [expr {[dict exists $feeds $key] ? [dict get $feeds $key] :
-                    [[[$block findInst $key] findITerm GCLK] getNet]}]
+                set clock_pin [[$block findInst $key] findITerm CLK]
+                set feed [$clock_pin getNet]
+                set only [list $clock_pin]
             } else {
                 set feed [$block findNet $key]
+                set only [dict get $members $key]
             }
             set prefix [string map {. _ \\ {} [ _ ] _ / _} [$feed getName]]_trim_$round
-
-            # A leaf net can also drive the buffers of a lower level, which
-            # would then move with it, so only its registers move.
-            if {$level eq "gate"} {
-                set net [delay_net_loads $feed $trim_buffer 1 $prefix]
-            } else {
-                set net [delay_net_loads $feed $trim_buffer 1 $prefix [dict get $members $key]]
-            }
-            if {$level eq "gate"} {
-                dict set feeds $key $net
-            }
+            delay_net_loads $feed $trim_buffer 1 $prefix $only
             incr lifted
         }
         incr trim_added $lifted

@@ -35,5 +35,8 @@ if {$repaired} {
     save_stage 5_3_repair
 } else {
     file copy -force $build/5_2_route.odb $build/5_3_repair.odb
+    # A copy keeps its source's date, older than the stage stamp, so make
+    # would run the stage again.
+    file mtime $build/5_3_repair.odb [clock seconds]
 }
 write_text $build/5_3_repair.state "repaired $repaired\n"

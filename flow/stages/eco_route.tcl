@@ -20,14 +20,32 @@ set_propagated_clock [all_clocks]
 # Extraction drops the router's patches, so a database that passes
 # through is copied as it was written, and a repaired one gets them back
 # from its own detailed route.
+#
+# The repair round's buffers land under wires of nets that it did not
+# touch. Routed incrementally in pass 6, with only the touched nets'
+# wires removed, the router grew by about 1.5 GB for each percent of its
+# first round (668 marker-bloat warnings) and was stopped at 46.3 GB at
+# 20%. Every wire is therefore removed, and the whole block is routed
+# again on its guides, which the full route did in 38.4 GB.
 if {$repaired} {
+    set removed 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr removed
+    }
+    puts "flow: wires of $removed nets removed for the route of the repaired block"
     set_thread_count $route_threads
-    detailed_route -output_drc $build/reports/5_route.drc -verbose 1 -droute_end_iter $route_rounds
+    detailed_route -output_drc $build/reports/5_route.drc -verbose 1 -droute_end_iter $route_rounds \
+        -drc_report_iter_step 1
     set_thread_count $threads
     save_stage 5_route
 } else {
     file copy -force $build/reports/5_2_route.drc $build/reports/5_route.drc
     file copy -force $build/5_2_route.odb $build/5_route.odb
+    # A copy keeps its source's date, older than the stage stamp, so make
+    # would run the stage again.
+    file mtime $build/5_route.odb [clock seconds]
 }
 
 set violations [count_route_violations $build/reports/5_route.drc]
