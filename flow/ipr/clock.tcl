@@ -271,12 +271,26 @@ puts -nonewline $text
 # are chosen after the trim, which moved the registers' mean arrival by
 # 25 ps and left 10 macros leading by up to 89 ps in pass 6.
 set macro_lead_ps 40
+
+# Neither the clock port's net nor the skew trim's nets are taps. In
+# pass 7 one macro buffer was hung on the port's net, whose added wire
+# delayed the whole tree by about 100 ps, and the trim's nets each feed
+# one gate or a few registers through a small buffer.
+proc tap_candidates {root} {
+    set found {}
+    foreach {net level} [tree_levels $root] {
+        if {$level > 0 && ![string match *_trim_* [$net getName]]} {
+            lappend found $net $level
+        }
+    }
+    return $found
+}
 set register_mean [register_mean_arrival $main_clock slow]
 set choices [dict create]
 set pins {}
 foreach {buffer root} $macro_buffers {
     lassign [$buffer getLocation] x y
-    dict set choices $buffer [nearest_at_levels [tree_levels $root] $x $y]
+    dict set choices $buffer [nearest_at_levels [tap_candidates $root] $x $y]
     foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
         if {[$iterm isInputSignal]} {
             set macro_pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]

@@ -91,7 +91,7 @@ proc clock_port {iterm} {
 # Removes a net that drives nothing, with the gates that fed only it. A
 # net driven by a flop or latch stays, since the stitching reuses it.
 proc remove_dangling {net} {
-    if {[llength [$net getBTerms]]} return
+    if {[llength [$net getBTerms]] || [port_buffer_output $net]} return
     set drivers {}
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} return
@@ -239,11 +239,11 @@ proc unstitch_scan_chains {count out_port} {
         }
     }
     # A scan input's port buffer stays, with its output net, for the chain
-    # to be stitched to again; removed, five scan_in ports lost their buffer.
+    # to be stitched to again, also where a repair buffer behind it goes;
+    # removed, five scan_in ports lost their buffer in pass 5 and two in
+    # pass 6.
     foreach net [lsort -unique $loose] {
-        if {![port_buffer_output $net]} {
-            remove_dangling $net
-        }
+        remove_dangling $net
     }
     for {set chain 0} {$chain < $count} {incr chain} {
         set bterm [$block findBTerm "$out_port\[$chain\]"]
