@@ -9,87 +9,286 @@ IPR integration notes
 1 Block
 =======
 
-``ipr`` is delivered as one flat hardened block with its own power grid up
-to M9. The chip instantiates it twice. Each copy needs its own clock and
-reset connections, and nothing is shared between the copies. Ports, stream
-formats and registers are specified in ``doc/interface.rst``.
+``ipr`` is delivered as one flat hardened block of 241 x 151 um on ASAP7,
+with twelve SRAM macros inside and its own power grid up to M9. The chip
+instantiates it twice. Each copy needs its own clock, reset and register-port
+connections, and nothing is shared between the copies. Ports, stream
+formats, registers and the behaviour of each reset are specified in
+``doc/interface.rst``, and the floorplan and power grid in sections 7 and 8
+of ``doc/specification.rst``.
+
+The block is not signed off. The figures of its last layout, and what still
+fails, are listed in section 8. Every view below is written from that
+layout and carries its timing misses.
 
 2 Hand-off views
 ================
 
-The views below are made from the final database. ``make finish`` streams
-the GDS. The abstract, the timing views and the parasitics are not built
-yet, because the block has not been routed at its current RTL, so the
-``make`` target that builds them is still to come.
+``make views`` writes the views from the final database into the folder
+``views`` of the flow's build folder (``build/flow/views`` by default,
+``$(BUILD)/flow/views`` otherwise). None of them is committed. A build
+folder that the flow has built is brought up to date first. A final
+database copied into an empty build folder, without the flow's stage
+stamps, is taken as it stands, so ``make views BUILD=DIR`` runs only the
+views rules there.
 
-=====================  ==========================================
-View                   Content
-=====================  ==========================================
-Layout                 GDS streamed with the platform's layer map
-Abstract               LEF with every third M7 track left open
-Timing                 Liberty, one file a corner, each written in
-                       a session with that corner alone
-Netlist                Verilog with scan flops, chains and lockup
-                       latch
-Parasitics             SPEF, one file a corner
-Constraints            ``constraints/ipr_func.sdc`` and
-                       ``constraints/ipr_shift.sdc``
-=====================  ==========================================
+The views are written in four OpenROAD sessions, one after the other. Each
+timing view is written in a session with its own corner alone, on the SPEF
+that the session extracts, because a session with both corners gives the
+fast view the slow corner's clock-to-output. The constraints of each mode
+are read on the slow corner's SPEF and written back as the timer holds
+them. The following table lists the files.
 
-3 Clocks and resets
-===================
+=========================  =================================================================
+File                       Content
+=========================  =================================================================
+``ipr.lef``                Abstract: outline, every pin as placed, obstructions (section 6)
+``ipr_slow.lib``           Timing view at SS, 0.63 V, 100 C, ``func`` mode
+``ipr_fast.lib``           Timing view at FF, 0.77 V, 0 C, ``func`` mode
+``ipr_slow.spef``          Parasitics extracted for the SS session
+``ipr_fast.spef``          Parasitics extracted for the FF session
+``ipr_func.sdc``           Constraints of the ``func`` mode, as written by the timer
+``ipr_shift.sdc``          Constraints of the ``shift`` mode, as written by the timer
+``ipr.v``                  Netlist with scan flops, chains and lockup latch, without taps
+                           and fill
+``ipr.gds``                Layout; the SRAM macros are empty cells
+``ipr.def``                Placed and routed design
+``ipr.odb``                OpenROAD database of the final layout
+``ipr_pins.txt``           Pin order (section 3)
+``ipr.cells.rpt``          Cell-list report of the netlist against the yield-approved list
+``ipr.vt.rpt``             Vt-mix report of the netlist
+``ipr.sha256``             Checksum of every file above
+=========================  =================================================================
 
-``clk`` must reach the pin in the middle of the south edge as a 864 MHz
-clock. The block's tree starts at that pin, so the chip balances to the pin
-and adds the block's insertion delay from the timing view. ``cfg_clk`` is the
-register-port clock at up to 50 MHz, asynchronous to ``clk``. The resets are
-asynchronous and active low, and each is synchronized inside the block.
-Holding ``rst_n`` low for at least three ``clk`` cycles and ``cfg_rst_n`` for
-three ``cfg_clk`` cycles clears every register of that domain.
+The folder also holds run-time copies of kit Liberty files that earlier
+stages of the flow write there. They are not part of the hand-off, and
+``ipr.sha256`` names exactly the files that are.
 
-In the ``shift`` mode both clock pins must carry the same 100 MHz tester
-clock, ``scan_en`` must be 1 and both resets must be held high.
+ASAP7 has a single set of extraction rules, so both SPEF files contain the
+same parasitics. The timing views are of the ``func`` mode. Their port arcs
+are against ``clk`` and ``cfg_clk``, and ``scan_en`` is held at 0, so scan
+shift is not modelled. Timing of the chip in ``shift`` mode needs the
+netlist, a SPEF and ``ipr_shift.sdc``. The written SDC files name
+registers inside the block as the reference of each port budget (section
+5), so they are read with the block's netlist, flat.
 
-4 Port budgets
+The following targets build and check the views.
+
+=========================  =================================================================
+Target                     Action
+=========================  =================================================================
+``make views``             Every file above, the two reports included
+``make reports``           The cell-list and Vt-mix reports of ``ipr.v`` alone, run every
+                           time
+``make pin-order``         Copies ``ipr_pins.txt`` to ``doc/ipr_pins.txt``, which is
+                           committed
+``make check-abstract``    Holds ``ipr.lef`` to the final DEF (section 6.3)
+=========================  =================================================================
+
+3 Pins
+======
+
+Every signal pin is a 0.024 x 0.384 um rectangle on its layer's track at
+the die edge, and the pins of an interface are 0.192 um apart. Each
+interface lies on the edge that faces the unit it connects to, as listed in
+the following table.
+
+=====  ======  =====  =======================================================================
+Edge   Layer   Pins   Ports
+=====  ======  =====  =======================================================================
+West   M4      131    ``coef_*``
+North  M5      135    ``inter_*``
+East   M4      138    ``recon_*``
+South  M5      112    ``reg_*``, ``cfg_clk``, ``cfg_rst_n``, ``clk``, ``rst_n``,
+                      ``scan_en``, ``scan_in``, ``scan_out``
+Over   M9      2      ``VDD`` and ``VSS``, 22 straps each (section 6.2)
+=====  ======  =====  =======================================================================
+
+The position of every pin is listed in ``doc/ipr_pins.txt``, generated from
+the final database by ``make pin-order`` (``scripts/pin_order.tcl``). It has
+one row for each pin shape with the pin's name, edge, layer, order along the
+edge and centre in um. Pins on the west and east edges are counted from
+south to north, the others from west to east. The committed file is that
+of the layout named in section 8, and the next layout replaces it.
+
+4 Clocks, resets and modes
+==========================
+
+4.1 Clocks
+----------
+
+``clk`` is the core clock of 864 MHz. The block's clock tree starts at the
+``clk`` pin, so the chip balances its own tree to that pin and counts the
+block's insertion delay from the timing view (``max_clock_tree_path`` and
+``min_clock_tree_path`` of ``clk``). ``cfg_clk`` is the register-port clock
+at up to 50 MHz, asynchronous to ``clk``. The timing views are written with
+the clock pins driven ideally, so the delay of the chip's clock driver is
+the chip's own and is not counted twice.
+
+4.2 Resets
+----------
+
+``rst_n`` and ``cfg_rst_n`` are asynchronous and active low, and each is
+released through a two-stage synchronizer in its own domain. Each reset can
+be asserted and released on its own, as specified in section 5 of
+``doc/interface.rst``. At power-up the chip must:
+
+1. Start both clocks and hold both resets low.
+2. Hold ``rst_n`` low for at least three ``clk`` cycles and ``cfg_rst_n``
+   for at least three ``cfg_clk`` cycles while the clocks run.
+3. Release the two resets in either order.
+4. Keep ``reg_req`` at 0 until both resets are released, then write the
+   settings and start the first picture.
+
+4.3 Modes
+---------
+
+The block is timed in two modes. The following table lists what the chip
+must drive in each.
+
+=============  ====================================  ========================================
+Pin            ``func``                              ``shift``
+=============  ====================================  ========================================
+``clk``        864 MHz core clock                    100 MHz tester clock
+``cfg_clk``    Up to 50 MHz, asynchronous            The same tester clock as ``clk``, from
+                                                     the same source
+``scan_en``    0                                     1
+``rst_n``      As in section 4.2                     1
+``cfg_rst_n``  As in section 4.2                     1
+``scan_in``    Not used                              Tester data, 16 chains
+=============  ====================================  ========================================
+
+In ``shift`` mode the two clock pins must be driven from one source,
+because the block is timed with one clock on both, and chain 15 crosses
+from the ``cfg_clk`` tree into the ``clk`` tree through its lockup latch.
+Capture from functional paths with the tester clock is not a signed-off
+mode.
+
+5 Port budgets
 ==============
 
-Every port is registered inside the block. The chip must meet the
-following budgets, counted from the mean clock arrival at the block's
-registers.
+Every data port is registered inside the block. The budgets below give
+the longest and shortest time that the chip may take outside the block,
+from the constraints in ``constraints/``. They count from the mean clock
+arrival at the block's registers, not from the clock pin, so the chip adds
+the block's insertion delay (section 4.1) when it times a port against its
+own clock. The following table lists them.
 
-==============================  ===========  ===============  ============
-Interface                       Clock        Outside delay    Edge
-==============================  ===========  ===============  ============
-Coefficients in                 ``clk``      465 ps           West
-Inter samples in                ``clk``      580 ps           North
-Reconstructed blocks out        ``clk``      465 ps           East
-Register port                   ``cfg_clk``  9 ns             South
-Scan                            scan clock   3 ns             South
-==============================  ===========  ===============  ============
+==================================  ============  ==========  ==========  ===========
+Ports                               Clock         Longest     Shortest    Mode
+==================================  ============  ==========  ==========  ===========
+``coef_*`` (west)                   ``clk``       465 ps      0 ps        ``func``
+``inter_*`` (north)                 ``clk``       580 ps      0 ps        ``func``
+``recon_*`` (east)                  ``clk``       465 ps      0 ps        ``func``
+``reg_*`` (south)                   ``cfg_clk``   9 ns        0 ps        ``func``
+``scan_in[14:0]``, ``scan_out``     ``clk``       465 ps      0 ps        ``func``
+``scan_in[15]``                     ``cfg_clk``   465 ps      0 ps        ``func``
+``scan_in``, ``scan_out`` and the   tester clock  3 ns        0 ps        ``shift``
+data ports
+==================================  ============  ==========  ==========  ===========
 
-The inputs are characterized with a ``BUFx2_ASAP7_75t_R`` driver and the
-outputs with a 4 fF load.
+The budgets assume that each input is driven by a ``BUFx2_ASAP7_75t_R``
+and that each output drives 4 fF. A chip net that is longer or more heavily
+loaded takes its extra delay out of the budget. The clock ports are
+characterized without a driver (section 4.1). ``rst_n`` and ``cfg_rst_n``
+are bounded to 1157.4 ps into their synchronizers and have no hold
+requirement.
 
-5 Routing and power
-===================
+6 Routing and power over the block
+==================================
 
-The block routes signals on M1 to M7. Every third M7 track, index 0, 3, 6
-and so on from the block's origin on the 0.064 um pitch, is free for the
-chip's memory buses across the block. M8 and M9 carry the block's supply
-straps only. The supply pins ``VDD`` and ``VSS`` are the M9 straps, 1.6 um
-wide on a 10.8 um pitch, and the chip's M9 or bumps must join them along
-their length.
+6.1 Reserved M7 tracks
+----------------------
 
-The block's static IR drop is limited to 3% of the supply on each rail,
-with 3 mW assumed for each macro. The chip's own grid adds its drop to the
-block's, so the chip's share must be budgeted separately.
+The block routes signals on M1 to M7. Every third vertical M7 track, at
+x = 0.016 + 0.192 k um from the block's origin (k = 0 to 1,255), is left
+free for the chip's memory buses across the block. The abstract keeps a
+0.096 um opening on each such track, which is an M7 wire of the minimum
+0.032 um width with the 0.032 um spacing on both sides, and obstructs the
+rest of M7 over the whole block.
 
-6 Scan
+The chip must place the block so that its reserved tracks fall on the
+chip's M7 grid, that is with its x origin at a reserved track's position
+less 0.016 um, modulo 0.192 um. The block may be placed unmirrored (R0) or
+mirrored about the x axis (MX), as its ``SYMMETRY X`` states. A copy
+mirrored about the y axis would move the reserved tracks off the grid.
+
+6.2 Other layers and supply
+---------------------------
+
+M1 to M6 and M8 are obstructed over the whole block, except for a clearance
+of the layer's spacing round each signal pin. The supply pins are the M9
+straps ``VDD`` and ``VSS``, 1.6 um wide, which run nearly the full height of
+the block. The straps of each net are 10.8 um apart, and each ``VDD`` strap
+lies 3.6 um east of a ``VSS`` strap. M9 carries nothing else of the block.
+The chip's M9 grid or bumps must join every strap along its length,
+because the static IR drop of section 8 was computed with each strap held
+at the supply over its whole length.
+
+6.3 Abstract check
+------------------
+
+``make check-abstract`` (``scripts/check_abstract.py``) reads the abstract
+and the pins of the final DEF. It fails if an obstruction or pin shape on
+M7 reaches into the opening of a reserved track, if M7 is left open
+anywhere else, if a layer from M1 to M7 has no obstruction, if a pin is
+missing or differs in layer, position or direction from the layout, or if
+either file has a statement that it cannot read.
+
+7 Scan
 ======
 
 The 16 chains start at ``scan_in[15:0]`` and end at ``scan_out[15:0]``.
 Chains 0 to 14 hold core flops. Chain 15 starts with the register-port
 flops on ``cfg_clk`` and crosses into core flops through a lockup latch.
 The scan flops have only an inverted output, so a chain inverts the data
-at every stage; the chain order and inversions are listed in
-``build/flow/3_place.chains``. The synchronizer flops are not on any chain.
+at every stage. The chain order and inversions are listed in
+``3_place.chains`` in the flow's build folder. The synchronizer flops are
+on no chain.
+
+8 Figures of the last layout
+============================
+
+The figures below are those of pass 6 (RTL of commit 042ea1a, flow of
+commit 131d7c2 with the tree stage of bd5acab, without the repair round)
+and its sign-off run, as recorded in ``runs/pass6.rst`` and
+``runs/signoff.csv``. Power and IR drop are estimates, because the SRAM
+macros have typical-only abstract timing and power models and the drop
+assumes 3 mW for each macro. The following table lists them.
+
+===================================  ===============================================
+Figure                               Pass 6
+===================================  ===============================================
+Die, core                            241 x 151 um, 34,692 um2
+Cells, SLVT share                    113,940, 13.2%
+Setup WNS / TNS, ``func``, SS        -186.8 ps / -13.78 ns, 395 endpoints
+Hold WNS, ``func``, SS / FF          -48.2 / -72.1 ps
+Hold WNS, ``shift``, SS / FF         -48.2 / -72.1 ps (the same paths as ``func``)
+Mean insertion delay of ``clk``, SS  424.6 ps; ``cfg_clk`` 407.2 ps
+Skew of ``clk``, SS / FF             178.2 / 131.2 ps
+Power, workload at 864 MHz           92.0 mW (estimate)
+Static IR drop, VDD                  1.76% (12.3 mV), 59% of the block's share
+                                     (estimate)
+Static IR drop, VSS                  2.14% (15.0 mV), 71% of the block's share
+                                     (estimate)
+Route                                no violation; routing, LVS and DRC pass
+===================================  ===============================================
+
+The specification gives the block 3% of the supply on each rail as its
+share of the chip's IR-drop budget. The chip's grid down to the M9 pins
+adds its own drop to the block's, so the chip must keep its part within its
+total budget less the block's 3%.
+
+9 Open items
+============
+
+- The block is not signed off. The last layout misses setup at SS, hold in
+  both modes, clock slew, clock skew and the electrical slew limit
+  (section 8), because the repair round's route did not finish. Every
+  view above carries these misses until the next layout.
+- The RTL at the head of the tree reads ``inter_mb_start`` (interface
+  section 3); the last layout has the earlier RTL, which does not.
+- The SRAM timing and power views are typical only, so the figures that
+  rest on them are estimates, and the GDS holds no layout of the macros.
+- The kit gives no antenna rules, so the abstract has no antenna figures.
+- ``shift`` mode has no timing view (section 2).

@@ -41,6 +41,12 @@ Pass 5, placement        placement   +42.1    0.0      -14.9     -         -    
 Pass 5, clock tree       clock tree  +4.6     0.0      +9.8      -         -    15,580     `<full_pass.rst>`_
 Pass 5, global route     global rt.  -194.1   -9.74    -67.3     0         -    15,698     `<full_pass.rst>`_
 Pass 5, routed           det. route  -221.8   -6.85    -71.2     0         19   15,698     `<full_pass.rst>`_
+Pass 6, placement        placement   -143.9   -1.99    -15.8     -         -    14,897     `<pass6.rst>`_
+Pass 6, clock tree       clock tree  +0.4     0.0      +9.7      -         -    15,937     `<pass6.rst>`_
+Pass 6, global route     global rt.  -129.3   -10.99   -72.2     0         -    16,081     `<pass6.rst>`_
+Pass 6, detailed route   det. route  -186.8   -13.78   -72.1     0         0    16,081     `<pass6.rst>`_
+Region trial             placement   -17.5    -0.06    -12.8     -         -    14,904     `<pass6.rst>`_
+Pass 7, placement        placement   -95.9    -0.41    -         -         -    -          `<pass6.rst>`_
 =======================  ==========  =======  =======  ========  ========  ===  =========  =========================
 
 The timing-driven run stopped at the constraint check after 24 minutes of
@@ -55,8 +61,15 @@ rounds and had not ended. The routed figures of pass 5 are those of the
 sign-off run on its final database, whose detailed route left 19
 violations.
 
+The routed figures of pass 6 are those of its sign-off run, on the routed
+database without the repair round, whose route did not finish; its record
+is ``pass6.rst``, with the cell and Vt reports in ``pass6_reports.rst``.
+The region trial is a placement of pass 6's floorplan with the neighbor
+network in a region, and pass 7 a placement of the head of the tree at
+commit 838caf5, neither routed.
+
 ``signoff.csv`` holds the main figures of the last whole sign-off run,
-written by ``signoff run signoff/ipr.toml --record`` on pass 5. The next
+written by ``signoff run signoff/ipr.toml --record`` on pass 6. The next
 whole run is compared with it.
 
 2 Reproducing a run

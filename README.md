@@ -10,117 +10,106 @@ on ASAP7 at 864 MHz with twelve SRAM macros. The specification is
 in [doc/interface.rst](doc/interface.rst), and the reviews of the plan are in
 [doc/design_review.rst](doc/design_review.rst).
 
-<img src="runs/layout_pass5.png" width="360" alt="ipr routed with fill, pass 5">
+<img src="runs/layout_pass6.png" width="640" alt="ipr routed, pass 6: macros and the units' registers by colour">
+
+The picture shows the routed block of pass 6: the above-row macros (navy)
+in two rows along the south edge with their two pin channels, the
+residual and inter buffers (dark red) in the west corners and at the
+north edge, and each unit's registers in its own colour (legend in the
+picture). Unnamed logic is grey.
 
 ## Status
 
-The block is **not signed off**. Pass 5 took it to GDS for the first time
-and ran the whole `signoff run` on it, which ended SIGNOFF FAIL with 20
-checks passed and 8 failed (gatesim, rtl, structure, routing, lvs, slack,
-clocks, electrical), each now in the pending list. Its layout figures come
-from the RTL of commit 8fdaebd with the flow of commit b45a3b5 and the
-route stage of 99bf131, run without the repair round on the routed
-database (`FLOW_ECO=0`), and are recorded in
-[runs/full_pass.rst](runs/full_pass.rst), section 6.
+The block is **not signed off**. The figures below come from pass 6,
+which laid out the RTL of commit 042ea1a with the flow of commit 131d7c2
+(tree stage of bd5acab) and ran the whole `signoff run --record` on it:
+SIGNOFF FAIL with 20 checks passed, four (routing, lvs, gatesim, rtl)
+failed only because their pending rows were stale, and structure, slack,
+clocks and electrical open. The record is
+[runs/pass6.rst](runs/pass6.rst). The repair round's route ran out of
+memory, so the final database is the routed one without repair.
 
-The commits after pass 5 change what the next pass will build, so the
-layout no longer matches the head of the tree:
-- f183766 reads the extracted SPEF back for each corner (the flow's own
-  routed timing figures had no wire parasitics before);
-- 811f31f deepens the residual FIFO from 8 to 10 entries, a change to the
-  frozen RTL asked for by the failing rate run (intra 8x8 took 76 cycles a
-  macroblock against 64);
-- 9fca5f3 keeps the RTL's register encoding in synthesis and ba0c6a0 gives
-  every constant input its own tie cell, for the rtl and electrical
-  failures;
-- 042ea1a loads the select copies of the chroma DC transform
-  during reset, for the gatesim failure: a copy that powered up with its
-  chroma bit set corrupted the chroma DC of the first macroblock. The bench
-  now also runs from eight random starts (`make sim-starts`), which failed
-  11 of 96 runs before the fix.
+The head of the tree (commit 05ab5e7 and later) differs from pass 6's
+layout in the RTL (`inter_mb_start` frames inter macroblocks, 456a62c)
+and in the flow: a region for the neighbor network, the skew trim ahead
+of the clock gates and before the macro taps, scan port buffers kept
+behind repair buffers, and the repaired block routed again on its guides.
+None of these has been through a layout.
 
 Closed:
 - RTL of every unit, with a bit-exact reference model and a self-checking
-  bench of twelve runs that pass at 4, 8 and 16 lanes, including the
-  thirteen cases of the two reviews of the plan. `make sim-rate` checks
-  each macroblock kind with every block coded and passes at 8 lanes (29 to
-  60 cycles a macroblock against 64).
-- Coverage (100% of lines and branches, four reasoned exclusions) and
-  mutants (29 of 30, 18 of 20 in control logic), run in CI.
-- Constraints for both modes, the yield-approved cell list, floorplan with
-  rows in the pin channels, power grid to M9 with every third M7 track
-  free, scan swap and 16 stitched chains, clock tree in LVT cells.
-- Routing to GDS: global route without overflow, 19 violations left after
-  8 rounds of the detailed router, fill and GDS.
-- In the sign-off run of pass 5: size, design, bench, coverage, mutants,
-  equiv, crossings, placement, macros, grid, power, ir, drc, corners,
-  parasitics, sdc, constrained and exceptions pass.
-- Own checks on pass 5: cell list, Vt mix, scan chains, reserved M7 tracks,
-  four-state reset on the RTL and the final netlist, scan shift on the
-  final netlist.
+  bench of twelve runs at 4, 8 and 16 lanes, the inter framing case, the
+  exact per-kind rate run and runs from eight random starts.
+- Coverage (100% of lines and branches) and mutants (29 of 30, 19 of 20 in
+  control logic with the rate run), run in CI.
+- Routing (no violation after 8 rounds in 98.5 minutes, 38.4 GB), LVS and
+  DRC of pass 6, after the gap between the stacked macros and the rail cut
+  at the macro edges.
+- Pins clear of the macros (floorplan check `pins_clear`), the register
+  port in the south-west.
+- Shift-mode crossings: `cfg_clk` insertion matched to `clk` (73.7 to
+  406.8 ps), which closed the -218.9 ps hold of the register port.
+- In pass 6's sign-off run: size, design, bench, coverage, mutants, equiv,
+  crossings, placement, macros, grid, power, ir, drc, corners, parasitics,
+  sdc, constrained, exceptions and goals pass, and routing, lvs, gatesim
+  and rtl with their stale rows removed.
+- Own checks on pass 6: cell list, Vt mix, scan chains, scan shift,
+  reserved M7 tracks, abstract, four-state reset (RTL and netlist).
+- Hand-off views (`make views`) and the abstract check, built from pass 6.
 
-Open (each stands in [signoff/pending](signoff/pending) with its figure):
-- Timing. Setup misses by 221.8 ps at SS over 182 endpoints and hold by
-  71.2 ps at FF; the repair round on the routed database did not run in
-  pass 5. About 70 ps of the worst setup path is clock skew. A trial of
-  the repair round afterwards repaired setup and hold on its estimate
-  (+0.9 ps and +10.0 ps, 1,206 hold buffers), but its detailed route ran
-  out of memory at 48.9 GB, so it has no routed result.
-- Clock tree: skew 156.0 ps at SS and 121.1 ps at FF against 57.9 ps, from
-  the spread between the gated groups; clock slew up to 256.9 ps at TT
-  against 60 ps on 133 pins. Mean insertion 383.5 ps meets 385.8 ps.
-- Routing: 19 violations, of which 4 are signal shorts (3 in the crowded
-  scaling-list region, which lvs also finds) and 4 are spacing where the
-  stacked above-row macros abut; the trace finds 4 more shorts of the M2
-  VSS rail with the upper macros' obstruction.
-- gatesim: the final netlist of pass 5 fails every run from one of three
-  random starts, in the chroma DC of the first macroblock; fixed in the
-  RTL, not yet through a layout.
-- rtl (FSM recoding in synthesis), electrical (the single tie cell) and
-  structure (`inter_mb_start` is not read) fail, each with its fix or
-  reason in the pending list.
-- The block holds about 110,800 cells, above the ceiling of 100,000
-  (`cell-count`).
+Open (each with its figure in [signoff/pending](signoff/pending)):
+- Timing without repair: setup -186.8 ps at SS over 395 endpoints, hold
+  -72.1 ps at FF. The repair round repaired both on its estimate, but its
+  incremental route grew to 46.3 GB at 20% of its first round; the stage
+  now routes the repaired block again in full, not yet run.
+- Clock tree: skew 178.2 ps at SS and 131.2 ps at FF routed against
+  57.9 ps (57.6 ps on the tree's estimate), mean insertion 424.6 ps
+  against 385.8 ps, clock slew 143.6 ps at TT on 64 pins against 60 ps.
+- Electrical: 861 slew pins at SS without the repair round; two scan
+  ports without their buffer (fixed at head, not yet laid out).
+- structure: pass 6's RTL does not read `inter_mb_start`; the head does.
+- Release 1.0 has not been made, because the block is not signed off.
 
 ## Targets and results
 
 The following table compares the specification's targets with the
-measured figures.
+measured figures. Pass 6 is the layout of commit 131d7c2 described above.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, routed | WNS >= 0 | -221.8 ps, 182 endpoints, TNS -6.85 ns | `signoff`, pass 5 |
-| Hold at SS and FF, routed | WNS >= 0 | -56.6 ps and -71.2 ps (func); -218.9 ps (shift, SS) | `signoff`, pass 5 |
-| Global-route overflow | 0 | 0 | pass 5 |
-| Routing violations | 0 | 19 (46,530 after the first round) | `make droute`, pass 5 |
-| DRC of the GDS | clean | pass (80 of 400 windows) | `signoff`, pass 5 |
-| LVS | clean | 4 signal shorts | `signoff`, pass 5 |
-| Static IR drop | <= 3% per rail | VDD 1.76%, VSS 2.14% | `signoff`, pass 5 |
-| Power | reported | 90.7 mW on the workload, 74.8 mW of it in the macros | `signoff`, pass 5 |
-| Throughput at 8 lanes | <= 64 cycles a macroblock | 55 (`bench_mb_cycles`), 29 to 60 by kind | bench and `make sim-rate`, 042ea1a |
-| Throughput at 4 lanes | <= 96 cycles a macroblock | 94 on the workload | `make sim-lanes4`, 042ea1a |
-| Cells | about 50,000, at most 100,000 | 101,808 synthesized (head); 103,344 placed, 110,818 routed (pass 5) | pass 5 and 9fca5f3 |
-| SLVT share of cells | <= 35% | 14.7% | `make check-vt`, pass 5 |
-| Removed cells, SLVT on clock nets | none | none | `make check-cells`, pass 5 |
-| Utilization at the outline | 52% | 53.8% placed, 56.8% routed, die 241 x 151 um | pass 5 |
-| Clock skew, SS and FF | <= 57.9 ps | 156.0 ps and 121.1 ps | `make check-clock`, pass 5 |
-| Mean insertion delay at SS | <= 385.8 ps | 383.5 ps | `make check-clock`, pass 5 |
-| Reserved M7 tracks | empty | 1,256 tracks empty | `make check-m7`, pass 5 |
-| Scan | 16 chains | 16 chains, 16,200 flops on chains | `make check-scan`, pass 5 |
-| Scan shift through every chain | passes | passes, 16 chains, 16,199 flops (final netlist) | `make scan-check`, pass 5 |
-| No control output unknown after reset | passes | passes on the RTL and the final netlist | `make four-state`, `make four-state-netlist`, pass 5 |
-| Coverage | >= 90% lines and branches | 100% and 100% | `signoff --only coverage`, 042ea1a |
-| Mutants | >= 85% of 30, >= 70% of 20 control | 29 of 30, 18 of 20 | `signoff --only mutants`, 042ea1a |
-| Sign-off | SIGNOFF PASS, both modes, both corners | SIGNOFF FAIL: 20 checks pass, 8 fail (all in `signoff/pending`) | `signoff run --record`, pass 5 |
+| Setup at SS, routed | WNS >= 0 | -186.8 ps, 395 endpoints, TNS -13.78 ns | `signoff`, pass 6 |
+| Hold at SS and FF, routed | WNS >= 0 | -48.2 ps and -72.1 ps in both modes | `signoff`, pass 6 |
+| Global-route overflow | 0 | 0 | pass 6 |
+| Routing violations | 0 | 0 (50,078 after the first round) | `make droute` and `signoff`, pass 6 |
+| DRC of the GDS | clean | pass (80 of 400 windows) | `signoff`, pass 6 |
+| LVS | clean | pass | `signoff`, pass 6 |
+| Static IR drop | <= 3% per rail | VDD 1.76%, VSS 2.14% | `signoff`, pass 6 |
+| Power | reported | 92.0 mW on the workload (estimate) | `signoff`, pass 6 |
+| Throughput at 8 lanes | <= 64 cycles a macroblock | 55 (`bench_mb_cycles`), 29 to 60 by kind | bench and `make sim-rate`, 838caf5 |
+| Throughput at 4 lanes | <= 96 cycles a macroblock | 94 on the workload | `make sim-lanes4`, 456a62c |
+| Cells | planned 100,000 at 8 lanes (first estimate about 50,000) | 102,141 synthesized, 105,130 placed, 113,940 routed (taps apart) | pass 6 |
+| SLVT share of cells | <= 35% | 13.2% | `make reports`, pass 6 |
+| Removed cells, SLVT on clock nets | none | none | `make reports`, pass 6 |
+| Die area | <= 36,391 um2 | 36,391 um2 (241 x 151 um), 57.9% utilization | `signoff`, pass 6 |
+| Clock skew, SS and FF | <= 57.9 ps | 178.2 ps and 131.2 ps | `make check-clock`, pass 6 |
+| Mean insertion delay at SS | <= 385.8 ps | 424.6 ps | `make check-clock`, pass 6 |
+| Clock slew at TT | <= 60 ps | 143.6 ps on 64 pins | `signoff`, pass 6 |
+| Reserved M7 tracks | empty | 1,256 tracks empty, abstract leaves them open | `make check-m7`, `make check-abstract`, pass 6 |
+| Scan | 16 chains | 16 chains, shifted through on the final netlist | `make check-scan`, `make scan-check`, pass 6 |
+| No control output unknown after reset | passes | passes on the RTL and the final netlist | `make four-state`, `make four-state-netlist`, pass 6 |
+| Coverage | >= 90% lines and branches | 100% and 100% | `signoff --only coverage`, 838caf5 |
+| Mutants | >= 85% of 30, >= 70% of 20 control | 29 of 30, 19 of 20 | `signoff --only mutants`, 838caf5 |
+| Sign-off | SIGNOFF PASS, both modes, both corners | SIGNOFF FAIL: slack, clocks, electrical, structure open | `signoff run --record`, pass 6 |
 
 ## Tools
 
 The project needs the installed `signoff` command (the sign-off), Yosys
 with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout,
 Python 3.11 and the ASAP7 platform of OpenROAD-flow-scripts in
-`$FLOW_HOME/platforms/asap7`. CI also installs pytest. The detailed router
-needs about 40 GB at 110,000 cells, so it cannot share a 48 GB machine with
-a sign-off run.
+`$FLOW_HOME/platforms/asap7`, and GNU time (`/usr/bin/time`) for the
+routes' memory figures. CI also installs pytest. The detailed router needs
+about 39 GB at 114,000 cells, so it cannot share a 48 GB machine with a
+sign-off run.
 
 ## Use
 
@@ -130,9 +119,11 @@ a sign-off run.
 | `make model` | Regenerates the cases in `tests/cases` from the reference model and runs its self-checks |
 | `make sim` | Builds the testbench in Verilator and runs every case; `make sim-lanes4` and `make sim-lanes16` run the other lane counts, `make sim-rate` the rate of each kind, `make sim-starts` every run from eight random starts |
 | `make lint` | Verilator lint of the RTL |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `droute`, `route`, `finish` | The flow stages; each saves its database in `build/flow`. `route` is the repair round on the routed database, which `FLOW_ECO=0` switches off |
-| `make views` | Hand-off views in `build/flow/views`: LEF abstract, Liberty at SS and FF (one session each), netlist, SPEF, SDC and GDS |
-| `make checks` | The project's own checks: cell list, Vt mix, scan chains, scan shift on the final netlist, four-state reset, M7 tracks, clock skew and insertion delay |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `droute`, `route`, `finish` | The flow stages; each saves its database in `build/flow`. `route` is the repair round on the routed database and the route of the repaired block, which `FLOW_ECO=0` switches off |
+| `make views` | Hand-off views in `build/flow/views`: LEF abstract, Liberty at SS and FF (one session each), SDC of each mode, netlist, SPEF, GDS, DEF, database, pin order, cell-list and Vt-mix reports |
+| `make checks` | The project's own checks: cell list, Vt mix, scan chains, scan shift on the final netlist, four-state reset, M7 tracks, abstract, clock skew and insertion delay |
+| `make pin-order` | Copies the pin order of the views to `doc/ipr_pins.txt` |
+| `make flow-image FLOW_IMAGE=6_final` | Layout picture of a stage, macros and units by colour |
 | `make signoff` | Rebuilds everything to the views, runs the own checks and `signoff run signoff/ipr.toml` |
 
 `build/` may be a link to a cache folder. Every stage reruns when the
