@@ -192,6 +192,8 @@ foreach level {gate leaf} {
             # by up to 187 ps after routing. A leaf net can also drive the
             # buffers of a lower level, which would then move with it, so
             # only its registers move.
+            # Gates share their clock nets, so a gate's chain is named
+            # after the gate.
             if {$level eq "gate"} {
                 set clock_pin [[$block findInst $key] findITerm CLK]
                 set feed [$clock_pin getNet]
@@ -200,7 +202,7 @@ foreach level {gate leaf} {
                 set feed [$block findNet $key]
                 set only [dict get $members $key]
             }
-            set prefix [string map {. _ \\ {} [ _ ] _ / _} [$feed getName]]_trim_$round
+            set prefix [string map {. _ \\ {} [ _ ] _ / _} $key]_trim_$round
             delay_net_loads $feed $trim_buffer 1 $prefix $only
             incr lifted
         }
