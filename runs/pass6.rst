@@ -237,7 +237,17 @@ The four failed checks failed only on their pending rows, which the run
 found nothing under (``nothing fails under the pending row ...: remove the
 row``): the router's checker finds no violation, LVS no short, the final
 netlist simulates from every random start, and its registers match the
-RTL's. Those rows are removed. ``structure`` still reports
+RTL's. Those rows are removed. Run again with the new pending list
+(``--only lvs,gatesim,rtl``), the three checks pass:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 330 s
+   PASS  rtl          7 of 7 items passed, 694 s
+   PASS  gatesim      24 of 24 items passed, 748 s
+
+The routing check (38 minutes) was not run again; its only failed item
+was the stale row. ``structure`` still reports
 ``inter_mb_start`` unread, because this layout has the RTL of 042ea1a; the
 RTL reads it from 456a62c on. The following table compares the classes
 with pass 5.
@@ -320,6 +330,9 @@ routed cells, the row ``cell-count`` is removed from the pending list.
   layout. Pass 7 (head of the tree at commit 838caf5, 4 threads) was run
   to the clock tree only: its placement missed setup by 95.9 ps, and its
   tree hung one macro buffer on the clock port's net, which delayed every
-  register by about 100 ps (fixed in 05ab5e7).
+  register by about 100 ps (fixed in 05ab5e7). Its tree stage, run again
+  with that fix, stopped in the skew trim, because gates share clock nets
+  and the chains ahead of two gates got the same name (fixed in 5072f5d;
+  the trim alone then ran on pass 7's tree in 4.3 minutes).
 - ``make signoff`` was not run from a clean checkout; the stages ran in a
   snapshot tree, and the tree stage by hand as described in section 1.
