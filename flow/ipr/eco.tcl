@@ -10,10 +10,13 @@ foreach inst [[ord::get_db_block] getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Slew and capacitance come first, on the extracted wires. Setup repair
-# is bounded, so that a design far from closure still gets its hold fixed
-# and its database in bounded time.
+# Clock nets whose wires give too much slew are split first (see
+# ipr/clock_repair.tcl). Slew and capacitance come next, on the extracted
+# wires. Setup repair is bounded, so that a design far from closure still
+# gets its hold fixed and its database in bounded time.
 global_route -start_incremental
+file delete -force $build/reports/5_3_repair.clock_split
+split_clock_nets $build/reports/5_3_repair.clock_split
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_iterations 200
 repair_timing -hold -hold_margin $hold_margin_ps
@@ -22,10 +25,12 @@ global_connect
 
 # A net is routed again when any instance on it is new, moved or resized.
 set touched [dict create]
+set eco_instances 0
 foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     set now [list [$inst getLocation] [[$inst getMaster] getName]]
     if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    incr eco_instances
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
@@ -40,5 +45,5 @@ dict for {name net} $touched {
         incr changed
     }
 }
-puts "flow: eco round rerouting $changed nets"
+puts "flow: eco round changed $eco_instances instances, rerouting $changed nets"
 global_route -end_incremental -congestion_report_file $build/reports/5_3_repair.congestion

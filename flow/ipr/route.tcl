@@ -12,3 +12,8 @@ set route_rounds 8
 # so that its result repeats. The full route peaked at 39.4 GB on 10
 # threads in pass 5.
 set route_threads 8
+
+# A repair round that changes more instances than this is followed by a
+# detailed route of the whole block, a smaller one by an incremental
+# route of the nets it touched (see stages/eco_route.tcl).
+set eco_full_route_instances 400

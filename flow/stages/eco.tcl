@@ -7,6 +7,7 @@ source $flow_root/lib/common.tcl
 source $flow_root/lib/openroad.tcl
 source $flow_root/ipr/setup.tcl
 source $flow_root/ipr/route.tcl
+source $flow_root/ipr/clock_repair.tcl
 set_thread_count $threads
 
 set ::clock_tree_built 1
@@ -25,11 +26,14 @@ if {![require_env FLOW_ECO]} {
     set repaired 0
 } else {
     extract_routed $build/5_2_route.spef
-    set repaired [expr {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0}]
+    set slow_clock_nets [clock_nets_over_limit]
+    puts "flow: $slow_clock_nets clock nets over $clock_split_limit_ps ps of slew"
+    set repaired [expr {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || $slow_clock_nets > 0}]
     if {!$repaired} {
-        puts "flow: no timing miss on the routed database, no repair round"
+        puts "flow: no timing or clock slew miss on the routed database, no repair round"
     }
 }
+set eco_instances 0
 if {$repaired} {
     source $flow_root/ipr/eco.tcl
     save_stage 5_3_repair
@@ -39,4 +43,4 @@ if {$repaired} {
     # would run the stage again.
     file mtime $build/5_3_repair.odb [clock seconds]
 }
-write_text $build/5_3_repair.state "repaired $repaired\n"
+write_text $build/5_3_repair.state "repaired $repaired\ninstances $eco_instances\n"

@@ -9,7 +9,7 @@ source $flow_root/ipr/setup.tcl
 source $flow_root/ipr/route.tcl
 
 set state [read [set handle [open [require_file $build/5_3_repair.state]]]][close $handle]
-if {![regexp {^repaired ([01])} $state -> repaired]} {
+if {![regexp {^repaired ([01])\ninstances ([0-9]+)\n} $state -> repaired instances]} {
     error "flow: cannot read $build/5_3_repair.state"
 }
 
@@ -23,18 +23,24 @@ set_propagated_clock [all_clocks]
 #
 # The repair round's buffers land under wires of nets that it did not
 # touch. Routed incrementally in pass 6, with only the touched nets'
-# wires removed, the router grew by about 1.5 GB for each percent of its
-# first round (668 marker-bloat warnings) and was stopped at 46.3 GB at
-# 20%. Every wire is therefore removed, and the whole block is routed
-# again on its guides, which the full route did in 38.4 GB.
+# wires removed, 2,440 new buffers made the router grow by about 1.5 GB
+# for each percent of its first round (668 marker-bloat warnings) until
+# it was stopped at 46.3 GB at 20%. A round of more than
+# $eco_full_route_instances changed instances therefore removes every
+# wire, and the whole block is routed again on its guides, which the full
+# route did in 38.4 GB; a smaller round keeps the other nets' wires.
 if {$repaired} {
-    set removed 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-        incr removed
+    if {$instances > $eco_full_route_instances} {
+        set removed 0
+        foreach net [[ord::get_db_block] getNets] {
+            if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            incr removed
+        }
+        puts "flow: $instances instances changed, wires of $removed nets removed for a full route"
+    } else {
+        puts "flow: $instances instances changed, only their nets are routed again"
     }
-    puts "flow: wires of $removed nets removed for the route of the repaired block"
     set_thread_count $route_threads
     detailed_route -output_drc $build/reports/5_route.drc -verbose 1 -droute_end_iter $route_rounds \
         -drc_report_iter_step 1

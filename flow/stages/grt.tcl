@@ -6,6 +6,7 @@ set flow_root [file dirname [file dirname [file normalize [info script]]]]
 source $flow_root/lib/common.tcl
 source $flow_root/lib/openroad.tcl
 source $flow_root/ipr/setup.tcl
+source $flow_root/ipr/clock_repair.tcl
 set_thread_count $threads
 
 set ::clock_tree_built 1
@@ -32,12 +33,29 @@ global_route -congestion_report_file $build/reports/5_1_grt.congestion -verbose
 # ----------------------------------------------------------------------------
 
 # Long nets that placement estimated short show up only now, such as an
-# INVx1 with 510 ps of slew into the sample bank. Slew, capacitance and
-# long wires are repaired here; setup repair waits for extraction, since
-# at this stage it made no progress in 5 minutes on 1,590 endpoints.
+# INVx1 with 510 ps of slew into the sample bank. Clock nets (see
+# ipr/clock_repair.tcl), then slew, capacitance and long wires are
+# repaired here.
+#
+# Setup and hold are repaired here too. In pass 6 they were left to the
+# routed database, where 2,440 repair buffers cost a second detailed route
+# of the whole block (about 100 minutes); repaired here, on the guides'
+# parasitics, the routed database needs only a small round.
+free_scan_enable
+file delete -force $build/reports/5_1_grt.clock_split
+for {set round 0} {$round < $clock_split_rounds} {incr round} {
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    set split [split_clock_nets $build/reports/5_1_grt.clock_split "round $round: "]
+    legalize 5_1_grt
+    global_route -end_incremental
+    if {!$split} break
+}
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_iterations 200
+repair_timing -hold -hold_margin $hold_margin_ps
 legalize 5_1_grt
 global_connect
 global_route -end_incremental -congestion_report_file $build/reports/5_1_grt.congestion_repair

@@ -1,0 +1,190 @@
+# ============================================================================
+# clock_repair.tcl : clock slew repair of ipr on global-route parasitics
+# ============================================================================
+
+# The tree is built on a placement estimate of its wires. Routed, a few
+# gated groups' nets came out two to three times longer than their
+# bounding box (0.59 fF/um against a median of 0.21 on clock nets), and in
+# pass 6 those nets gave 64 register clock pins a slew over the 60 ps
+# limit at TT (143.6 ps worst) and the latest arrivals of the tree.
+
+# Drive ladders, weakest first; the kit's Vt suffix is kept.
+set clock_drive_ladders {
+    {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f BUFx24}
+    {BUFx4f BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f BUFx24}
+    {BUFx12f BUFx16f BUFx24}
+    {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+}
+
+# A buffer must be on the clock-net list, a clock gate off the don't-use
+# list.
+proc clock_drive_allowed {name clock_cells dont_use} {
+    if {[[ord::get_db] findMaster $name] eq "NULL"} {
+        return 0
+    }
+    if {[string match ICG* $name]} {
+        return [expr {$name ni $dont_use}]
+    }
+    return [expr {$name in $clock_cells}]
+}
+
+proc clock_next_drive {master clock_cells dont_use} {
+    if {![regexp {^(\w+?)_ASAP7_75t_(\w+)$} $master -> base vt]} {
+        return ""
+    }
+    foreach ladder $::clock_drive_ladders {
+        set index [lsearch -exact $ladder $base]
+        if {$index < 0} continue
+        foreach bigger [lrange $ladder [expr {$index + 1}] end] {
+            set name ${bigger}_ASAP7_75t_$vt
+            if {[clock_drive_allowed $name $clock_cells $dont_use]} {
+                return $name
+            }
+        }
+        return ""
+    }
+    return ""
+}
+
+# Worst slew over the input pins of each clock net at the corner that
+# gives the most (the slow one), in ps, the unit of the kit's Liberty.
+proc clock_net_slews {} {
+    sta::worst_slack -max
+    set slews [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            if {$pin eq "NULL"} continue
+            foreach property {slew_max_rise slew_max_fall} {
+                set value [get_property $pin $property]
+                if {$value ne "" && $value > $worst} {
+                    set worst $value
+                }
+            }
+        }
+        dict set slews [$net getName] [list $driver $worst]
+    }
+    return $slews
+}
+
+# ----------------------------------------------------------------------------
+# Split of slow clock nets
+# ----------------------------------------------------------------------------
+
+# The slew of a long clock net is set by its wire: in pass 6 the worst
+# net had 4.9 kOhm and 23 fF, and its pins saw 143.6 ps at TT and 147.6
+# ps at SS whatever drove it; on the guides of pass 6, drivers raised to
+# BUFx24 left 21 nets over 75 ps. Each clock net over the limit at the
+# slow corner is therefore split: a copy of its driver, on the same
+# inputs, takes the half of the loads that lies furthest from the driver,
+# so both halves keep the stage's arrival with half the wire. A net with a
+# single load takes the next drive strength instead. A split net loses
+# its wires, if it has any, and is routed again. The same limit serves
+# the guides' estimate and the extracted wires; the slow corner's slew is
+# 1.03 times TT's on a wire-bound net (147.6 against 143.6 ps), so 55 ps
+# keeps a margin under TT's 60.
+set clock_split_limit_ps 55.0
+set clock_split_rounds 3
+
+proc split_clock_nets {report {label ""}} {
+    set clock_cells [read_cell_list [require_env FLOW_CLOCK_CELLS]]
+    set dont_use [read_cell_list [require_env FLOW_DONT_USE]]
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set split 0
+    set resized 0
+    set text ""
+    set index 0
+    dict for {name entry} [clock_net_slews] {
+        lassign $entry driver slew
+        if {$slew <= $::clock_split_limit_ps} continue
+        set net [$driver getNet]
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] < 2} {
+            set bigger [clock_next_drive [$master getName] $clock_cells $dont_use]
+            if {$bigger eq ""} {
+                append text [format "%-72s %6.1f ps  one load, at its largest drive\n" $name $slew]
+                continue
+            }
+            $inst swapMaster [$db findMaster $bigger]
+            incr resized
+            append text [format "%-72s %6.1f ps  one load, %s\n" $name $slew $bigger]
+            continue
+        }
+        # The loads furthest from the driver go to the copy.
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set ranked {}
+        foreach iterm $loads {
+            lassign [$iterm getAvgXY] found x y
+            lappend ranked [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y]
+        }
+        set ranked [lsort -real -index 0 $ranked]
+        set moved [lrange $ranked [expr {[llength $ranked] / 2}] end]
+        set sum_x 0
+        set sum_y 0
+        foreach item $moved {
+            incr sum_x [lindex $item 2]
+            incr sum_y [lindex $item 3]
+        }
+        while {[$block findInst clock_split_$index] ne "NULL"} {
+            incr index
+        }
+        set copy [odb::dbInst_create $block $master clock_split_$index]
+        set output [odb::dbNet_create $block clock_split_${index}_net]
+        $output setSigType CLOCK
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set input [$iterm getNet]
+            if {$input eq "NULL"} continue
+            [$copy findITerm [[$iterm getMTerm] getName]] connect $input
+            # The input net gains a load and is routed again.
+            if {[$input getWire] ne "NULL"} {
+                odb::dbWire_destroy [$input getWire]
+            }
+        }
+        [$copy findITerm [[$driver getMTerm] getName]] connect $output
+        set count [llength $moved]
+        $copy setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+        $copy setPlacementStatus PLACED
+        foreach item $moved {
+            set iterm [lindex $item 1]
+            $iterm disconnect
+            $iterm connect $output
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr split
+        append text [format "%-72s %6.1f ps  %d of %d loads to clock_split_%d\n" $name $slew $count \
+            [llength $loads] $index]
+    }
+    append text [format "%sclock nets over %.1f ps at the slow corner: %d split, %d drivers upsized\n" \
+        $label $::clock_split_limit_ps $split $resized]
+    set handle [open $report a]
+    puts -nonewline $handle $text
+    close $handle
+    puts -nonewline $text
+    return [expr {$split + $resized}]
+}
+
+proc clock_nets_over_limit {} {
+    set over 0
+    dict for {name entry} [clock_net_slews] {
+        if {[lindex $entry 1] > $::clock_split_limit_ps} {
+            incr over
+        }
+    }
+    return $over
+}
