@@ -94,7 +94,7 @@ $(FLOW_DIR)/stamps/cts: $(FLOW_DIR)/stamps/place FORCE
 	$(call flow_stamp,$@,$< flow/stages/cts.tcl flow/ipr/clock.tcl $(FLOW_LIBRARY) $(FLOW_CONSTRAINTS) $(FLOW_DONT_USE) $(FLOW_CLOCK_CELLS))
 
 $(FLOW_DIR)/stamps/grt: $(FLOW_DIR)/stamps/cts FORCE
-	$(call flow_stamp,$@,$< flow/stages/grt.tcl flow/ipr/clock_repair.tcl $(FLOW_LIBRARY) $(FLOW_CONSTRAINTS) $(FLOW_DONT_USE))
+	$(call flow_stamp,$@,$< flow/stages/grt.tcl $(FLOW_LIBRARY) $(FLOW_CONSTRAINTS) $(FLOW_DONT_USE))
 
 $(FLOW_DIR)/stamps/droute: $(FLOW_DIR)/stamps/grt FORCE
 	$(call flow_stamp,$@,$< flow/stages/route.tcl flow/ipr/route.tcl $(FLOW_LIBRARY) $(FLOW_CONSTRAINTS) $(FLOW_DONT_USE))

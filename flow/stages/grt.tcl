@@ -6,7 +6,6 @@ set flow_root [file dirname [file dirname [file normalize [info script]]]]
 source $flow_root/lib/common.tcl
 source $flow_root/lib/openroad.tcl
 source $flow_root/ipr/setup.tcl
-source $flow_root/ipr/clock_repair.tcl
 set_thread_count $threads
 
 set ::clock_tree_built 1
@@ -33,24 +32,20 @@ global_route -congestion_report_file $build/reports/5_1_grt.congestion -verbose
 # ----------------------------------------------------------------------------
 
 # Long nets that placement estimated short show up only now, such as an
-# INVx1 with 510 ps of slew into the sample bank. Clock nets (see
-# ipr/clock_repair.tcl), then slew, capacitance and long wires are
-# repaired here.
+# INVx1 with 510 ps of slew into the sample bank. Slew, capacitance and
+# long wires are repaired here. Clock nets are not: on the guides' estimate
+# some read five times the slew that their routed wires give (a net of
+# pass 6 at 371.7 ps against 75.7 ps extracted, both at SS), and three
+# rounds of splitting on that estimate in pass 8 still left new nets at
+# up to 296 ps, so they are split on extracted wires in the repair round.
 #
 # Setup and hold are repaired here too. In pass 6 they were left to the
 # routed database, where 2,440 repair buffers cost a second detailed route
 # of the whole block (about 100 minutes); repaired here, on the guides'
-# parasitics, the routed database needs only a small round.
+# parasitics, the routed database needs only a small round. The guides'
+# estimate foretold pass 6's routed hold (-72.2 against -72.1 ps at FF)
+# and read setup 57 ps better than routed (-129.3 against -186.8 ps).
 free_scan_enable
-file delete -force $build/reports/5_1_grt.clock_split
-for {set round 0} {$round < $clock_split_rounds} {incr round} {
-    estimate_parasitics -global_routing
-    global_route -start_incremental
-    set split [split_clock_nets $build/reports/5_1_grt.clock_split "round $round: "]
-    legalize 5_1_grt
-    global_route -end_incremental
-    if {!$split} break
-}
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
