@@ -81,15 +81,13 @@ proc clock_net_slews {} {
 # ps at SS whatever drove it; on the guides of pass 6, drivers raised to
 # BUFx24 left 21 nets over 75 ps. Each clock net over the limit at the
 # slow corner is therefore split: a copy of its driver, on the same
-# inputs, takes the half of the loads that lies furthest from the driver,
-# so both halves keep the stage's arrival with half the wire. A net with a
-# single load takes the next drive strength instead. A split net loses
-# its wires, if it has any, and is routed again. The same limit serves
-# the guides' estimate and the extracted wires; the slow corner's slew is
-# 1.03 times TT's on a wire-bound net (147.6 against 143.6 ps), so 55 ps
-# keeps a margin under TT's 60.
+# inputs, takes the half of the loads on the far side of a cut across
+# their box, so both halves keep the stage's arrival with half the wire.
+# A net with a single load takes the next drive strength instead. A split
+# net and the nets into its driver lose their wires and are routed again.
+# The slow corner's slew is 1.03 times TT's on a wire-bound net (147.6
+# against 143.6 ps), so 55 ps keeps a margin under TT's 60.
 set clock_split_limit_ps 55.0
-set clock_split_rounds 3
 
 proc split_clock_nets {report {label ""}} {
     set clock_cells [read_cell_list [require_env FLOW_CLOCK_CELLS]]
@@ -123,20 +121,40 @@ proc split_clock_nets {report {label ""}} {
             append text [format "%-72s %6.1f ps  one load, %s\n" $name $slew $bigger]
             continue
         }
-        # The loads furthest from the driver go to the copy.
+        # The loads are cut in two along the longer side of their box, and
+        # the half whose centre lies further from the driver goes to the
+        # copy, placed at that centre.
         lassign [$driver getAvgXY] found driver_x driver_y
-        set ranked {}
+        set points {}
         foreach iterm $loads {
             lassign [$iterm getAvgXY] found x y
-            lappend ranked [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y]
+            lappend points [list $iterm $x $y]
         }
-        set ranked [lsort -real -index 0 $ranked]
-        set moved [lrange $ranked [expr {[llength $ranked] / 2}] end]
-        set sum_x 0
-        set sum_y 0
-        foreach item $moved {
-            incr sum_x [lindex $item 2]
-            incr sum_y [lindex $item 3]
+        set xs [lmap point $points {lindex $point 1}]
+        set ys [lmap point $points {lindex $point 2}]
+        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set axis [expr {$width >= $height ? 1 : 2}]
+        set points [lsort -integer -index $axis $points]
+        set half [expr {[llength $points] / 2}]
+        set halves [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]]
+        set best -1
+        foreach candidate $halves {
+            set sum_x 0
+            set sum_y 0
+            foreach point $candidate {
+                incr sum_x [lindex $point 1]
+                incr sum_y [lindex $point 2]
+            }
+            set centre_x [expr {$sum_x / [llength $candidate]}]
+            set centre_y [expr {$sum_y / [llength $candidate]}]
+            set distance [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
+            if {$distance > $best} {
+                set best $distance
+                set moved $candidate
+                set copy_x $centre_x
+                set copy_y $centre_y
+            }
         }
         while {[$block findInst clock_split_$index] ne "NULL"} {
             incr index
@@ -156,10 +174,10 @@ proc split_clock_nets {report {label ""}} {
         }
         [$copy findITerm [[$driver getMTerm] getName]] connect $output
         set count [llength $moved]
-        $copy setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+        $copy setLocation $copy_x $copy_y
         $copy setPlacementStatus PLACED
         foreach item $moved {
-            set iterm [lindex $item 1]
+            set iterm [lindex $item 0]
             $iterm disconnect
             $iterm connect $output
         }
