@@ -310,6 +310,16 @@ Macro clock lead on the registers  40 ps +- 20 ps         20 to 60 ps
 
 ``make check-clock`` measures them on the final database at both corners.
 
+The clock slew limit is the kit's 60 ps at TT, which the sign-off checks
+at every clock pin. A clock net's slew after routing is set by its wire,
+not its driver, so no drive strength mends it. In the repair round on the
+routed database, every clock net whose loads see more than 55 ps at SS
+(1.03 times TT on a wire-bound net) is split: a copy of its driver, on the
+same inputs, takes the loads on the far side of a cut across their box.
+A net with one load takes the next drive strength of its driver instead.
+The split is not made on the global route's estimate, which reads some
+clock nets at five times their routed slew.
+
 7 Floorplan
 ===========
 
