@@ -41,8 +41,12 @@ if {$repaired} {
     } else {
         puts "flow: $instances instances changed, only their nets are routed again"
     }
+    # The route of the repaired block gets more rounds than the first
+    # route: in pass 8 the first route still had 231 violations after its
+    # 8 rounds (386 after the 7th), all but one in the register port's
+    # corner, and late rounds on few violations take about 2 minutes each.
     set_thread_count $route_threads
-    detailed_route -output_drc $build/reports/5_route.drc -verbose 1 -droute_end_iter $route_rounds \
+    detailed_route -output_drc $build/reports/5_route.drc -verbose 1 -droute_end_iter [expr {2 * $route_rounds}] \
         -drc_report_iter_step 1
     set_thread_count $threads
     save_stage 5_route
