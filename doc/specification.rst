@@ -372,6 +372,12 @@ the resets and scan ports east of the above-row macros, and ``clk`` at the
 south end of the eastern pin channel, so that its trunk reaches the tree
 without crossing a macro.
 
+The register port's logic lies in the pocket between the south-west
+residual-buffer macro and the first above-row macro, below the top of the
+former. Global placement holds that pocket to 55% of its area with a
+blockage of limited density, which is removed before legalization, so
+that the tree, repair buffers and routing find room there.
+
 Signals route on M1 to M7. Every third M7 track (index 0, 3, 6 and so on from
 the die origin, 0.192 um apart on the 0.064 um M7 pitch) belongs to the
 chip's memory buses and stays empty of the block's wires, and the LEF

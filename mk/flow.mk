@@ -88,7 +88,7 @@ $(FLOW_DIR)/stamps/floorplan: $(FLOW_DIR)/stamps/synth FORCE
 	$(call flow_stamp,$@,$< flow/stages/floorplan.tcl flow/ipr/floorplan.tcl $(FLOW_LIBRARY) $(FLOW_CONSTRAINTS) $(FLOW_DONT_USE))
 
 $(FLOW_DIR)/stamps/place: $(FLOW_DIR)/stamps/floorplan FORCE
-	$(call flow_stamp,$@,$< flow/stages/place.tcl $(FLOW_LIBRARY) $(FLOW_CONSTRAINTS) $(FLOW_DONT_USE))
+	$(call flow_stamp,$@,$< flow/stages/place.tcl flow/ipr/place.tcl $(FLOW_LIBRARY) $(FLOW_CONSTRAINTS) $(FLOW_DONT_USE))
 
 $(FLOW_DIR)/stamps/cts: $(FLOW_DIR)/stamps/place FORCE
 	$(call flow_stamp,$@,$< flow/stages/cts.tcl flow/ipr/clock.tcl $(FLOW_LIBRARY) $(FLOW_CONSTRAINTS) $(FLOW_DONT_USE) $(FLOW_CLOCK_CELLS))

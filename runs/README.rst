@@ -47,6 +47,12 @@ Pass 6, global route     global rt.  -129.3   -10.99   -72.2     0         -    
 Pass 6, detailed route   det. route  -186.8   -13.78   -72.1     0         0    16,081     `<pass6.rst>`_
 Region trial             placement   -17.5    -0.06    -12.8     -         -    14,904     `<pass6.rst>`_
 Pass 7, placement        placement   -95.9    -0.41    -         -         -    -          `<pass6.rst>`_
+Pass 8, placement        placement   -95.9    -0.41    -15.6     -         -    14,920     `<pass8.rst>`_
+Pass 8, clock tree       clock tree  +0.9     0.0      +8.1      -         -    15,985     `<pass8.rst>`_
+Pass 8, global route     global rt.  +0.1     0.0      -23.6     0         -    16,218     `<pass8.rst>`_
+Pass 8, detailed route   det. route  -102.1   -1.92    -31.5     0         231  16,218     `<pass8.rst>`_
+Pocket trial, 45%        placement   -70.7    -0.29    -15.8     -         -    14,920     `<pass8.rst>`_
+Pocket trial, 55%        placement   -87.5    -0.30    -15.7     -         -    14,923     `<pass8.rst>`_
 =======================  ==========  =======  =======  ========  ========  ===  =========  =========================
 
 The timing-driven run stopped at the constraint check after 24 minutes of
@@ -66,7 +72,12 @@ database without the repair round, whose route did not finish; its record
 is ``pass6.rst``, with the cell and Vt reports in ``pass6_reports.rst``.
 The region trial is a placement of pass 6's floorplan with the neighbor
 network in a region, and pass 7 a placement of the head of the tree at
-commit 838caf5, neither routed.
+commit 838caf5, neither routed. Pass 8 lays out the same RTL with the
+flow of commits 26b29b3 to 13f3432 (record ``pass8.rst``); its routed
+figures are those of the first detailed route, on extracted parasitics,
+before the repair round. The pocket trials are placements of pass 8's
+floorplan with the register port's pocket held to a limited density in
+global placement.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run,
 written by ``signoff run signoff/ipr.toml --record`` on pass 6. The next

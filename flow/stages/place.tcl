@@ -7,6 +7,7 @@ source $flow_root/lib/common.tcl
 source $flow_root/lib/openroad.tcl
 source $flow_root/lib/scan.tcl
 source $flow_root/ipr/setup.tcl
+source $flow_root/ipr/place.tcl
 set_thread_count $threads
 
 load_stage $build/2_floorplan.odb
@@ -26,11 +27,25 @@ if {![llength $list_cells]} {
 set_placement_padding -instances $list_cells -left 3 -right 3
 puts "flow: [llength $list_cells] scaling-list cells padded"
 
+# The register port's logic fills the pocket between the south-west
+# residual-buffer macro and the first above-row macro. In pass 8 cells
+# took 60 to 76% of that pocket's area in 10 um bins after the tree and
+# repairs, against 58% over the core, and 230 of the first route's 231
+# violations lay there; 366 um2 of it was unnamed logic that the padding
+# above does not reach. A blockage of limited density over the pocket
+# spreads it during global placement and is removed before legalization,
+# which would take it for a hard blockage (123 taps off their rows and
+# 108 mm of displacement in a trial).
+set pocket [register_port_pocket]
+set pocket_blockage [create_blockage -region $pocket -max_density $pocket_density_pct]
+puts "flow: pocket [format {%.1f %.1f %.1f %.1f} {*}$pocket] um held to $pocket_density_pct% in global placement"
+
 set placement_args [list -density $place_density -pad_left 1 -pad_right 1]
 if {$place_timing} {
     lappend placement_args -timing_driven
 }
 global_placement {*}$placement_args
+odb::dbBlockage_destroy $pocket_blockage
 
 # ----------------------------------------------------------------------------
 # Scan chains

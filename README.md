@@ -20,21 +20,30 @@ picture). Unnamed logic is grey.
 
 ## Status
 
-The block is **not signed off**. The figures below come from pass 6,
-which laid out the RTL of commit 042ea1a with the flow of commit 131d7c2
-(tree stage of bd5acab) and ran the whole `signoff run --record` on it:
-SIGNOFF FAIL with 20 checks passed, four (routing, lvs, gatesim, rtl)
-failed only because their pending rows were stale, and structure, slack,
-clocks and electrical open. The record is
-[runs/pass6.rst](runs/pass6.rst). The repair round's route ran out of
-memory, so the final database is the routed one without repair.
+The block is **not signed off**. The last whole sign-off run is that of
+pass 6, which laid out the RTL of commit 042ea1a with the flow of commit
+131d7c2 (tree stage of bd5acab): SIGNOFF FAIL with 20 checks passed, four
+(routing, lvs, gatesim, rtl) failed only because their pending rows were
+stale, and structure, slack, clocks and electrical open. Its record is
+[runs/pass6.rst](runs/pass6.rst); its final database is the routed one
+without repair.
 
-The head of the tree (commit 05ab5e7 and later) differs from pass 6's
-layout in the RTL (`inter_mb_start` frames inter macroblocks, 456a62c)
-and in the flow: a region for the neighbor network, the skew trim ahead
-of the clock gates and before the macro taps, scan port buffers kept
-behind repair buffers, and the repaired block routed again on its guides.
-None of these has been through a layout.
+Pass 8 ([runs/pass8.rst](runs/pass8.rst)) lays out the RTL of main
+(`inter_mb_start` framing) with the flow of commits 26b29b3 to 13f3432:
+setup and hold repaired at global route (setup +0.1 ps, hold -23.6 ps
+there, against -129.3 and -72.2 ps in pass 6), clock nets split on
+extracted wires in the repair round, and the region for the neighbor
+network. Its first detailed route ended with 231 violations in the
+register port's corner (cells at 60 to 76% of the area there) and setup
+-102.1 ps, hold -31.5 ps on extracted parasitics. The repair round then
+split 73 clock nets but added 1,303 hold buffers, and the route of the
+repaired block, with 2.6 times the first route's violations after its
+first round, could not end within the session and was stopped. Pass 8
+has no final database and no sign-off run, so the table below keeps pass
+6's sign-off figures and adds pass 8's where it measured them. All
+figures come from runs of commits up to 13f3432 and the placement
+trial of the pocket limit; this README is at the commit that records
+pass 8.
 
 Closed:
 - RTL of every unit, with a bit-exact reference model and a self-checking
@@ -58,16 +67,21 @@ Closed:
 - Hand-off views (`make views`) and the abstract check, built from pass 6.
 
 Open (each with its figure in [signoff/pending](signoff/pending)):
-- Timing without repair: setup -186.8 ps at SS over 395 endpoints, hold
-  -72.1 ps at FF. The repair round repaired both on its estimate, but its
-  incremental route grew to 46.3 GB at 20% of its first round; the stage
-  now routes the repaired block again in full, not yet run.
+- Timing: setup -186.8 ps and hold -72.1 ps in pass 6's sign-off run
+  (no repair round); pass 8 reached -102.1 ps and -31.5 ps routed before
+  its repair round, whose route did not end.
+- Routing of the register port's pocket: 231 violations after pass 8's
+  first route (pass 6: none), cells at 60 to 76% of the area there.
+  Placement now holds the pocket to a limited density (trial: 17 to 46%
+  of the area at placement, setup -87.5 ps against -95.9 ps); not yet
+  routed.
 - Clock tree: skew 178.2 ps at SS and 131.2 ps at FF routed against
-  57.9 ps (57.6 ps on the tree's estimate), mean insertion 424.6 ps
-  against 385.8 ps, clock slew 143.6 ps at TT on 64 pins against 60 ps.
-- Electrical: 861 slew pins at SS without the repair round; two scan
-  ports without their buffer (fixed at head, not yet laid out).
-- structure: pass 6's RTL does not read `inter_mb_start`; the head does.
+  57.9 ps, mean insertion 424.6 ps against 385.8 ps, clock slew 143.6 ps
+  at TT on 64 pins against 60 ps (pass 6). Pass 8's repair round split
+  the 73 clock nets over 55 ps at SS (worst 137.2 ps); not yet routed.
+- Electrical: 861 slew pins at SS in pass 6 without the repair round.
+- structure: pass 6's RTL does not read `inter_mb_start`; main does
+  (laid out in pass 8, not yet signed off).
 - Release 1.0 has not been made, because the block is not signed off.
 
 ## Targets and results
@@ -77,10 +91,10 @@ measured figures. Pass 6 is the layout of commit 131d7c2 described above.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, routed | WNS >= 0 | -186.8 ps, 395 endpoints, TNS -13.78 ns | `signoff`, pass 6 |
-| Hold at SS and FF, routed | WNS >= 0 | -48.2 ps and -72.1 ps in both modes | `signoff`, pass 6 |
-| Global-route overflow | 0 | 0 | pass 6 |
-| Routing violations | 0 | 0 (50,078 after the first round) | `make droute` and `signoff`, pass 6 |
+| Setup at SS, routed | WNS >= 0 | -186.8 ps, 395 endpoints, TNS -13.78 ns; pass 8 before repair: -102.1 ps, TNS -1.92 ns | `signoff`, pass 6; `make droute` report, pass 8 |
+| Hold at SS and FF, routed | WNS >= 0 | -48.2 ps and -72.1 ps in both modes; pass 8 before repair: -31.5 ps at FF | `signoff`, pass 6; `make droute` report, pass 8 |
+| Global-route overflow | 0 | 0 | passes 6 and 8 |
+| Routing violations | 0 | 0 in pass 6 (50,078 after the first round); 231 in pass 8's first route | `make droute` and `signoff`, pass 6; `make droute`, pass 8 |
 | DRC of the GDS | clean | pass (80 of 400 windows) | `signoff`, pass 6 |
 | LVS | clean | pass | `signoff`, pass 6 |
 | Static IR drop | <= 3% per rail | VDD 1.76%, VSS 2.14% | `signoff`, pass 6 |
@@ -119,7 +133,7 @@ sign-off run.
 | `make model` | Regenerates the cases in `tests/cases` from the reference model and runs its self-checks |
 | `make sim` | Builds the testbench in Verilator and runs every case; `make sim-lanes4` and `make sim-lanes16` run the other lane counts, `make sim-rate` the rate of each kind, `make sim-starts` every run from eight random starts |
 | `make lint` | Verilator lint of the RTL |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `droute`, `route`, `finish` | The flow stages; each saves its database in `build/flow`. `route` is the repair round on the routed database and the route of the repaired block, which `FLOW_ECO=0` switches off |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `droute`, `route`, `finish` | The flow stages; each saves its database in `build/flow`. `grt` repairs slew, setup and hold on the global route. `route` is the repair round on the routed database (clock-net split, slew, setup, hold) and the route of the repaired block, incremental up to 400 changed instances and in full above, which `FLOW_ECO=0` switches off |
 | `make views` | Hand-off views in `build/flow/views`: LEF abstract, Liberty at SS and FF (one session each), SDC of each mode, netlist, SPEF, GDS, DEF, database, pin order, cell-list and Vt-mix reports |
 | `make checks` | The project's own checks: cell list, Vt mix, scan chains, scan shift on the final netlist, four-state reset, M7 tracks, abstract, clock skew and insertion delay |
 | `make pin-order` | Copies the pin order of the views to `doc/ipr_pins.txt` |
