@@ -53,7 +53,8 @@ Closed:
   control logic with the rate run), run in CI.
 - Routing (no violation after 8 rounds in 98.5 minutes, 38.4 GB), LVS and
   DRC of pass 6, after the gap between the stacked macros and the rail cut
-  at the macro edges.
+  at the macro edges. Pass 8's first route, with more repair buffers,
+  left 231 violations (listed under open).
 - Pins clear of the macros (floorplan check `pins_clear`), the register
   port in the south-west.
 - Shift-mode crossings: `cfg_clk` insertion matched to `clk` (73.7 to
