@@ -316,9 +316,14 @@ not its driver, so no drive strength mends it. In the repair round on the
 routed database, every clock net whose loads see more than 55 ps at SS
 (1.03 times TT on a wire-bound net) is split: a copy of its driver, on the
 same inputs, takes the loads on the far side of a cut across their box.
-A net with one load takes the next drive strength of its driver instead.
-The split is not made on the global route's estimate, which reads some
-clock nets at five times their routed slew.
+A net with one load takes the next drive strength of its driver instead,
+unless the driver is fixed beside a macro. The same split runs first on the
+tree, on the placement estimate (which read pass 8's routed slew at the
+registers at 0.95 of the extracted value), before the skew trim and again
+after the macros' clock buffers join the tree, so that the tree is balanced
+with the nets that it will be routed with. The split is not made on the
+global route's estimate, which reads some clock nets at five times their
+routed slew.
 
 7 Floorplan
 ===========

@@ -91,7 +91,7 @@ $(FLOW_DIR)/stamps/place: $(FLOW_DIR)/stamps/floorplan FORCE
 	$(call flow_stamp,$@,$< flow/stages/place.tcl flow/ipr/place.tcl $(FLOW_LIBRARY) $(FLOW_CONSTRAINTS) $(FLOW_DONT_USE))
 
 $(FLOW_DIR)/stamps/cts: $(FLOW_DIR)/stamps/place FORCE
-	$(call flow_stamp,$@,$< flow/stages/cts.tcl flow/ipr/clock.tcl $(FLOW_LIBRARY) $(FLOW_CONSTRAINTS) $(FLOW_DONT_USE) $(FLOW_CLOCK_CELLS))
+	$(call flow_stamp,$@,$< flow/stages/cts.tcl flow/ipr/clock.tcl flow/ipr/clock_repair.tcl $(FLOW_LIBRARY) $(FLOW_CONSTRAINTS) $(FLOW_DONT_USE) $(FLOW_CLOCK_CELLS))
 
 $(FLOW_DIR)/stamps/grt: $(FLOW_DIR)/stamps/cts FORCE
 	$(call flow_stamp,$@,$< flow/stages/grt.tcl $(FLOW_LIBRARY) $(FLOW_CONSTRAINTS) $(FLOW_DONT_USE))

@@ -51,7 +51,12 @@ puts "flow: [expr {[llength $macro_buffers] / 2}] macros held off the tree"
 # ----------------------------------------------------------------------------
 
 # The platform's clock wire estimate (51 ohm/um) is far above M5 (19 ohm/um),
-# where the trunks are routed.
+# where the trunks are routed. Against pass 8's routed and extracted tree
+# at TT, the M5 estimate read the registers' clock arrival 12.4 ps early
+# on average (19.6 ps standard deviation) and the platform's 39.6 ps late
+# (16.7 ps); built on the platform's estimate, pass 9's tree spread the
+# registers over 438 to 755 ps before the skew trim, against 406 to 542 ps
+# on M5.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_enable -repair_clock_nets
@@ -84,6 +89,28 @@ foreach inst [clock_tree_instances [list $main_clock $register_clock]] {
     incr swapped
 }
 puts "flow: $swapped SLVT clock buffers and inverters swapped to LVT"
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Slow clock nets split
+# ----------------------------------------------------------------------------
+
+# The tree builder repairs no clock net's slew below the library's limit,
+# and under a gated group whose registers lie far apart it left leaf nets
+# of a hundred microns: in pass 8 a BUFx12 drove 10 registers of the remap
+# bank spread over 117 um, at 147 ps on the placement estimate and 125 ps
+# routed at TT, against a limit of 60 ps. Nets over the split limit are
+# split here, on the placement estimate, which read pass 8's routed slew
+# at the registers at a median of 0.95 of the extracted value, so that the
+# skew trim below balances the tree as it will be routed. The same split runs again in
+# the repair round on extracted wires.
+file delete -force $build/reports/4_cts.clock_split
+for {set round 0} {$round < 6} {incr round} {
+    if {![split_clock_nets $build/reports/4_cts.clock_split "round $round: "]} break
+    estimate_parasitics -placement
+}
+# The copies are made legal before the trim measures the tree.
+legalize 4_cts
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -338,3 +365,12 @@ foreach {buffer pin} $pins {
 append text [format "register mean arrival %.1f ps, planned lead %d ps\n" $register_mean $macro_lead_ps]
 write_text $build/reports/4_cts.macro_clocks $text
 puts -nonewline $text
+
+# The macros' clock nets join the tree only now, so their slow nets are
+# split last, on the same estimate (in pass 9's first tree, the inter and
+# residual buffers' nets, each a BUFx4 on two macro clock pins, read
+# 120 ps at the slow corner).
+for {set round 0} {$round < 2} {incr round} {
+    if {![split_clock_nets $build/reports/4_cts.clock_split "macro taps, round $round: "]} break
+    estimate_parasitics -placement
+}

@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_repair.tcl : clock slew repair of ipr on global-route parasitics
+# clock_repair.tcl : clock slew repair of ipr, on placement and extracted parasitics
 # ============================================================================
 
 # The tree is built on a placement estimate of its wires. Routed, a few
@@ -104,6 +104,18 @@ proc split_clock_nets {report {label ""}} {
         set net [$driver getNet]
         set inst [$driver getInst]
         set master [$inst getMaster]
+        # A driver held off the tree for now (the macros' clock buffers
+        # while the tree is built) has no input that a copy could share.
+        set cut_off 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+                set cut_off 1
+            }
+        }
+        if {$cut_off} {
+            append text [format "%-72s %6.1f ps  driver off the tree, left\n" $name $slew]
+            continue
+        }
         set loads {}
         foreach iterm [$net getITerms] {
             if {[$iterm isInputSignal]} {
@@ -111,6 +123,13 @@ proc split_clock_nets {report {label ""}} {
             }
         }
         if {[llength $loads] < 2} {
+            # A fixed driver (a macro's clock buffer, placed at the
+            # floorplan beside the macro's pins) keeps its footprint, which
+            # a larger drive would push into the row-end cells.
+            if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+                append text [format "%-72s %6.1f ps  one load, fixed driver left\n" $name $slew]
+                continue
+            }
             set bigger [clock_next_drive [$master getName] $clock_cells $dont_use]
             if {$bigger eq ""} {
                 append text [format "%-72s %6.1f ps  one load, at its largest drive\n" $name $slew]
@@ -123,7 +142,9 @@ proc split_clock_nets {report {label ""}} {
         }
         # The loads are cut in two along the longer side of their box, and
         # the half whose centre lies further from the driver goes to the
-        # copy, placed at that centre.
+        # copy, placed at the load nearest that centre: the centre itself
+        # can fall on a macro, and in pass 9's first tree legalization
+        # then moved copies by up to 91 um.
         lassign [$driver getAvgXY] found driver_x driver_y
         set points {}
         foreach iterm $loads {
@@ -152,8 +173,14 @@ proc split_clock_nets {report {label ""}} {
             if {$distance > $best} {
                 set best $distance
                 set moved $candidate
-                set copy_x $centre_x
-                set copy_y $centre_y
+                set nearest -1
+                foreach point $candidate {
+                    set d [expr {abs([lindex $point 1] - $centre_x) + abs([lindex $point 2] - $centre_y)}]
+                    if {$nearest < 0 || $d < $nearest} {
+                        set nearest $d
+                        lassign [[[lindex $point 0] getInst] getLocation] copy_x copy_y
+                    }
+                }
             }
         }
         while {[$block findInst clock_split_$index] ne "NULL"} {

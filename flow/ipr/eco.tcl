@@ -19,7 +19,12 @@ file delete -force $build/reports/5_3_repair.clock_split
 split_clock_nets $build/reports/5_3_repair.clock_split
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_iterations 200
-repair_timing -hold -hold_margin $hold_margin_ps
+# Hold is repaired here on extracted wires, so its margin covers less
+# estimate error than the earlier stages' 10 ps: in pass 8, 559 endpoints
+# at up to -31.5 ps took 1,303 hold buffers with 10 ps, and a round that
+# large is routed again in full.
+set eco_hold_margin_ps 5
+repair_timing -hold -hold_margin $eco_hold_margin_ps
 legalize 5_route
 global_connect
 

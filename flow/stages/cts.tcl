@@ -7,6 +7,7 @@ source $flow_root/lib/common.tcl
 source $flow_root/lib/openroad.tcl
 source $flow_root/lib/scan.tcl
 source $flow_root/ipr/setup.tcl
+source $flow_root/ipr/clock_repair.tcl
 set_thread_count $threads
 
 load_stage $build/3_place.odb

@@ -45,12 +45,21 @@ global_route -congestion_report_file $build/reports/5_1_grt.congestion -verbose
 # parasitics, the routed database needs only a small round. The guides'
 # estimate foretold pass 6's routed hold (-72.2 against -72.1 ps at FF)
 # and read setup 57 ps better than routed (-129.3 against -186.8 ps).
+#
+# The guides' estimate is also optimistic by more than the stage margins:
+# in pass 8 setup met here (+0.1 ps) and missed by 102.1 ps routed, and
+# hold went from -23.6 to -31.5 ps at FF. Setup and hold are therefore
+# repaired here with margins of their own, so that the routed round has
+# less to do; every repair buffer added here is routed by the first
+# detailed route rather than by a second one.
+set grt_setup_margin_ps 50
+set grt_hold_margin_ps  20
 free_scan_enable
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_iterations 200
-repair_timing -hold -hold_margin $hold_margin_ps
+repair_timing -setup -setup_margin $grt_setup_margin_ps -repair_tns 100 -max_iterations 200
+repair_timing -hold -hold_margin $grt_hold_margin_ps
 legalize 5_1_grt
 global_connect
 global_route -end_incremental -congestion_report_file $build/reports/5_1_grt.congestion_repair
