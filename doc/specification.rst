@@ -318,12 +318,13 @@ routed database, every clock net whose loads see more than 55 ps at SS
 same inputs, takes the loads on the far side of a cut across their box.
 A net with one load takes the next drive strength of its driver instead,
 unless the driver is fixed beside a macro. The same split runs first on the
-tree, on the placement estimate (which read pass 8's routed slew at the
-registers at 0.95 of the extracted value), before the skew trim and again
-after the macros' clock buffers join the tree, so that the tree is balanced
-with the nets that it will be routed with. The split is not made on the
-global route's estimate, which reads some clock nets at five times their
-routed slew.
+tree's leaf nets, on the placement estimate (which read pass 8's routed
+slew at the registers at 0.95 of the extracted value), before the skew
+trim, so that the tree is balanced with the nets that it will be routed
+with. Nets above the leaves are split only in the repair round: split on
+the tree, each split climbed a level and the copies spread the registers'
+arrivals. The split is not made on the global route's estimate, which
+reads some clock nets at five times their routed slew.
 
 7 Floorplan
 ===========

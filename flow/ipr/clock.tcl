@@ -99,14 +99,20 @@ estimate_parasitics -placement
 # and under a gated group whose registers lie far apart it left leaf nets
 # of a hundred microns: in pass 8 a BUFx12 drove 10 registers of the remap
 # bank spread over 117 um, at 147 ps on the placement estimate and 125 ps
-# routed at TT, against a limit of 60 ps. Nets over the split limit are
-# split here, on the placement estimate, which read pass 8's routed slew
-# at the registers at a median of 0.95 of the extracted value, so that the
-# skew trim below balances the tree as it will be routed. The same split runs again in
-# the repair round on extracted wires.
+# routed at TT, against a limit of 60 ps. Leaf nets over the split limit
+# are split here, on the placement estimate, which read pass 8's routed
+# slew at the registers at a median of 0.95 of the extracted value, so that
+# the skew trim below balances the tree as it will be routed. Nets above
+# the leaves are left to the repair round on extracted wires: split here
+# too, and again after the macro taps, in pass 9's first tree, each split
+# leaf added a load to the net above it, the splits climbed the tree, and
+# the copies, each at one of its loads, drove loads up to 70 um away; one
+# gated group arrived 130 ps after the rest, 7,969 hold buffers followed
+# (3,689 with the leaves alone), and the registers spread over 468 to
+# 794 ps at SS on the own check's estimate.
 file delete -force $build/reports/4_cts.clock_split
 for {set round 0} {$round < 6} {incr round} {
-    if {![split_clock_nets $build/reports/4_cts.clock_split "round $round: "]} break
+    if {![split_clock_nets $build/reports/4_cts.clock_split "round $round: " 1]} break
     estimate_parasitics -placement
 }
 # The copies are made legal before the trim measures the tree.
@@ -365,12 +371,3 @@ foreach {buffer pin} $pins {
 append text [format "register mean arrival %.1f ps, planned lead %d ps\n" $register_mean $macro_lead_ps]
 write_text $build/reports/4_cts.macro_clocks $text
 puts -nonewline $text
-
-# The macros' clock nets join the tree only now, so their slow nets are
-# split last, on the same estimate (in pass 9's first tree, the inter and
-# residual buffers' nets, each a BUFx4 on two macro clock pins, read
-# 120 ps at the slow corner).
-for {set round 0} {$round < 2} {incr round} {
-    if {![split_clock_nets $build/reports/4_cts.clock_split "macro taps, round $round: "]} break
-    estimate_parasitics -placement
-}

@@ -89,7 +89,9 @@ proc clock_net_slews {} {
 # against 143.6 ps), so 55 ps keeps a margin under TT's 60.
 set clock_split_limit_ps 55.0
 
-proc split_clock_nets {report {label ""}} {
+# With leaves_only, a net that feeds a buffer, inverter or clock gate of
+# the tree is reported and left (see ipr/clock.tcl).
+proc split_clock_nets {report {label ""} {leaves_only 0}} {
     set clock_cells [read_cell_list [require_env FLOW_CLOCK_CELLS]]
     set dont_use [read_cell_list [require_env FLOW_DONT_USE]]
     set block [ord::get_db_block]
@@ -117,10 +119,18 @@ proc split_clock_nets {report {label ""}} {
             continue
         }
         set loads {}
+        set tree_loads 0
         foreach iterm [$net getITerms] {
             if {[$iterm isInputSignal]} {
                 lappend loads $iterm
+                if {[regexp {^(BUF|INV|ICG|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+                    incr tree_loads
+                }
             }
+        }
+        if {$leaves_only && $tree_loads} {
+            append text [format "%-72s %6.1f ps  net of the tree above the leaves, left\n" $name $slew]
+            continue
         }
         if {[llength $loads] < 2} {
             # A fixed driver (a macro's clock buffer, placed at the
