@@ -54,12 +54,12 @@ global_route -congestion_report_file $build/reports/5_1_grt.congestion -verbose
 # detailed route rather than by a second one.
 #
 # Hold is repaired on the placement estimate, not the guides'. On pass
-# 9's tree the guides' estimate found 13,427 hold misses down to -93.9 ps
-# at FF where the placement estimate found none (the worst: a leaf clock
-# wire of 64.8 ps on the guides against 4.8 ps on the placement estimate),
-# while the placement estimate had read pass 8's routed clock arrivals
-# 12.4 ps early on average with a 19.6 ps standard deviation. Its hold
-# margin covers that spread.
+# 9's tree the guides' estimate found 13,427 hold misses down to
+# -113.9 ps at FF where the tree stage had left none on the placement
+# estimate (the worst: a leaf clock wire of 64.8 ps on the guides against
+# 4.8 ps on the placement estimate), while the placement estimate had
+# read pass 8's routed clock arrivals 12.4 ps early on average with a
+# 19.6 ps standard deviation. Its hold margin covers that spread.
 set grt_setup_margin_ps 50
 set grt_hold_margin_ps  20
 free_scan_enable
