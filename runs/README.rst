@@ -53,6 +53,10 @@ Pass 8, global route     global rt.  +0.1     0.0      -23.6     0         -    
 Pass 8, detailed route   det. route  -102.1   -1.92    -31.5     0         231  16,218     `<pass8.rst>`_
 Pocket trial, 45%        placement   -70.7    -0.29    -15.8     -         -    14,920     `<pass8.rst>`_
 Pocket trial, 55%        placement   -87.5    -0.30    -15.7     -         -    14,923     `<pass8.rst>`_
+Pass 9, placement        placement   -87.5    -0.30    -15.7     -         -    14,923     `<pass9.rst>`_
+Pass 9, clock tree       clock tree  +0.5     0.0      +9.0      -         -    16,057     `<pass9.rst>`_
+Pass 9, global route     global rt.  +24.3    0.0      -114.7    0         -    17,190     `<pass9.rst>`_
+Pass 9, detailed route   det. route  -52.4    -0.33    -125.9    0         27   17,190     `<pass9.rst>`_
 =======================  ==========  =======  =======  ========  ========  ===  =========  =========================
 
 The timing-driven run stopped at the constraint check after 24 minutes of
@@ -77,7 +81,12 @@ flow of commits 26b29b3 to 13f3432 (record ``pass8.rst``); its routed
 figures are those of the first detailed route, on extracted parasitics,
 before the repair round. The pocket trials are placements of pass 8's
 floorplan with the register port's pocket held to a limited density in
-global placement.
+global placement. Pass 9 lays out the same RTL with the flow of
+commits 1a92b38 to 4c3b3bd (record ``pass9.rst``); its hold figure at
+global route is on the guides' estimate, while the stage repaired hold on
+the placement estimate (see the record). Its routed figures are those of
+the first detailed route, on extracted parasitics, before the repair
+round, whose route was not started.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run,
 written by ``signoff run signoff/ipr.toml --record`` on pass 6. The next

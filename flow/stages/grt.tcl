@@ -53,13 +53,14 @@ global_route -congestion_report_file $build/reports/5_1_grt.congestion -verbose
 # less to do; every repair buffer added here is routed by the first
 # detailed route rather than by a second one.
 #
-# Hold is repaired on the placement estimate, not the guides'. On pass
-# 9's tree the guides' estimate found 13,427 hold misses down to
-# -113.9 ps at FF where the tree stage had left none on the placement
-# estimate (the worst: a leaf clock wire of 64.8 ps on the guides against
-# 4.8 ps on the placement estimate), while the placement estimate had
-# read pass 8's routed clock arrivals 12.4 ps early on average with a
-# 19.6 ps standard deviation. Its hold margin covers that spread.
+# Hold is repaired on the guides' estimate too. Pass 9 repaired it on the
+# placement estimate instead, where the guides read 13,427 misses down to
+# -113.9 ps at FF that the placement estimate did not see; routed, the
+# worst of them came out as the guides had read it: the capture clock of
+# u_regs.g_list[38].word_q[31] at 421.9 ps extracted, 432.4 ps on the
+# guides and 320.8 ps on the placement estimate, a hold miss of 125.9 ps,
+# while 13,307 hold buffers had gone where the placement estimate put
+# its misses.
 set grt_setup_margin_ps 50
 set grt_hold_margin_ps  20
 free_scan_enable
@@ -67,7 +68,6 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $grt_setup_margin_ps -repair_tns 100 -max_iterations 200
-estimate_parasitics -placement
 repair_timing -hold -hold_margin $grt_hold_margin_ps
 legalize 5_1_grt
 global_connect

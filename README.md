@@ -28,22 +28,23 @@ stale, and structure, slack, clocks and electrical open. Its record is
 [runs/pass6.rst](runs/pass6.rst); its final database is the routed one
 without repair.
 
-Pass 8 ([runs/pass8.rst](runs/pass8.rst)) lays out the RTL of main
-(`inter_mb_start` framing) with the flow of commits 26b29b3 to 13f3432:
-setup and hold repaired at global route (setup +0.1 ps, hold -23.6 ps
-there, against -129.3 and -72.2 ps in pass 6), clock nets split on
-extracted wires in the repair round, and the region for the neighbor
-network. Its first detailed route ended with 231 violations in the
-register port's corner (cells at 60 to 76% of the area there) and setup
--102.1 ps, hold -31.5 ps on extracted parasitics. The repair round then
-split 73 clock nets but added 1,303 hold buffers, and the route of the
-repaired block, with 2.6 times the first route's violations after its
-first round, could not end within the session and was stopped. Pass 8
-has no final database and no sign-off run, so the table below keeps pass
-6's sign-off figures and adds pass 8's where it measured them. All
-figures come from runs of commits up to 13f3432 and the placement
-trial of the pocket limit; this README is at the commit that records
-pass 8.
+Pass 9 ([runs/pass9.rst](runs/pass9.rst); pass 8 in
+[runs/pass8.rst](runs/pass8.rst)) lays out the RTL of main
+(`inter_mb_start` framing) with the flow of commits 1a92b38 to 4c3b3bd:
+the register port's pocket held to 55% density in global placement, slow
+leaf clock nets split on the tree before its skew trim, and setup and
+hold repaired at global route with 50 ps and 20 ps margins. Its first detailed route ended with 27
+violations (pass 8: 231), none in the pocket, and on extracted
+parasitics setup -52.4 ps (TNS -0.33 ns, pass 8: -102.1 ps) but hold
+-125.9 ps at FF: the global-route stage had repaired hold on the
+placement estimate, which read the clock nets over the pocket far faster
+than they routed, and its 13,307 hold buffers went elsewhere. The flow
+now repairs hold on the global route's estimate again. The repair round
+changed 3,962 instances, which needs a full route of the repaired block
+(about two hours); it was not started, so pass 9 has no final database
+and no sign-off run. The table below therefore keeps pass 6's sign-off
+figures and adds pass 9's routed ones where it measured them. This
+README is at the commit that records pass 9; each figure names its run.
 
 Closed:
 - RTL of every unit, with a bit-exact reference model and a self-checking
@@ -54,7 +55,7 @@ Closed:
 - Routing (no violation after 8 rounds in 98.5 minutes, 38.4 GB), LVS and
   DRC of pass 6, after the gap between the stacked macros and the rail cut
   at the macro edges. Pass 8's first route, with more repair buffers,
-  left 231 violations (listed under open).
+  left 231 violations and pass 9's 27 (listed under open).
 - Pins clear of the macros (floorplan check `pins_clear`), the register
   port in the south-west.
 - Shift-mode crossings: `cfg_clk` insertion matched to `clk` (73.7 to
@@ -69,20 +70,25 @@ Closed:
 
 Open (each with its figure in [signoff/pending](signoff/pending)):
 - Timing: setup -186.8 ps and hold -72.1 ps in pass 6's sign-off run
-  (no repair round); pass 8 reached -102.1 ps and -31.5 ps routed before
-  its repair round, whose route did not end.
-- Routing of the register port's pocket: 231 violations after pass 8's
-  first route (pass 6: none), cells at 60 to 76% of the area there.
-  Placement now holds the pocket to a limited density (trial: 17 to 46%
-  of the area at placement, setup -87.5 ps against -95.9 ps); not yet
-  routed.
+  (no repair round); pass 9 reached -52.4 ps setup and -125.9 ps hold
+  at FF routed before its repair round, whose route was not started.
+- Routing: 27 violations after pass 9's first route (pass 8: 231, pass
+  6: none), in the band above the register port's pocket (y = 44 to 52
+  um), where the repairs filled 10 um bins to 73%.
 - Clock tree: skew 178.2 ps at SS and 131.2 ps at FF routed against
   57.9 ps, mean insertion 424.6 ps against 385.8 ps, clock slew 143.6 ps
-  at TT on 64 pins against 60 ps (pass 6). Pass 8's repair round split
-  the 73 clock nets over 55 ps at SS (worst 137.2 ps); not yet routed.
+  at TT on 64 pins against 60 ps (pass 6). Pass 9 routed: skew 202.7 ps
+  and 167.6 ps, insertion 443.9 ps, 177 clock pins over 60 ps at TT
+  (worst 209.2 ps, the register port's list words); its repair round
+  split 100 clock nets, not yet routed.
+- Placement: the neighbor network's region (passes 8 and 9) keeps 48 of
+  its 2,340 cells, because the scan flop swap recreates the flops outside
+  its group, and is closed to every other cell: global placement ran at
+  77.4% utilization instead of 68.1% without it (placement trial in
+  [runs/pass9.rst](runs/pass9.rst)). Not yet changed in the flow.
 - Electrical: 861 slew pins at SS in pass 6 without the repair round.
 - structure: pass 6's RTL does not read `inter_mb_start`; main does
-  (laid out in pass 8, not yet signed off).
+  (laid out in passes 8 and 9, not yet signed off).
 - Release 1.0 has not been made, because the block is not signed off.
 
 ## Targets and results
@@ -92,10 +98,10 @@ measured figures. Pass 6 is the layout of commit 131d7c2 described above.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, routed | WNS >= 0 | -186.8 ps, 395 endpoints, TNS -13.78 ns; pass 8 before repair: -102.1 ps, TNS -1.92 ns | `signoff`, pass 6; `make droute` report, pass 8 |
-| Hold at SS and FF, routed | WNS >= 0 | -48.2 ps and -72.1 ps in both modes; pass 8 before repair: -31.5 ps at FF | `signoff`, pass 6; `make droute` report, pass 8 |
-| Global-route overflow | 0 | 0 | passes 6 and 8 |
-| Routing violations | 0 | 0 in pass 6 (50,078 after the first round); 231 in pass 8's first route | `make droute` and `signoff`, pass 6; `make droute`, pass 8 |
+| Setup at SS, routed | WNS >= 0 | -186.8 ps, 395 endpoints, TNS -13.78 ns; pass 9 before repair: -52.4 ps, TNS -0.33 ns | `signoff`, pass 6; `make droute` report, pass 9 |
+| Hold at SS and FF, routed | WNS >= 0 | -48.2 ps and -72.1 ps in both modes; pass 9 before repair: -91.8 ps and -125.9 ps | `signoff`, pass 6; `make droute` report, pass 9 |
+| Global-route overflow | 0 | 0 | passes 6, 8 and 9 |
+| Routing violations | 0 | 0 in pass 6 (50,078 after the first round); 27 in pass 9's first route (pass 8: 231) | `make droute` and `signoff`, pass 6; `make droute`, passes 8 and 9 |
 | DRC of the GDS | clean | pass (80 of 400 windows) | `signoff`, pass 6 |
 | LVS | clean | pass | `signoff`, pass 6 |
 | Static IR drop | <= 3% per rail | VDD 1.76%, VSS 2.14% | `signoff`, pass 6 |
@@ -106,9 +112,9 @@ measured figures. Pass 6 is the layout of commit 131d7c2 described above.
 | SLVT share of cells | <= 35% | 13.2% | `make reports`, pass 6 |
 | Removed cells, SLVT on clock nets | none | none | `make reports`, pass 6 |
 | Die area | <= 36,391 um2 | 36,391 um2 (241 x 151 um), 57.9% utilization | `signoff`, pass 6 |
-| Clock skew, SS and FF | <= 57.9 ps | 178.2 ps and 131.2 ps | `make check-clock`, pass 6 |
-| Mean insertion delay at SS | <= 385.8 ps | 424.6 ps | `make check-clock`, pass 6 |
-| Clock slew at TT | <= 60 ps | 143.6 ps on 64 pins | `signoff`, pass 6 |
+| Clock skew, SS and FF | <= 57.9 ps | 178.2 ps and 131.2 ps; pass 9 routed: 202.7 ps and 167.6 ps | `make check-clock`, pass 6; `scripts/clock_report.py` on pass 9's routed database |
+| Mean insertion delay at SS | <= 385.8 ps | 424.6 ps; pass 9 routed: 443.9 ps | `make check-clock`, pass 6; same script, pass 9 |
+| Clock slew at TT | <= 60 ps | 143.6 ps on 64 pins; pass 9 routed: 209.2 ps on 177 pins (own reading with the SPEF) | `signoff`, pass 6; pass 9 record |
 | Reserved M7 tracks | empty | 1,256 tracks empty, abstract leaves them open | `make check-m7`, `make check-abstract`, pass 6 |
 | Scan | 16 chains | 16 chains, shifted through on the final netlist | `make check-scan`, `make scan-check`, pass 6 |
 | No control output unknown after reset | passes | passes on the RTL and the final netlist | `make four-state`, `make four-state-netlist`, pass 6 |
