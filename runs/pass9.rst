@@ -310,3 +310,13 @@ Without the region the worst setup path is in the inter buffer
 packing the rest of the block, at the cost of the crowding that the
 routes of passes 8 and 9 met. The trial was not taken further than
 placement; the flow keeps the region until a pass weighs both.
+
+12 Layout picture
+=================
+
+``layout_pass9_route.png`` is the first detailed route of pass 9
+(``make flow-image FLOW_IMAGE=5_2_route`` in the pass's snapshot): the
+above-row macros (navy) along the south edge, the residual and inter
+buffers (dark red) in the west corners and at the north edge, each unit's
+registers in its colour, and the empty neighbor region above the eastern
+above-row macros (section 10).
