@@ -134,10 +134,19 @@ foreach inst [$block getInsts] {
 # region above the eastern half of the above-row macros, between the
 # macros that it reads and the predictor; the same placement then missed
 # by 17.5 ps. Other cells may also use the region.
+#
+# Global placement counts every placement blockage of the core, wherever
+# it lies, as fixed area inside a region: 2,055 um2 for the pin channels'
+# blockages in pass 6 and 2,935 um2 with the register port's pocket at
+# 55% from pass 8 on. The pass-6 trial's box of 75 x 42 um kept 1,095 um2
+# for the network's 825 um2 (75%); at 78 x 42 um with the pocket, 341 um2
+# were left and the placement failed at 242% (GPL-0301) once the group
+# held its 2,340 cells. The box is 78 x 52 um, which leaves about
+# 1,120 um2 (74%).
 set neighbor_x0 [expr {$above_x0 + $pair_width}]
 set neighbor_x1 [expr {$above_x0 + 2 * $pair_width + 30.0}]
 set neighbor_y0 [expr {$core_y0 + 2 * $ram_height + $stack_gap + 2.0}]
-set neighbor_y1 [expr {$neighbor_y0 + 42.0}]
+set neighbor_y1 [expr {$neighbor_y0 + 52.0}]
 set region [odb::dbRegion_create $block neighbor_region]
 odb::dbBox_create $region [expr {round($neighbor_x0 * $dbu)}] [expr {round($neighbor_y0 * $dbu)}] \
     [expr {round($neighbor_x1 * $dbu)}] [expr {round($neighbor_y1 * $dbu)}]

@@ -37,8 +37,13 @@ proc swap_scan_flops {excluded_paths enable_port} {
         foreach pin {D CLK QN} {
             dict set nets $pin [[$inst findITerm $pin] getNet]
         }
+        # The new flop takes the old one's group, and with it its region.
+        set group [$inst getGroup]
         odb::dbInst_destroy $inst
         set scan_flop [odb::dbInst_create $block $scan_master $name]
+        if {$group ne "NULL"} {
+            $group addInst $scan_flop
+        }
         dict for {pin net} $nets {
             if {$net ne "NULL"} {
                 [$scan_flop findITerm $pin] connect $net

@@ -27,7 +27,22 @@ set synchronizers {}
 foreach module $scan_exclude_modules {
     lappend synchronizers {*}[scopes_of $scopes $module]
 }
+# The swap recreates each flop; a region keeps its members only if the
+# swap carries the group over (the neighbor region held 48 of its 2,340
+# cells in passes 8 and 9, when it did not).
+set block [ord::get_db_block]
+set group_sizes [dict create]
+foreach group [$block getGroups] {
+    dict set group_sizes [$group getName] [llength [$group getInsts]]
+}
 swap_scan_flops $synchronizers $scan_enable
+dict for {name size} $group_sizes {
+    set now [llength [[$block findGroup $name] getInsts]]
+    if {$now != $size} {
+        error "flow: group $name held $size cells before the scan flop swap and $now after"
+    }
+    puts "flow: group $name keeps its $now cells through the scan flop swap"
+}
 global_connect
 
 save_stage 2_floorplan
