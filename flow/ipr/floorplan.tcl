@@ -125,44 +125,33 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
-# Neighbor network region
+# Neighbor network placement
 # ----------------------------------------------------------------------------
 
-# The neighbor network's remap and sample banks spread over 160 um when
-# placed freely, and the path between them, through the 8x8 filter, missed
-# setup by 144 ps at placement in pass 6. Its registers are kept in a
-# region above the eastern half of the above-row macros, between the
-# macros that it reads and the predictor; the same placement then missed
-# by 17.5 ps. Other cells may also use the region.
+# The neighbor network is placed freely, without a region. Its remap and
+# sample banks spread over 160 um when placed so, and the path between
+# them missed setup by 144 ps at placement in pass 6, which a region of
+# 75 x 42 um above the eastern above-row macros cut to 17.5 ps. Held in
+# full in such a region (78 x 52 um, pass 10), the network's 2,340 cells
+# drew the above-row macros' read data and the right bank's nets through
+# the eastern pin channel and over the eastern macros, where only M5 to
+# M7 are free:
 #
-# Global placement counts every placement blockage of the core, wherever
-# it lies, as fixed area inside a region: 2,055 um2 for the pin channels'
-# blockages in pass 6 and 2,935 um2 with the register port's pocket at
-# 55% from pass 8 on. The pass-6 trial's box of 75 x 42 um kept 1,095 um2
-# for the network's 825 um2 (75%); at 78 x 42 um with the pocket, 341 um2
-# were left and the placement failed at 242% (GPL-0301) once the group
-# held its 2,340 cells. The box is 78 x 52 um, which leaves about
-# 1,120 um2 (74%).
-set neighbor_x0 [expr {$above_x0 + $pair_width}]
-set neighbor_x1 [expr {$above_x0 + 2 * $pair_width + 30.0}]
-set neighbor_y0 [expr {$core_y0 + 2 * $ram_height + $stack_gap + 2.0}]
-set neighbor_y1 [expr {$neighbor_y0 + 52.0}]
-set region [odb::dbRegion_create $block neighbor_region]
-odb::dbBox_create $region [expr {round($neighbor_x0 * $dbu)}] [expr {round($neighbor_y0 * $dbu)}] \
-    [expr {round($neighbor_x1 * $dbu)}] [expr {round($neighbor_y1 * $dbu)}]
-$region setRegionType INCLUSIVE
-set group [odb::dbGroup_create $region neighbor_group]
-set members 0
-foreach inst [$block getInsts] {
-    if {[string match u_recon_half.u_neighbor.* [$inst getName]]} {
-        $group addInst $inst
-        incr members
-    }
-}
-if {!$members} {
-    error "flow: no cell of the neighbor network found"
-}
-puts "flow: $members neighbor network cells in its region"
+#   Figure (pass 10 synthesis)           Region      No region
+#   Setup at SS, placement               +23.8 ps    -115.4 ps
+#   Tree arrivals at SS before trim      383-541 ps  376-448 ps
+#   Global route                         37 min      8 min
+#   Setup at SS on the guides            -446 ps     -271 ps
+#   Hold at FF on the guides             -414 ps     -91 ps
+#
+# The region's route ran on 8 threads and needed 30 extra rounds
+# (928 overflows after three, mostly at x = 140 to 200 um, y = 0 to
+# 60 um); the other ran on 4 threads and needed 13. The region's slacks
+# are those that the stage's repair found after its slew repair, the
+# other's those of the bare route. Without the region the worst setup
+# path at placement is the inter buffer's count logic, which the
+# repairs of the later stages reach (pass 9, +24.3 ps at global
+# route). A region is weighed again only at global route.
 
 # ----------------------------------------------------------------------------
 # Rows and taps
