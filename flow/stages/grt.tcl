@@ -68,7 +68,29 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $grt_setup_margin_ps -repair_tns 100 -max_iterations 200
+legalize 5_1_grt
+global_connect
+global_route -end_incremental -congestion_report_file $build/reports/5_1_grt.congestion_setup
+
+# Hold is repaired on the guides' parasitics, frozen. With the guides'
+# estimate live, each hold buffer ran the global router over the whole
+# grid again (FastRouteCore::run from EstimateParasitics::updateParasitics
+# in RepairHold::makeHoldDelay), and in pass 10 a repair of 13,273
+# endpoints had printed no round after 80 minutes. The guides'
+# parasitics are now written as SPEF and read back over a placement
+# estimate, so that only the nets that the repair changes take the
+# placement estimate: the repair of 13,787 endpoints then took 6 minutes.
+# Setup repair, which inserts few buffers, keeps the live estimate.
+set hold_start [clock seconds]
+estimate_parasitics -global_routing -spef_file $build/5_1_grt_guides.spef
+estimate_parasitics -placement
+foreach corner $corners {
+    read_spef -corner $corner [require_file $build/5_1_grt_guides_$corner.spef]
+}
+puts "flow: hold on the guides' parasitics read back: [format %.1f [sta::worst_slack -min]] ps"
+global_route -start_incremental
 repair_timing -hold -hold_margin $grt_hold_margin_ps
+puts "flow: hold repair took [expr {[clock seconds] - $hold_start}] s"
 legalize 5_1_grt
 global_connect
 global_route -end_incremental -congestion_report_file $build/reports/5_1_grt.congestion_repair
