@@ -57,6 +57,13 @@ Pass 9, placement        placement   -87.5    -0.30    -15.7     -         -    
 Pass 9, clock tree       clock tree  +0.5     0.0      +9.0      -         -    16,057     `<pass9.rst>`_
 Pass 9, global route     global rt.  +24.3    0.0      -114.7    0         -    17,190     `<pass9.rst>`_
 Pass 9, detailed route   det. route  -52.4    -0.33    -125.9    0         27   17,190     `<pass9.rst>`_
+Pass 10 region, place    placement   +23.8    0.0      -15.3     -         -    14,916     `<pass10.rst>`_
+Pass 10 region, tree     clock tree  +4.1     0.0      +9.8      -         -    16,015     `<pass10.rst>`_
+Pass 10 region, glob.    stopped     -446.0   -        -414.0    0         -    -          `<pass10.rst>`_
+Raised region trial      placement   -284.8   -1.43    -15.8     -         -    14,923     `<pass10.rst>`_
+Pass 10, placement       placement   -115.4   -1.00    -16.0     -         -    14,924     `<pass10.rst>`_
+Pass 10, clock tree      clock tree  +0.4     0.0      +8.7      -         -    15,956     `<pass10.rst>`_
+Pass 10, global route    global rt.  -40.2    -1.27    -58.2     0         -    17,073     `<pass10.rst>`_
 =======================  ==========  =======  =======  ========  ========  ===  =========  =========================
 
 The timing-driven run stopped at the constraint check after 24 minutes of
@@ -87,6 +94,16 @@ global route is on the guides' estimate, while the stage repaired hold on
 the placement estimate (see the record). Its routed figures are those of
 the first detailed route, on extracted parasitics, before the repair
 round, whose route was not started.
+
+Pass 10 lays out the same RTL from an empty build folder, first with the
+neighbor network held in full in its region (commit e70ebba), then
+without the region (e2335c5) and with hold repaired at global route on
+the guides' parasitics read back as SPEF (c359811); record
+``pass10.rst``. The region's global route stage was stopped during its
+hold repair, whose first figures on the guides its row gives. The raised
+region trial is a placement with the region 10 um further north. The
+rows without the region come from 4-thread trials taken into the pass;
+the global-route figures are on the guides' estimate.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run,
 written by ``signoff run signoff/ipr.toml --record`` on pass 6. The next

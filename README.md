@@ -43,8 +43,21 @@ now repairs hold on the global route's estimate again. The repair round
 changed 3,962 instances, which needs a full route of the repaired block
 (about two hours); it was not started, so pass 9 has no final database
 and no sign-off run. The table below therefore keeps pass 6's sign-off
-figures and adds pass 9's routed ones where it measured them. This
-README is at the commit that records pass 9; each figure names its run.
+figures and adds pass 9's routed ones where it measured them.
+
+Pass 10 ([runs/pass10.rst](runs/pass10.rst)) lays out the same RTL from
+an empty build folder. With the neighbor network held in full in its
+region (the scan flop swap now keeps each flop's group), placement met
+setup, but the network's nets congested the eastern pin channel: the
+global route took 37 minutes and its guides read hold at -414 ps. The
+flow places the network freely again (e2335c5). Hold repair on the
+guides' estimate, which had never ended at this size, now runs on the
+guides' parasitics read back as SPEF and takes 6 minutes (c359811). At
+global route pass 10 reads setup -40.2 ps and hold -58.2 ps on the
+guides, with no overflow; its detailed route was started, and the
+repair round, the views and a sign-off run were not reached within the
+session. This README is at the commit that records pass 10; each figure
+names its run.
 
 Closed:
 - RTL of every unit, with a bit-exact reference model and a self-checking
@@ -81,11 +94,10 @@ Open (each with its figure in [signoff/pending](signoff/pending)):
   and 167.6 ps, insertion 443.9 ps, 177 clock pins over 60 ps at TT
   (worst 209.2 ps, the register port's list words); its repair round
   split 100 clock nets, not yet routed.
-- Placement: the neighbor network's region (passes 8 and 9) keeps 48 of
-  its 2,340 cells, because the scan flop swap recreates the flops outside
-  its group, and is closed to every other cell: global placement ran at
-  77.4% utilization instead of 68.1% without it (placement trial in
-  [runs/pass9.rst](runs/pass9.rst)). Not yet changed in the flow.
+- Clock tree on the guides (pass 10): skew 191.7 ps at SS and 157.9 ps
+  at FF, led by seven gated groups of the above memory's row banks whose
+  registers lie on both sides of the above-row macros; 12,784 hold
+  buffers at global route follow from it.
 - Electrical: 861 slew pins at SS in pass 6 without the repair round.
 - structure: pass 6's RTL does not read `inter_mb_start`; main does
   (laid out in passes 8 and 9, not yet signed off).
@@ -100,7 +112,7 @@ measured figures. Pass 6 is the layout of commit 131d7c2 described above.
 |---|---|---|---|
 | Setup at SS, routed | WNS >= 0 | -186.8 ps, 395 endpoints, TNS -13.78 ns; pass 9 before repair: -52.4 ps, TNS -0.33 ns | `signoff`, pass 6; `make droute` report, pass 9 |
 | Hold at SS and FF, routed | WNS >= 0 | -48.2 ps and -72.1 ps in both modes; pass 9 before repair: -91.8 ps and -125.9 ps | `signoff`, pass 6; `make droute` report, pass 9 |
-| Global-route overflow | 0 | 0 | passes 6, 8 and 9 |
+| Global-route overflow | 0 | 0 | passes 6, 8, 9 and 10 |
 | Routing violations | 0 | 0 in pass 6 (50,078 after the first round); 27 in pass 9's first route (pass 8: 231) | `make droute` and `signoff`, pass 6; `make droute`, passes 8 and 9 |
 | DRC of the GDS | clean | pass (80 of 400 windows) | `signoff`, pass 6 |
 | LVS | clean | pass | `signoff`, pass 6 |
@@ -108,11 +120,11 @@ measured figures. Pass 6 is the layout of commit 131d7c2 described above.
 | Power | reported | 92.0 mW on the workload (estimate) | `signoff`, pass 6 |
 | Throughput at 8 lanes | <= 64 cycles a macroblock | 55 (`bench_mb_cycles`), 29 to 60 by kind | bench and `make sim-rate`, 838caf5 |
 | Throughput at 4 lanes | <= 96 cycles a macroblock | 94 on the workload | `make sim-lanes4`, 456a62c |
-| Cells | planned 100,000 at 8 lanes (first estimate about 50,000) | 102,141 synthesized, 105,130 placed, 113,940 routed (taps apart) | pass 6 |
+| Cells | planned 100,000 at 8 lanes (first estimate about 50,000) | 102,141 synthesized, 105,130 placed, 113,940 routed (taps apart); pass 10: 101,714 synthesized, 104,861 placed, 126,890 at global route | pass 6; `make grt` report, pass 10 |
 | SLVT share of cells | <= 35% | 13.2% | `make reports`, pass 6 |
 | Removed cells, SLVT on clock nets | none | none | `make reports`, pass 6 |
 | Die area | <= 36,391 um2 | 36,391 um2 (241 x 151 um), 57.9% utilization | `signoff`, pass 6 |
-| Clock skew, SS and FF | <= 57.9 ps | 178.2 ps and 131.2 ps; pass 9 routed: 202.7 ps and 167.6 ps | `make check-clock`, pass 6; `scripts/clock_report.py` on pass 9's routed database |
+| Clock skew, SS and FF | <= 57.9 ps | 178.2 ps and 131.2 ps; pass 9 routed: 202.7 ps and 167.6 ps; pass 10 on the guides: 191.7 ps and 157.9 ps | `make check-clock`, pass 6; `scripts/clock_report.py` on pass 9's routed database and on pass 10's global route |
 | Mean insertion delay at SS | <= 385.8 ps | 424.6 ps; pass 9 routed: 443.9 ps | `make check-clock`, pass 6; same script, pass 9 |
 | Clock slew at TT | <= 60 ps | 143.6 ps on 64 pins; pass 9 routed: 209.2 ps on 177 pins (own reading with the SPEF) | `signoff`, pass 6; pass 9 record |
 | Reserved M7 tracks | empty | 1,256 tracks empty, abstract leaves them open | `make check-m7`, `make check-abstract`, pass 6 |
