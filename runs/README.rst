@@ -64,6 +64,7 @@ Raised region trial      placement   -284.8   -1.43    -15.8     -         -    
 Pass 10, placement       placement   -115.4   -1.00    -16.0     -         -    14,924     `<pass10.rst>`_
 Pass 10, clock tree      clock tree  +0.4     0.0      +8.7      -         -    15,956     `<pass10.rst>`_
 Pass 10, global route    global rt.  -40.2    -1.27    -58.2     0         -    17,073     `<pass10.rst>`_
+Pass 10, detailed route  det. route  -79.5    -4.71    -71.2     0         1    17,073     `<pass10.rst>`_
 =======================  ==========  =======  =======  ========  ========  ===  =========  =========================
 
 The timing-driven run stopped at the constraint check after 24 minutes of
@@ -103,7 +104,8 @@ the guides' parasitics read back as SPEF (c359811); record
 hold repair, whose first figures on the guides its row gives. The raised
 region trial is a placement with the region 10 um further north. The
 rows without the region come from 4-thread trials taken into the pass;
-the global-route figures are on the guides' estimate.
+the global-route figures are on the guides' estimate, the routed ones
+on extracted parasitics before the repair round, which was not run.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run,
 written by ``signoff run signoff/ipr.toml --record`` on pass 6. The next

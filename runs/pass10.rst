@@ -37,11 +37,13 @@ Clock tree, region         1,323       +4.1       0.0       +9.8      113,536
 Placement, no region       trial       -115.4     -1.00     -16.0     104,861
 Clock tree, no region      trial       +0.4       0.0       +8.7      112,783
 Global route               1,325       -40.2      -1.27     -58.2     126,890
+Detailed route             5,791       -79.5      -4.71     -71.2     126,890
 =========================  ==========  =========  ========  ========  ========
 
 WNS and TNS are setup at SS and hold the worst of SS and FF, each on the
 placement estimate up to the tree and on the guides' estimate at global
-route, whose time is that of the 4-thread trial. Cells leave out the tap cells and the macros; the
+route, whose time is that of the 4-thread trial, and on extracted
+parasitics after the detailed route. Cells leave out the tap cells and the macros; the
 synthesis count is the floorplan's, after the scan flop swap.
 
 2 The region kept through the scan flop swap
@@ -203,17 +205,61 @@ endpoints before and after the repair are in the same groups.
 6 Detailed route
 ================
 
-The detailed route (``make droute``, 8 threads) started at 17:42 from
-the global route's database and was still running when this record was written.
+The detailed route (``make droute``, 8 threads) ran from the global
+route's database:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 51180.   (round 0, 20.7 min)
+   [INFO DRT-0199]   Number of violations = 13051.   (round 1, 26.9 min)
+   [INFO DRT-0199]   Number of violations = 12115.   (round 2)
+   [INFO DRT-0199]   Number of violations = 829.     (round 3)
+   [INFO DRT-0199]   Number of violations = 1.       (last round)
+   flow: 1 routing violations
+   flow: peak memory 41033924 kB, 5791.02 s
+
+The route took 96.5 minutes (pass 9: 115.9) and peaked at 41.0 GB. Its
+one marker is a ``Recheck`` on M2 at (160.1, 62.6) um, net ``net2285``.
+On the extracted parasitics (the stage's report):
+
+=================  ==========  ==========
+Figure             Pass 9      Pass 10
+=================  ==========  ==========
+Setup at SS        -52.4 ps    -79.5 ps
+TNS at SS          -0.33 ns    -4.71 ns
+Hold at SS         -91.8 ps    -20.6 ps
+Hold at FF         -125.9 ps   -71.2 ps
+Violations         27          1
+Cells              128,084     126,890
+=================  ==========  ==========
+
+The worst setup path runs from the core reset synchronizer
+(``u_core_reset_sync.reset_stage2``) to the register port's list words
+(``u_regs.g_list[1].word_q[4]``). The own clock check on the routed
+database and its SPEF:
+
+.. code-block:: text
+
+   Corner  Clock      Sinks      Min     Mean      Max     Skew  ps
+   fast    cfg_clk       80    249.8    251.2    260.3     10.5
+   fast    clk        16524    227.4    255.8    386.0    158.7
+                     macros 16, lead -17.1 to 51.1
+   slow    cfg_clk       80    429.3    431.3    504.7     75.4
+   slow    clk        16524    394.9    438.0    589.7    194.7
+                     macros 16, lead -25.7 to 69.0
+
+against pass 9's 202.7 ps and 167.6 ps and a mean insertion of
+443.9 ps. 98% of the registers lie within 401.0 to 502.3 ps at SS; the
+98 registers after 520 ps all belong to the above memory's row banks
+(76 of the right bank, 22 of the above bank), as the guides had read.
 
 7 Not run
 =========
 
 The repair round on the routed database and the route of the repaired
 block, the final stage, the hand-off views, the own checks and a
-sign-off run were not run in pass 10: with the detailed route started
-at 17:42 and taking about two hours, they could not end within the
-session. Pass 10 therefore has no final database, no views, no
+sign-off run were not run in pass 10: the detailed route ended 6 hours
+into the session, which had no time left for them. Pass 10 therefore has no final database, no views, no
 cell-list or Vt-mix report of a final netlist and no sign-off run; the
 README keeps pass 6's sign-off figures.
 

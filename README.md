@@ -53,10 +53,11 @@ global route took 37 minutes and its guides read hold at -414 ps. The
 flow places the network freely again (e2335c5). Hold repair on the
 guides' estimate, which had never ended at this size, now runs on the
 guides' parasitics read back as SPEF and takes 6 minutes (c359811). At
-global route pass 10 reads setup -40.2 ps and hold -58.2 ps on the
-guides, with no overflow; its detailed route was started, and the
-repair round, the views and a sign-off run were not reached within the
-session. This README is at the commit that records pass 10; each figure
+global route pass 10 read setup -40.2 ps and hold -58.2 ps on the
+guides, with no overflow. Its first detailed route ended with 1
+violation in 96.5 minutes (41.0 GB), and on extracted parasitics setup
+-79.5 ps at SS (TNS -4.71 ns) and hold -71.2 ps at FF; the repair round,
+the views and a sign-off run were not reached within the session. This README is at the commit that records pass 10; each figure
 names its run.
 
 Closed:
@@ -94,8 +95,8 @@ Open (each with its figure in [signoff/pending](signoff/pending)):
   and 167.6 ps, insertion 443.9 ps, 177 clock pins over 60 ps at TT
   (worst 209.2 ps, the register port's list words); its repair round
   split 100 clock nets, not yet routed.
-- Clock tree on the guides (pass 10): skew 191.7 ps at SS and 157.9 ps
-  at FF, led by seven gated groups of the above memory's row banks whose
+- Clock tree, pass 10 routed: skew 194.7 ps at SS and 158.7 ps at FF
+  (191.7 ps and 157.9 ps on the guides), led by seven gated groups of the above memory's row banks whose
   registers lie on both sides of the above-row macros; 12,784 hold
   buffers at global route follow from it.
 - Electrical: 861 slew pins at SS in pass 6 without the repair round.
@@ -110,10 +111,10 @@ measured figures. Pass 6 is the layout of commit 131d7c2 described above.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, routed | WNS >= 0 | -186.8 ps, 395 endpoints, TNS -13.78 ns; pass 9 before repair: -52.4 ps, TNS -0.33 ns | `signoff`, pass 6; `make droute` report, pass 9 |
-| Hold at SS and FF, routed | WNS >= 0 | -48.2 ps and -72.1 ps in both modes; pass 9 before repair: -91.8 ps and -125.9 ps | `signoff`, pass 6; `make droute` report, pass 9 |
+| Setup at SS, routed | WNS >= 0 | -186.8 ps, 395 endpoints, TNS -13.78 ns; before repair: pass 9 -52.4 ps (TNS -0.33 ns), pass 10 -79.5 ps (TNS -4.71 ns) | `signoff`, pass 6; `make droute` report, passes 9 and 10 |
+| Hold at SS and FF, routed | WNS >= 0 | -48.2 ps and -72.1 ps in both modes; before repair: pass 9 -91.8 ps and -125.9 ps, pass 10 -20.6 ps and -71.2 ps | `signoff`, pass 6; `make droute` report, passes 9 and 10 |
 | Global-route overflow | 0 | 0 | passes 6, 8, 9 and 10 |
-| Routing violations | 0 | 0 in pass 6 (50,078 after the first round); 27 in pass 9's first route (pass 8: 231) | `make droute` and `signoff`, pass 6; `make droute`, passes 8 and 9 |
+| Routing violations | 0 | 0 in pass 6 (50,078 after the first round); 27 in pass 9's first route (pass 8: 231); 1 in pass 10's | `make droute` and `signoff`, pass 6; `make droute`, passes 8, 9 and 10 |
 | DRC of the GDS | clean | pass (80 of 400 windows) | `signoff`, pass 6 |
 | LVS | clean | pass | `signoff`, pass 6 |
 | Static IR drop | <= 3% per rail | VDD 1.76%, VSS 2.14% | `signoff`, pass 6 |
@@ -124,8 +125,8 @@ measured figures. Pass 6 is the layout of commit 131d7c2 described above.
 | SLVT share of cells | <= 35% | 13.2% | `make reports`, pass 6 |
 | Removed cells, SLVT on clock nets | none | none | `make reports`, pass 6 |
 | Die area | <= 36,391 um2 | 36,391 um2 (241 x 151 um), 57.9% utilization | `signoff`, pass 6 |
-| Clock skew, SS and FF | <= 57.9 ps | 178.2 ps and 131.2 ps; pass 9 routed: 202.7 ps and 167.6 ps; pass 10 on the guides: 191.7 ps and 157.9 ps | `make check-clock`, pass 6; `scripts/clock_report.py` on pass 9's routed database and on pass 10's global route |
-| Mean insertion delay at SS | <= 385.8 ps | 424.6 ps; pass 9 routed: 443.9 ps | `make check-clock`, pass 6; same script, pass 9 |
+| Clock skew, SS and FF | <= 57.9 ps | 178.2 ps and 131.2 ps; pass 9 routed: 202.7 ps and 167.6 ps; pass 10 routed: 194.7 ps and 158.7 ps | `make check-clock`, pass 6; `scripts/clock_report.py` on the routed databases of passes 9 and 10 |
+| Mean insertion delay at SS | <= 385.8 ps | 424.6 ps; routed: pass 9 443.9 ps, pass 10 438.0 ps | `make check-clock`, pass 6; same script, passes 9 and 10 |
 | Clock slew at TT | <= 60 ps | 143.6 ps on 64 pins; pass 9 routed: 209.2 ps on 177 pins (own reading with the SPEF) | `signoff`, pass 6; pass 9 record |
 | Reserved M7 tracks | empty | 1,256 tracks empty, abstract leaves them open | `make check-m7`, `make check-abstract`, pass 6 |
 | Scan | 16 chains | 16 chains, shifted through on the final netlist | `make check-scan`, `make scan-check`, pass 6 |
