@@ -47,6 +47,151 @@ if {[llength $macro_buffers] != 2 * $macros} {
 puts "flow: [expr {[llength $macro_buffers] / 2}] macros held off the tree"
 
 # ----------------------------------------------------------------------------
+# Clock gates at their registers
+# ----------------------------------------------------------------------------
+
+# Placement puts each clock gate beside its enable logic, often at one
+# edge of its registers or in a macro channel. In pass 10 seven 64-register
+# groups of the above memory's banks had registers on both sides of the
+# above-row macros (u_above_bank.g_group[1]: x 24 to 217 um), and the
+# routed nets of their gated trees crossed the macros at two to three
+# times their half perimeter (clknet_1_0_0 of that group: 353 um of wire
+# for 136 um); those groups arrived up to 150 ps after the registers'
+# median. A gate whose registers form two clusters with a macro between
+# them gets a copy with the same inputs for the far cluster, and every
+# gate is moved to the centre of its registers, so that the tree builder
+# starts each gated tree where its loads are.
+proc gate_sinks {gate} {
+    set net [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    if {$net eq "NULL"} {
+        return $sinks
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ne $gate && [$iterm isInputSignal]} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+proc sink_centre {sinks} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $sinks {
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    return [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+}
+
+# Two clusters by k-means from the two sinks furthest apart in x.
+proc two_clusters {sinks} {
+    set points {}
+    foreach iterm $sinks {
+        lassign [$iterm getAvgXY] found x y
+        lappend points [list $x $y $iterm]
+    }
+    set sorted [lsort -real -index 0 $points]
+    set a [lrange [lindex $sorted 0] 0 1]
+    set b [lrange [lindex $sorted end] 0 1]
+    for {set round 0} {$round < 20} {incr round} {
+        set first {}
+        set second {}
+        foreach point $points {
+            lassign $point x y
+            set da [expr {hypot($x - [lindex $a 0], $y - [lindex $a 1])}]
+            set db [expr {hypot($x - [lindex $b 0], $y - [lindex $b 1])}]
+            if {$da <= $db} {
+                lappend first [lindex $point 2]
+            } else {
+                lappend second [lindex $point 2]
+            }
+        }
+        if {![llength $first] || ![llength $second]} {
+            return [list $sinks {}]
+        }
+        set a [sink_centre $first]
+        set b [sink_centre $second]
+    }
+    return [list $first $second]
+}
+
+# Whether the line between two points crosses a box, tested at 1 um steps.
+proc line_crosses_box {x0 y0 x1 y1 box dbu} {
+    lassign $box bx0 by0 bx1 by1
+    set steps [expr {max(1, int(hypot($x1 - $x0, $y1 - $y0) / $dbu))}]
+    for {set step 0} {$step <= $steps} {incr step} {
+        set x [expr {$x0 + ($x1 - $x0) * $step / double($steps)}]
+        set y [expr {$y0 + ($y1 - $y0) * $step / double($steps)}]
+        if {$x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set gate_copies 0
+set gates_moved 0
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set gate_report ""
+foreach gate [$block getInsts] {
+    if {![regexp {^ICG} [[$gate getMaster] getName]]} continue
+    set sinks [gate_sinks $gate]
+    if {[llength $sinks] < 2} continue
+    lassign [two_clusters $sinks] first second
+    set split 0
+    if {[llength $first] >= 2 && [llength $second] >= 2} {
+        lassign [sink_centre $first] ax ay
+        lassign [sink_centre $second] bx by
+        foreach box $macro_boxes {
+            if {[line_crosses_box $ax $ay $bx $by $box [$block getDbUnitsPerMicron]]} {
+                set split 1
+                break
+            }
+        }
+    }
+    set groups [list $gate $sinks]
+    if {$split} {
+        set name [$gate getName]
+        set prefix [string map {. _ \\ {} [ _ ] _ / _} $name]_copy
+        set copy [odb::dbInst_create $block [$gate getMaster] $prefix]
+        foreach iterm [$gate getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [[$iterm getMTerm] getName] eq "GCLK"} continue
+            [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+        }
+        set output [odb::dbNet_create $block ${prefix}_net]
+        $output setSigType CLOCK
+        [$copy findITerm GCLK] connect $output
+        foreach iterm $second {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        set groups [list $gate $first $copy $second]
+        incr gate_copies
+        append gate_report [format "%s copied: %d and %d registers\n" $name [llength $first] [llength $second]]
+    }
+    foreach {inst members} $groups {
+        lassign [sink_centre $members] x y
+        $inst setLocation [expr {round($x)}] [expr {round($y)}]
+        $inst setPlacementStatus PLACED
+        incr gates_moved
+    }
+}
+append gate_report "$gate_copies clock gates copied across a macro, $gates_moved gates placed at their registers\n"
+write_text $build/reports/4_cts.clock_gates $gate_report
+puts -nonewline $gate_report
+legalize 4_cts
+
+# ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
 
