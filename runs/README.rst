@@ -65,6 +65,7 @@ Pass 10, placement       placement   -115.4   -1.00    -16.0     -         -    
 Pass 10, clock tree      clock tree  +0.4     0.0      +8.7      -         -    15,956     `<pass10.rst>`_
 Pass 10, global route    global rt.  -40.2    -1.27    -58.2     0         -    17,073     `<pass10.rst>`_
 Pass 10, detailed route  det. route  -79.5    -4.71    -71.2     0         1    17,073     `<pass10.rst>`_
+Pass 10, repair round    stopped     +6.2     0.0      +5.0      0         55k  -          `<pass10.rst>`_
 =======================  ==========  =======  =======  ========  ========  ===  =========  =========================
 
 The timing-driven run stopped at the constraint check after 24 minutes of
@@ -105,7 +106,10 @@ hold repair, whose first figures on the guides its row gives. The raised
 region trial is a placement with the region 10 um further north. The
 rows without the region come from 4-thread trials taken into the pass;
 the global-route figures are on the guides' estimate, the routed ones
-on extracted parasitics before the repair round, which was not run.
+on extracted parasitics before the repair round. The repair round's row
+gives the round's own figures on the extracted parasitics of the routed
+database, and the violations of the route of the repaired block when it
+was stopped in its fourth round.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run,
 written by ``signoff run signoff/ipr.toml --record`` on pass 6. The next

@@ -253,15 +253,45 @@ against pass 9's 202.7 ps and 167.6 ps and a mean insertion of
 98 registers after 520 ps all belong to the above memory's row banks
 (76 of the right bank, 22 of the above bank), as the guides had read.
 
-7 Not run
-=========
+7 Repair round and its route
+============================
 
-The repair round on the routed database and the route of the repaired
-block, the final stage, the hand-off views, the own checks and a
-sign-off run were not run in pass 10: the detailed route ended 6 hours
-into the session, which had no time left for them. Pass 10 therefore has no final database, no views, no
-cell-list or Vt-mix report of a final netlist and no sign-off run; the
-README keeps pass 6's sign-off figures.
+In a second session the repair round (``make route``, 8 threads) ran on
+the routed database. The round (``5_3_repair``, 29.5 minutes) read 101
+clock nets over 55 ps of slew at SS on the extracted parasitics, split
+92 of them and raised one driver (the worst ``clknet_3_3_0`` of
+``u_above_bank.g_group[1]`` at 212.6 ps, then 40 leaf nets of the
+register port's list words at 55 to 124 ps); it then repaired 171 slew
+violations (137 buffers, 19 resizes), setup at 115 endpoints from
+-71.2 ps to +6.2 ps with 12 resizes, and hold at 312 endpoints from
+-54.4 ps to +5.0 ps with 498 buffers. With legalization it changed
+2,140 instances (727 new, 1,393 moved, 20 resized) and 2,982 nets, over
+the 400 instances that an incremental route takes, so the stage removed
+every wire for a route of the whole block on its guides.
+
+That route (``5_4_eco_route``) did not converge:
+
+=====  ==========================  ==========================
+Round  First route                 Route of the repaired block
+=====  ==========================  ==========================
+0      51,180 in 20.7 min          102,756 in 25.7 min
+1      13,051 in 26.9 min          59,698 in 22.7 min
+2      12,115                      57,559 in 18.5 min
+3      829                         55,180 at half, 14 min
+=====  ==========================  ==========================
+
+It peaked at 41.6 GB and was stopped 82 minutes in, in its fourth round.
+The violations listed after round 1 (the report lists at most 10,000 of
+a type) lie in the band of the register port's list words, x = 0 to 90
+um and y = 30 to 60 um: 31,357 there against 3,644 in the first route's
+list at the same round. The round had put 195 of its 727 new cells and
+507 of its 1,393 moved ones into that band, which the first route had
+already found the most crowded. Pass 8's repaired block behaved the
+same way (142,271 violations in its first round).
+
+Pass 10 therefore has no final database, no views and no sign-off run;
+pass 11 (``pass11.rst``) took over from its placement with the clock
+gates at their registers. The repair round's data comes from its log.
 
 8 Cells
 =======
@@ -275,6 +305,8 @@ Placement                   104,861   262 tie cells, 513 port buffers,
 Clock tree                  112,783   tree, 562 trim buffers, 3,161 hold buffers
 Global route                126,890   830 slew buffers, 6 setup buffers,
                                       12,784 hold buffers
+Repair round (not routed)   127,617   92 clock-net copies, 137 slew buffers,
+                                      498 hold buffers
 ==========================  ========  =============================================
 
 Counts leave out the tap cells and the macros. The hold buffers are
@@ -318,6 +350,13 @@ cell-list report runs on a final netlist, which pass 10 does not have.
   gate a copy for each side, and judge the tree again on the guides.
 - 12,784 hold buffers at global route (15,945 in all) follow from that
   skew; they are an eighth of the cells.
+- The route of a repaired block does not converge while the round
+  adds cells to the register port's band: 727 new cells and the 1,393
+  that legalization moved around them took the router from 13,051 to
+  59,698 violations after its second round. Next: legalize only the new
+  and resized cells (the others locked), so that the round stays small
+  enough for an incremental route, and split the slow clock nets before
+  the first route.
 
 10 Layout picture
 =================
