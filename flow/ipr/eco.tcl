@@ -25,7 +25,27 @@ repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_iterati
 # large is routed again in full.
 set eco_hold_margin_ps 5
 repair_timing -hold -hold_margin $eco_hold_margin_ps
+
+# Only new and resized cells are legalized; the others are locked where
+# they are routed. In pass 10 the round's 727 new cells moved 1,393
+# others in legalization, 507 of them in the register port's crowded
+# band, and the full route of the repaired block then stood at 57,559
+# violations after three rounds against the first route's 12,115. On
+# pass 11's routed database the round then changed 367 instances.
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    if {[dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
 legalize 5_route
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+puts "flow: [llength $locked] unchanged cells held in place through legalization"
 global_connect
 
 # A net is routed again when any instance on it is new, moved or resized.
