@@ -249,45 +249,41 @@ on no chain.
 8 Figures of the last layout
 ============================
 
-The figures below are those of pass 6 (RTL of commit 042ea1a, flow of
-commit 131d7c2 with the tree stage of bd5acab, without the repair round)
-and its sign-off run, as recorded in ``runs/pass6.rst`` and
-``runs/signoff.csv``. Power and IR drop are estimates, because the SRAM
-macros have typical-only abstract timing and power models and the drop
-assumes 3 mW for each macro. The following table lists them.
+The figures below are those of pass 11 (the RTL laid out since pass 8,
+flow of commit 1f63f59 with the tree and global route stages of 610bca0,
+without the repair round) and its sign-off run, as recorded in
+``runs/pass11.rst`` and ``runs/signoff.csv``. Power and IR drop are
+estimates, because the SRAM macros have typical-only abstract timing and
+power models and the drop assumes 3 mW for each macro. The following
+table lists them.
 
 ===================================  ===============================================
-Figure                               Pass 6
+Figure                               Pass 11
 ===================================  ===============================================
 Die, core                            241 x 151 um, 34,692 um2
-Cells, SLVT share                    113,940, 13.2%
-Setup WNS / TNS, ``func``, SS        -186.8 ps / -13.78 ns, 395 endpoints
-Hold WNS, ``func``, SS / FF          -48.2 / -72.1 ps
-Hold WNS, ``shift``, SS / FF         -48.2 / -72.1 ps (the same paths as ``func``)
-Mean insertion delay of ``clk``, SS  424.6 ps; ``cfg_clk`` 407.2 ps
-Skew of ``clk``, SS / FF             178.2 / 131.2 ps
-Power, workload at 864 MHz           92.0 mW (estimate)
+Cells, SLVT share                    125,903, 11.7%
+Setup WNS / TNS, ``func``, SS        -149.2 ps / -0.75 ns, 14 endpoints
+Hold WNS, ``func``, TT / FF          -11.3 / -25.1 ps
+Hold WNS, ``shift``, TT / FF         -11.3 / -25.1 ps (the same paths as ``func``)
+Mean insertion delay of ``clk``, SS  417.6 ps; ``cfg_clk`` 431.7 ps
+Skew of ``clk``, SS / FF             96.4 / 81.5 ps
+Power, workload at 864 MHz           92.6 mW (estimate)
 Static IR drop, VDD                  1.76% (12.3 mV), 59% of the block's share
                                      (estimate)
-Static IR drop, VSS                  2.14% (15.0 mV), 71% of the block's share
+Static IR drop, VSS                  2.15% (15.0 mV), 72% of the block's share
                                      (estimate)
-Route                                no violation; routing, LVS and DRC pass
+Route                                6 violations (one short at (51.3, 41.1) um);
+                                     routing and LVS fail, DRC passes
 ===================================  ===============================================
-
-The specification gives the block 3% of the supply on each rail as its
-share of the chip's IR-drop budget. The chip's grid down to the M9 pins
-adds its own drop to the block's, so the chip must keep its part within its
-total budget less the block's 3%.
 
 9 Open items
 ============
 
-- The block is not signed off. The last layout misses setup at SS, hold in
-  both modes, clock slew, clock skew and the electrical slew limit
-  (section 8), because the repair round's route did not finish. Every
-  view above carries these misses until the next layout.
-- The RTL at the head of the tree reads ``inter_mb_start`` (interface
-  section 3); the last layout has the earlier RTL, which does not.
+- The block is not signed off. The last layout misses setup at SS, hold
+  in both modes, clock slew, clock skew, insertion and macro lead, and
+  the electrical slew limit, and its first route left one short
+  (section 8), because the repair round's route did not fit in the run.
+  Every view above carries these misses until the next layout.
 - The SRAM timing and power views are typical only, so the figures that
   rest on them are estimates, and the GDS holds no layout of the macros.
 - The kit gives no antenna rules, so the abstract has no antenna figures.

@@ -310,6 +310,14 @@ Macro clock lead on the registers  40 ps +- 20 ps         20 to 60 ps
 
 ``make check-clock`` measures them on the final database at both corners.
 
+Each clock gate starts its own tree, so its place sets where that tree
+begins. Before the tree is built, every gate is moved to the centre of
+its registers, and a gate whose registers form two clusters with a macro
+between them gets a copy, on the same clock, enable and test enable, for
+the far cluster. The gated trees then stay on their side of the
+above-row macros, whose obstructions cover M1 to M4 and whose crossing
+wires routed at two to three times their length.
+
 The clock slew limit is the kit's 60 ps at TT, which the sign-off checks
 at every clock pin. A clock net's slew after routing is set by its wire,
 not its driver, so no drive strength mends it. In the repair round on the

@@ -66,6 +66,10 @@ Pass 10, clock tree      clock tree  +0.4     0.0      +8.7      -         -    
 Pass 10, global route    global rt.  -40.2    -1.27    -58.2     0         -    17,073     `<pass10.rst>`_
 Pass 10, detailed route  det. route  -79.5    -4.71    -71.2     0         1    17,073     `<pass10.rst>`_
 Pass 10, repair round    stopped     +6.2     0.0      +5.0      0         55k  -          `<pass10.rst>`_
+Pass 11, clock tree      clock tree  +5.7     0.0      +9.9      -         -    15,984     `<pass11.rst>`_
+Pass 11, global route    global rt.  -81.8    -0.23    -21.7     0         -    16,998     `<pass11.rst>`_
+Pass 11, routed          det. route  -149.2   -0.75    -25.1     0         6    16,998     `<pass11.rst>`_
+Pass 11, repair round    stopped     +3.7     0.0      +5.0      0         -    -          `<pass11.rst>`_
 =======================  ==========  =======  =======  ========  ========  ===  =========  =========================
 
 The timing-driven run stopped at the constraint check after 24 minutes of
@@ -111,8 +115,17 @@ gives the round's own figures on the extracted parasitics of the routed
 database, and the violations of the route of the repaired block when it
 was stopped in its fourth round.
 
+Pass 11 builds the tree of pass 10's placement again with the clock
+gates at their registers (commit 610bca0; tree and global route from
+4-thread trials), routes it as a stage of ``make`` and takes the routed
+database as final with ``FLOW_ECO=0``; record ``pass11.rst``, reports
+``pass11_reports.rst``. Its routed row is that of its sign-off run. The
+repair round's row gives the round's own figures (locked legalization,
+commit 1f63f59, a 4-thread trial); its incremental route was stopped at
+46.7 GB.
+
 ``signoff.csv`` holds the main figures of the last whole sign-off run,
-written by ``signoff run signoff/ipr.toml --record`` on pass 6. The next
+written by ``signoff run signoff/ipr.toml --record`` on pass 11. The next
 whole run is compared with it.
 
 2 Reproducing a run
