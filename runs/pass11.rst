@@ -244,6 +244,26 @@ database of pass 11 is the routed one without the repair round
 (``make finish FLOW_ECO=0``), and the repaired database waits for its
 full route.
 
+A full route of the same repaired database was then started as a trial
+in a tree of its own (8 router threads), with the stage's threshold for
+an incremental route set to 0 in that tree only, so that every wire was
+removed and the block routed on its guides. It kept pace with the first
+route:
+
+=====  ==========================  ==========================
+Round  First route                 Route of the repaired block
+=====  ==========================  ==========================
+0      50,429 in 17.3 min          52,561 in 20.5 min
+1      13,338 in 20.0 min          13,729 in 22.8 min
+2      11,332                      12,016 in 15.6 min
+3      789                         9,606 at half
+=====  ==========================  ==========================
+
+It peaked at 39.8 GB in these rounds. The record was written while its
+fourth round ran; its end and its timing were not read in this pass.
+With legalization locked, the repaired block routes like the first one,
+where pass 10's round, which had moved 1,393 cells, did not.
+
 7 Final database, views and own checks
 ======================================
 
@@ -350,8 +370,11 @@ The change was not taken.
   repair takes it to +3.7 ps on extracted wires.
 - With unchanged cells locked, the repair round changes 367 instances
   instead of 2,140, but an incremental route of them still runs out of
-  memory. The next step is the full route on the guides of such a
-  round, which starts from nearly the first route's placement.
+  memory. The full route on the guides of such a round converges like
+  the first route (13,729 against 13,338 violations after round 1), so
+  the stage should route every repaired block in full; the threshold is
+  in ``flow/ipr/route.tcl``, whose change reruns the first route, and
+  is left for the next pass.
 - The first detailed route left 6 markers at two spots of the register
   port's band; LVS fails on the one short among them.
 

@@ -36,9 +36,11 @@ a gate a copy where a macro lies between two clusters of its registers
 and hold from -71.2 to -25.1 ps at FF. The repair round with unchanged
 cells locked (1f63f59) changes 367 instances and repairs setup, hold and
 slew on extracted wires, but its incremental route ran out of memory
-(46.7 GB), and the full route of a repaired block has not fit in a
-session after a first route (pass 10's did not converge; pass 11's
-locked round was not routed). Earlier passes are in
+(46.7 GB). A full route of the locked round, run as a trial, kept pace
+with the first route (13,729 violations after its second round against
+13,338) but did not end within the session, so the final database is
+the routed one without repair (pass 10's unlocked round, 2,140
+instances, did not converge). Earlier passes are in
 [runs/README.rst](runs/README.rst).
 
 Closed:
