@@ -132,6 +132,17 @@ proc line_crosses_box {x0 y0 x1 y1 box dbu} {
     return 0
 }
 
+# Without the tree builder's delay buffers (section "Tree"), three groups
+# with no macro between their registers stood alone at the late end on a
+# trial of pass 12's placement: u_remap_bank.g_group[0] and [1] and
+# u_sample_bank.g_group[2], their registers over 96 to 158 um in x, their
+# gated trees up to 100 ps deep, 407 to 435 ps against a 97% arrival of
+# 396 ps. Tapping their gates from earlier nets of the tree brought none
+# closer. A gate whose two clusters lie further apart than this is
+# therefore copied as well (30 copies instead of 15 on that placement;
+# registers before the trim over 316.8 to 402.4 ps instead of 319.5 to
+# 465.6 ps).
+set gate_copy_distance_um 50.0
 set gate_copies 0
 set gates_moved 0
 set macro_boxes {}
@@ -156,6 +167,9 @@ foreach gate [$block getInsts] {
                 set split 1
                 break
             }
+        }
+        if {hypot($ax - $bx, $ay - $by) > $gate_copy_distance_um * [$block getDbUnitsPerMicron]} {
+            set split 1
         }
     }
     set groups [list $gate $sinks]
@@ -186,7 +200,7 @@ foreach gate [$block getInsts] {
         incr gates_moved
     }
 }
-append gate_report "$gate_copies clock gates copied across a macro, $gates_moved gates placed at their registers\n"
+append gate_report "$gate_copies clock gates copied, $gates_moved gates placed at their registers\n"
 write_text $build/reports/4_cts.clock_gates $gate_report
 puts -nonewline $gate_report
 legalize 4_cts
@@ -206,6 +220,50 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_enable -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# The builder balances each gated tree against the others with delay
+# buffers (delaybuf_*) placed on its own delay estimate. On pass 12's
+# placement (61 of them; 44 with the far copies above) the groups they
+# fed were the latest on the timer's estimate, not the earliest: the
+# clock reached the gates'
+# inputs over 268 to 422 ps, a group's mean followed that arrival
+# (correlation 0.85), and u_resid_half.u_dc_xform.g_select[*],
+# u_resid_half.u_itx4.g_select[*] and u_regs.g_list[*] (438 to 441 ps)
+# each came through two delay buffers. Since the skew trim below lifts
+# the early groups to the arrival that 97% of the registers meet, those
+# buffers set the mean insertion: removed on a trial, the registers'
+# mean before the trim fell from 413.6 to 373.1 ps and after it from
+# 436.3 to 398.0 ps. Each delay buffer's loads therefore join its input
+# net, and the trim balances the groups on the timer's estimate.
+set delay_insts {}
+foreach inst [$block getInsts] {
+    if {[string match delaybuf_* [$inst getName]]} {
+        lappend delay_insts $inst
+    }
+}
+foreach inst $delay_insts {
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    if {[llength [$out_net getBTerms]]} {
+        error "flow: delay buffer [$inst getName] drives a port"
+    }
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            lappend loads $iterm
+        }
+    }
+    [$inst findITerm A] disconnect
+    [$inst findITerm Y] disconnect
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $in_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+}
+puts "flow: [llength $delay_insts] delay buffers of the tree builder removed"
+estimate_parasitics -placement
 
 # The chains are stitched again along the leaf clusters of the tree, so
 # that neighbours in a chain barely skew. This must come before the first
