@@ -313,10 +313,19 @@ Macro clock lead on the registers  40 ps +- 20 ps         20 to 60 ps
 Each clock gate starts its own tree, so its place sets where that tree
 begins. Before the tree is built, every gate is moved to the centre of
 its registers, and a gate whose registers form two clusters with a macro
-between them gets a copy, on the same clock, enable and test enable, for
-the far cluster. The gated trees then stay on their side of the
-above-row macros, whose obstructions cover M1 to M4 and whose crossing
-wires routed at two to three times their length.
+between them, or with centres more than 50 um apart, gets a copy, on the
+same clock, enable and test enable, for the far cluster. The gated trees
+then stay on their side of the above-row macros, whose obstructions
+cover M1 to M4 and whose crossing wires routed at two to three times
+their length, and no gated tree spans more than about 50 um.
+
+The tree builder balances the gated trees against each other with delay
+buffers placed on its own delay estimate, which the timer does not
+share: the groups behind them arrived latest, and since the skew trim
+lifts every early group to the arrival that 97% of the registers meet,
+they set the mean insertion. The builder's delay buffers are therefore
+removed once the tree is built, and the skew trim alone balances the
+groups, on the timer's estimate.
 
 The clock slew limit is the kit's 60 ps at TT, which the sign-off checks
 at every clock pin. A clock net's slew after routing is set by its wire,
