@@ -70,6 +70,10 @@ Pass 11, clock tree      clock tree  +5.7     0.0      +9.9      -         -    
 Pass 11, global route    global rt.  -81.8    -0.23    -21.7     0         -    16,998     `<pass11.rst>`_
 Pass 11, routed          det. route  -149.2   -0.75    -25.1     0         6    16,998     `<pass11.rst>`_
 Pass 11, repair round    stopped     +3.7     0.0      +5.0      0         -    -          `<pass11.rst>`_
+Pass 12, tree trial 1    clock tree  +4.6     0.0      +9.6      -         -    16,010     `<pass12.rst>`_
+Pass 12, clock tree      clock tree  +2.6     0.0      +9.8      -         -    16,038     `<pass12.rst>`_
+Pass 12, global route    global rt.  -36.8    -0.04    -12.6     0         -    17,057     `<pass12.rst>`_
+Pass 12, detailed route  stopped     -        -        -         0         684  17,057     `<pass12.rst>`_
 =======================  ==========  =======  =======  ========  ========  ===  =========  =========================
 
 The timing-driven run stopped at the constraint check after 24 minutes of
@@ -123,6 +127,16 @@ database as final with ``FLOW_ECO=0``; record ``pass11.rst``, reports
 repair round's row gives the round's own figures (locked legalization,
 commit 1f63f59, a 4-thread trial); its incremental route was stopped at
 46.7 GB.
+
+Pass 12 rebuilds pass 11 from synthesis on a slower machine (the same
+figures to global route), stops its detailed route after round 0, and
+takes a tree without the tree builder's delay buffers and with gate
+copies for far register clusters (commit f81e52e; tree from a 4-thread
+trial, trial 2 of the record) through global and detailed route;
+record ``pass12.rst``. Tree trial 1 removes the delay buffers only.
+Its detailed route row gives the violations after the route's fourth
+round (round 3), when the record was written; the route's end was not
+read.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run,
 written by ``signoff run signoff/ipr.toml --record`` on pass 11. The next

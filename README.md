@@ -28,7 +28,8 @@ RTL with the flow of commit 1f63f59 (tree and global route stages of
 failed on the first route's 6 markers (one short); slack, clocks and
 electrical open. The figures below come from that run and from the own
 checks on the same database, at commit 1f63f59 unless a row says
-otherwise; this README is at the commit that records pass 11.
+otherwise. This README is at the commit that records pass 12, which
+made no sign-off run.
 
 Pass 11 places each clock gate at the centre of its registers and gives
 a gate a copy where a macro lies between two clusters of its registers
@@ -38,10 +39,25 @@ cells locked (1f63f59) changes 367 instances and repairs setup, hold and
 slew on extracted wires, but its incremental route ran out of memory
 (46.7 GB). A full route of the locked round, run as a trial, kept pace
 with the first route (13,729 violations after its second round against
-13,338) but did not end within the session, so the final database is
+13,338) but was not read to its end, so the final database is
 the routed one without repair (pass 10's unlocked round, 2,140
 instances, did not converge). Earlier passes are in
 [runs/README.rst](runs/README.rst).
+
+Pass 12 ([runs/pass12.rst](runs/pass12.rst)) started from an empty
+build folder on a slower machine; it repeated pass 11's figures through
+global route, and its detailed route was stopped after the first round,
+since the route, the repair round and the full route of the repaired
+block would not have ended within the run. The run then took a new tree
+through global and detailed route: the tree builder's delay buffers
+removed and far register clusters given gate copies (f81e52e). On the
+placement estimate the own check reads a mean insertion of 418.4 ps
+against 448.7 ps for pass 11's tree and a skew of 65.3 / 56.4 ps at
+SS / FF against 72.0 / 70.0 ps; setup on the guides is -36.8 ps against
+-81.8 ps. Its detailed route stood at 684 violations after its fourth round
+(pass 11: 789) when this README was written; its end, extracted timing
+and routed clock figures were not read. Every repaired block is now routed in full
+(b59532f), which has not run yet.
 
 Closed:
 - RTL of every unit, with a bit-exact reference model and a self-checking
@@ -120,7 +136,10 @@ Python 3.11 and the ASAP7 platform of OpenROAD-flow-scripts in
 `$FLOW_HOME/platforms/asap7`, and GNU time (`/usr/bin/time`) for the
 routes' memory figures. CI also installs pytest. The detailed router needs
 about 41 GB at 126,000 cells, so it cannot share a 48 GB machine with a
-sign-off run.
+sign-off run. On the 15-core machine of pass 12 the tree took 31 minutes,
+the global route 34 to 37 minutes and the detailed route's pin access and
+first round 50 minutes, so a whole pass with the repair round, its route
+and a sign-off run takes about eight hours.
 
 ## Use
 
@@ -130,7 +149,7 @@ sign-off run.
 | `make model` | Regenerates the cases in `tests/cases` from the reference model and runs its self-checks |
 | `make sim` | Builds the testbench in Verilator and runs every case; `make sim-lanes4` and `make sim-lanes16` run the other lane counts, `make sim-rate` the rate of each kind, `make sim-starts` every run from eight random starts |
 | `make lint` | Verilator lint of the RTL |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `droute`, `route`, `finish` | The flow stages; each saves its database in `build/flow`. `grt` repairs slew, setup and hold on the global route. `route` is the repair round on the routed database (clock-net split, slew, setup, hold) and the route of the repaired block, incremental up to 400 changed instances and in full above, which `FLOW_ECO=0` switches off |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `droute`, `route`, `finish` | The flow stages; each saves its database in `build/flow`. `grt` repairs slew, setup and hold on the global route. `route` is the repair round on the routed database (clock-net split, slew, setup, hold) and a full route of the repaired block (every wire removed, routed on its guides), which `FLOW_ECO=0` switches off |
 | `make views` | Hand-off views in `build/flow/views`: LEF abstract, Liberty at SS and FF (one session each), SDC of each mode, netlist, SPEF, GDS, DEF, database, pin order, cell-list and Vt-mix reports |
 | `make checks` | The project's own checks: cell list, Vt mix, scan chains, scan shift on the final netlist, four-state reset, M7 tracks, abstract, clock skew and insertion delay |
 | `make pin-order` | Copies the pin order of the views to `doc/ipr_pins.txt` |
