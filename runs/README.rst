@@ -73,7 +73,7 @@ Pass 11, repair round    stopped     +3.7     0.0      +5.0      0         -    
 Pass 12, tree trial 1    clock tree  +4.6     0.0      +9.6      -         -    16,010     `<pass12.rst>`_
 Pass 12, clock tree      clock tree  +2.6     0.0      +9.8      -         -    16,038     `<pass12.rst>`_
 Pass 12, global route    global rt.  -36.8    -0.04    -12.6     0         -    17,057     `<pass12.rst>`_
-Pass 12, detailed route  stopped     -        -        -         0         684  17,057     `<pass12.rst>`_
+Pass 12, detailed route  det. route  -89.1    -0.25    -22.9     0         0    17,057     `<pass12.rst>`_
 =======================  ==========  =======  =======  ========  ========  ===  =========  =========================
 
 The timing-driven run stopped at the constraint check after 24 minutes of
@@ -134,9 +134,8 @@ takes a tree without the tree builder's delay buffers and with gate
 copies for far register clusters (commit f81e52e; tree from a 4-thread
 trial, trial 2 of the record) through global and detailed route;
 record ``pass12.rst``. Tree trial 1 removes the delay buffers only.
-Its detailed route row gives the violations after the route's fourth
-round (round 3), when the record was written; the route's end was not
-read.
+Its detailed route row is that of the first route, on extracted
+parasitics, before the repair round, which did not run.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run,
 written by ``signoff run signoff/ipr.toml --record`` on pass 11. The next

@@ -44,7 +44,7 @@ Stage                      Time, s     WNS, ps    TNS, ns   Hold, ps  Cells
 Placement                  590         -115.4     -1.00     -16.0     104,861
 Clock tree (trial 2)       1,912       +2.6       0.0       +9.8      113,698
 Global route               2,051       -36.8      -0.04     -12.6     126,551
-Detailed route             stopped     -          -         -         126,551
+Detailed route             10,137      -89.1      -0.25     -22.9     126,551
 =========================  ==========  =========  ========  ========  ========
 
 WNS and TNS are setup at SS and hold the worst of SS and FF, on the
@@ -174,15 +174,21 @@ Round  Pass 11                     Pass 12 (trial 2's tree)
 1      13,338 in 20.0 min          13,190 in 44.2 min
 2      11,332                      11,778 in 33.3 min
 3      789                         684 in 20.3 min
+4-7    118 / 10 / 7 / 6            84 / 16 / 6 / 6
+8      -                           0
 =====  ==========================  ==============================
 
-The route peaked at 40.0 GB in its first three rounds (pass 11: 40.8 GB
-for the whole route), and its pin access took 10.0 minutes before
-round 0. Its fifth round (round 4) had begun when this
-record was written, and the run ended before the route did: its end,
-its markers, its extracted timing and the own clock check on it were
-not read. With 684 violations after round 3 against pass 11's 789, the
-new tree routes at least as readily as pass 11's.
+The route ended with no violation after 169 minutes (10,137 s, pin
+access included) at a peak of 40.9 GB (pass 11: 6 markers after 70.2
+minutes, 40.8 GB), and the antenna check found no violation. On its
+extracted parasitics setup misses by 89.1 ps at SS (TNS -0.25 ns; pass
+11: -149.2 ps, -0.75 ns), on the same path from
+``u_remap_bank.g_group[1].stored[73]`` to
+``u_sample_bank.g_group[1].stored[68]``; hold is +5.6 ps at SS and
+-22.9 ps at FF (pass 11: +15.4 and -25.1 ps). The route's end came
+after this record was first written, as the run was closing; the own
+clock check on the routed database, the repair round and everything
+after it were not run.
 
 5 Findings
 ==========
@@ -198,6 +204,9 @@ new tree routes at least as readily as pass 11's.
   routed than on the placement estimate. If the new tree does the same,
   its routed mean insertion lands near the bound (about 387 ps) and its
   skew stays over it (about 90 ps at SS); the routed figures decide.
+- The new tree's first route ended with no violation and 60 ps less
+  setup miss than pass 11's on extracted parasitics; the register
+  port's band, where pass 11 left 6 markers, routed clean this time.
 - On this machine a whole pass (tree, global route, detailed route,
   repair round, full route of the repaired block, final, views and
   sign-off) takes about eight hours, so a pass no longer fits one run

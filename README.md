@@ -54,9 +54,10 @@ removed and far register clusters given gate copies (f81e52e). On the
 placement estimate the own check reads a mean insertion of 418.4 ps
 against 448.7 ps for pass 11's tree and a skew of 65.3 / 56.4 ps at
 SS / FF against 72.0 / 70.0 ps; setup on the guides is -36.8 ps against
--81.8 ps. Its detailed route stood at 684 violations after its fourth round
-(pass 11: 789) when this README was written; its end, extracted timing
-and routed clock figures were not read. Every repaired block is now routed in full
+-81.8 ps. Its detailed route ended with no violation (pass 11: 6 markers), and on
+extracted parasitics setup is -89.1 ps at SS (pass 11: -149.2 ps) and
+hold -22.9 ps at FF before any repair; the routed clock figures, the
+repair round and a sign-off run were not run on it. Every repaired block is now routed in full
 (b59532f), which has not run yet.
 
 Closed:
