@@ -186,9 +186,23 @@ extracted parasitics setup misses by 89.1 ps at SS (TNS -0.25 ns; pass
 ``u_remap_bank.g_group[1].stored[73]`` to
 ``u_sample_bank.g_group[1].stored[68]``; hold is +5.6 ps at SS and
 -22.9 ps at FF (pass 11: +15.4 and -25.1 ps). The route's end came
-after this record was first written, as the run was closing; the own
-clock check on the routed database, the repair round and everything
-after it were not run.
+after this record was first written, as the run was closing. The own
+clock check on the routed database and its SPEF (one extraction read at
+both corners, as in pass 11):
+
+.. code-block:: text
+
+   fast    clk        16524    200.2    218.4    272.7     72.5
+                     macros 16, lead -37.4 to 79.9
+   slow    clk        16524    351.2    379.0    452.7    101.4
+                     macros 16, lead -42.5 to 133.9
+
+The mean insertion, 379.0 ps at SS, now meets its bound of 385.8 ps
+(pass 11: 417.6 ps); the skew, 101.4 ps at SS and 72.5 ps at FF (pass
+11: 96.4 and 81.5 ps), and 4 macro leads at SS (9 at FF) do not. The
+macro taps were chosen on the tree's estimate before the trim moved the
+registers less than in pass 11. The repair round and everything after
+it were not run.
 
 5 Findings
 ==========

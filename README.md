@@ -56,8 +56,11 @@ against 448.7 ps for pass 11's tree and a skew of 65.3 / 56.4 ps at
 SS / FF against 72.0 / 70.0 ps; setup on the guides is -36.8 ps against
 -81.8 ps. Its detailed route ended with no violation (pass 11: 6 markers), and on
 extracted parasitics setup is -89.1 ps at SS (pass 11: -149.2 ps) and
-hold -22.9 ps at FF before any repair; the routed clock figures, the
-repair round and a sign-off run were not run on it. Every repaired block is now routed in full
+hold -22.9 ps at FF before any repair. Routed, the own clock check reads
+a mean insertion of 379.0 ps (bound 385.8 ps; pass 11: 417.6 ps) and a
+skew of 101.4 / 72.5 ps at SS / FF (pass 11: 96.4 / 81.5 ps), with 4
+macro leads outside 20 to 60 ps at SS. The repair round and a sign-off
+run were not run on it. Every repaired block is now routed in full
 (b59532f), which has not run yet.
 
 Closed:
