@@ -199,10 +199,9 @@ both corners, as in pass 11):
 
 The mean insertion, 379.0 ps at SS, now meets its bound of 385.8 ps
 (pass 11: 417.6 ps); the skew, 101.4 ps at SS and 72.5 ps at FF (pass
-11: 96.4 and 81.5 ps), and 4 macro leads at SS (9 at FF) do not. The
-macro taps were chosen on the tree's estimate before the trim moved the
-registers less than in pass 11. The repair round and everything after
-it were not run.
+11: 96.4 and 81.5 ps), and 4 macro leads at SS (9 at FF) do not; the
+cause of the wider macro leads was not looked into. The repair round
+and everything after it were not run.
 
 5 Findings
 ==========
