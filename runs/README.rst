@@ -74,6 +74,7 @@ Pass 12, tree trial 1    clock tree  +4.6     0.0      +9.6      -         -    
 Pass 12, clock tree      clock tree  +2.6     0.0      +9.8      -         -    16,038     `<pass12.rst>`_
 Pass 12, global route    global rt.  -36.8    -0.04    -12.6     0         -    17,057     `<pass12.rst>`_
 Pass 12, detailed route  det. route  -89.1    -0.25    -22.9     0         0    17,057     `<pass12.rst>`_
+Pass 12, repair round    stopped     +2.4     0.0      +5.0      0         2.9k -          `<pass12.rst>`_
 =======================  ==========  =======  =======  ========  ========  ===  =========  =========================
 
 The timing-driven run stopped at the constraint check after 24 minutes of
@@ -135,10 +136,13 @@ copies for far register clusters (commit f81e52e; tree from a 4-thread
 trial, trial 2 of the record) through global and detailed route;
 record ``pass12.rst``. Tree trial 1 removes the delay buffers only.
 Its detailed route row is that of the first route, on extracted
-parasitics, before the repair round, which did not run.
+parasitics, and of its sign-off run (final database with
+``FLOW_ECO=0``, commit 313949d). The repair round's row gives the
+round's own figures before its route; the full route of the repaired
+block was stopped after round 6 at 2,868 violations.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run,
-written by ``signoff run signoff/ipr.toml --record`` on pass 11. The next
+written by ``signoff run signoff/ipr.toml --record`` on pass 12. The next
 whole run is compared with it.
 
 2 Reproducing a run

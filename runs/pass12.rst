@@ -203,7 +203,112 @@ The mean insertion, 379.0 ps at SS, now meets its bound of 385.8 ps
 cause of the wider macro leads was not looked into. The repair round
 and everything after it were not run.
 
-5 Findings
+5 Repair round and the full route of the repaired block
+=======================================================
+
+A second run continued from the routed database of section 4 (the
+build folder survived) with ``make views`` at the flow of 313949d. The
+repair round (``stages/eco.tcl``, 8 threads, 1,081 s) read extracted
+parasitics, split 64 of the 72 clock nets over 55 ps at SS (the 8
+above-row macros' single-load nets stay, at 62.6 to 64.5 ps, since
+their driver is fixed), repaired 172 slew violations with 140 buffers
+and 24 resized cells, took setup from -32.6 to +2.4 ps (13 Vt swaps, 1
+pin swap) and hold from -32.2 ps at 285 endpoints to +5.0 ps with 346
+hold buffers: 587 changed instances (550 new), legalized with the
+126,502 unchanged cells locked (largest move 9.1 um).
+
+The full route of the repaired block (b59532f, 8 threads) ran behind
+the first route round by round and stopped converging:
+
+=====  =====================  =======================
+Round  First route            Route of repaired block
+=====  =====================  =======================
+0      49,674                 56,498
+1      13,190                 19,157
+2      11,778                 17,118
+3      684                    5,165
+4      84                     3,793
+5      16                     3,095
+6      6                      2,868
+=====  =====================  =======================
+
+After round 6, 2,347 of the 2,868 violations (1,267 end-of-line
+keep-out, 822 shorts, 300 end-of-line spacing, 262 metal spacing) lay
+in one 10 um tile, x 20 to 30 um and y 40 to 50 um, the register list's
+band of the register port; the first route had 659 of its round-2
+violations in the same tile and cleared them. The round put 8 new cells
+in that tile, all BUFx12 copies made by the clock-net split for the
+root nets of ``u_regs.g_list[23..47]``'s gated trees (55.5 to 67.3 ps
+at SS, 2 of 4 loads each), among locked cells. The route was stopped
+after round 6 (at about 36 GB), since ten more rounds at that pace
+could not reach zero within the run; the repaired database
+(``5_3_repair.odb``) and the round reports were kept outside the
+repository.
+
+6 Sign-off of the first route
+=============================
+
+The final database, the views and the sign-off were then built from
+the first route without repair (``make views FLOW_ECO=0``, final
+stage 0 routing violations), and
+``signoff run signoff/ipr.toml --record --out build/signoff/pass12 -j 8``
+ran on it (3,366 s, beside ``make checks``):
+
+.. code-block:: text
+
+   SIGNOFF OPEN ipr (not signed off): 25 passed; open: slack, clocks,
+   electrical; not applicable: frozen, antenna, rebuilt, levels,
+   faults, record
+   fail setup/func/SS: -0.089139 ns, u_remap_bank.g_group[1].stored[73]
+        to u_sample_bank.g_group[1].stored[68]; 15 of 34433 endpoints
+   fail hold/func/TT: -0.012719 ns; hold/func/FF: -0.022938 ns, right
+        bank group 5 to the scan input of right bank group 1 (7 endpoints
+        at FF in func, 33 in shift)
+   fail slew/func/TT (clocks): 116.74 ps (at most 60),
+        u_regs.g_list[28].word_q[28]_reg/CLK; 71 of 16604 pins over
+   fail slew (electrical): 777 pins at SS, 43 at TT, 23 at FF over
+        0.32 ns, worst 0.5753 ns
+   PASS routing 6 of 6, lvs 7 of 7, drc 3 of 3, ir 2 of 2
+
+Against pass 11's run (SIGNOFF FAIL, 23 passed), routing and LVS now
+pass, setup improves from -149.2 to -89.1 ps and hold at FF from -25.1
+to -22.9 ps; clock slew falls from 150.9 ps on 90 pins to 116.7 ps on
+71. ``runs/signoff.csv`` holds the run's figures (power 93.1 mW on the
+workload, wire 1.023 m, 126,551 cells, 60.7%).
+
+``make checks`` on the same database: cell list, Vt mix (SLVT 11.7%),
+scan chains (16, 16,596 flops), reserved M7 tracks, abstract,
+four-state reset on the RTL and the netlist pass; the clock check
+fails as read in section 4 (skew 101.4 / 72.5 ps, mean insertion 379.0
+ps met, 4 and 9 macro leads outside 20 to 60 ps); the scan shift on the
+final netlist (``make scan-check``) failed on its 1,800 s simulation
+time-out, run beside the sign-off on this slower machine (pass 11 ran
+it within the limit); it is a failed check of this run.
+
+Cells of this pass: 101,702 synthesized, 104,861 placed, 113,698 after
+the tree (3,589 hold buffers), 126,551 routed (12,122 hold buffers of
+the global-route stage on top of the tree's), taps and macros apart.
+
+7 Routed skew trim (trial, not finished)
+========================================
+
+Per register, the routed arrival at SS differs from the tree stage's
+placement estimate by -72.9 to +29.6 ps (standard deviation 13.4 ps;
+correlation of the two 0.33), so a tree trimmed to 44 ps on the
+estimate spreads over 101.4 ps routed. The latest routed groups
+(neighbour row groups, remap bank group 3, right and above bank group
+3, 414 to 426 ps) each sit behind one to four trim buffers that the
+estimate asked for. On the routed arrivals, lifting every register
+below 370 ps to 370 ps would give a mean of 380.5 ps and leave 3
+registers (right bank group 1, 429 to 453 ps, on a net the repair
+round splits) above 427.9 ps; at FF the spread would be about 49 ps
+without those three. A trim on the extracted wires in the repair round
+(remove trim buffers ahead of late groups, add them ahead of early
+ones, towards the median) was written and tried on this database at 4
+threads; the register part ran, the macro part stopped on a failed
+net creation, and no figure of it was read. It is not committed.
+
+8 Findings
 ==========
 
 - The tree builder's latency-balancing buffers, placed on its own delay
@@ -216,7 +321,8 @@ and everything after it were not run.
 - Pass 11's tree read 31.1 ps less insertion and 24.4 ps more skew
   routed than on the placement estimate. If the new tree does the same,
   its routed mean insertion lands near the bound (about 387 ps) and its
-  skew stays over it (about 90 ps at SS); the routed figures decide.
+  skew stays over it (about 90 ps at SS). Routed, it read 379.0 ps and
+  101.4 ps (section 4).
 - The new tree's first route ended with no violation and 60 ps less
   setup miss than pass 11's on extracted parasitics; the register
   port's band, where pass 11 left 6 markers, routed clean this time.
@@ -225,12 +331,22 @@ and everything after it were not run.
   sign-off) takes about eight hours, so a pass no longer fits one run
   unless the build folder of the previous run survives.
 - The route stage after the repair round now always routes in full
-  (b59532f); it has not run on any database yet.
+  (b59532f); its first run is that of section 5.
+- The repair round closes setup and hold on extracted wires (+2.4 and
+  +5.0 ps before the route), but the full route of its block did not
+  converge: the clock-net split put 8 BUFx12 copies into the register
+  list's band at (20-30, 40-50) um, which the first route only just
+  cleared, and 82% of the violations after round 6 lay there.
+- Routed without repair, the new tree's block passes routing, LVS and
+  DRC in the sign-off for the first time; slack, clocks and electrical
+  stay open.
+- The routed skew is set by the placement estimate's error per group,
+  not by the trim's tolerance; a trim on extracted wires is the next
+  step (section 7).
 
-6 Not run
+9 Not run
 =========
 
-No repair round, final database, views, own checks on a routed
-database or sign-off run was made in this pass. The last sign-off run
-remains that of pass 11 (``pass11.rst``), whose figures the README's
-table and ``signoff/pending`` give.
+No repaired database was routed to its end, and the routed skew trim
+did not finish. The sign-off run and the own checks are those of
+section 6.

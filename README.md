@@ -10,9 +10,9 @@ on ASAP7 at 864 MHz with twelve SRAM macros. The specification is
 in [doc/interface.rst](doc/interface.rst), and the reviews of the plan are in
 [doc/design_review.rst](doc/design_review.rst).
 
-<img src="runs/layout_pass11_route.png" width="640" alt="ipr routed, pass 11: macros and the units' cells by colour">
+<img src="runs/layout_pass12_final.png" width="640" alt="ipr routed, pass 12: macros and the units' cells by colour">
 
-The picture shows the routed block of pass 11: the above-row macros
+The picture shows the final block of pass 12 (`make flow-image FLOW_IMAGE=6_final`, commit 313949d): the above-row macros
 (navy) in two rows along the south edge with their two pin channels, the
 residual and inter buffers (dark red) in the west corners and at the
 north edge, each unit's cells in its own colour (legend in the picture)
@@ -21,47 +21,23 @@ and the clock tree in dark grey. Other cells are light grey.
 ## Status
 
 The block is **not signed off**. The last sign-off run is that of pass
-11 ([runs/pass11.rst](runs/pass11.rst)), the routed database of main's
-RTL with the flow of commit 1f63f59 (tree and global route stages of
-610bca0, taken from 4-thread trials) and without the repair round
-(`FLOW_ECO=0`): **SIGNOFF FAIL**, 23 checks passed; routing and LVS
-failed on the first route's 6 markers (one short); slack, clocks and
-electrical open. The figures below come from that run and from the own
-checks on the same database, at commit 1f63f59 unless a row says
-otherwise. This README is at the commit that records pass 12, which
-made no sign-off run.
+12 ([runs/pass12.rst](runs/pass12.rst)), the routed database of main's
+RTL with the flow of commit 313949d, without the repair round
+(`FLOW_ECO=0`): **SIGNOFF OPEN**, 25 checks passed; routing, LVS and DRC
+pass; slack, clocks and electrical open. The figures below come from
+that run and from the own checks on the same database, at commit
+313949d unless a row says otherwise.
 
-Pass 11 places each clock gate at the centre of its registers and gives
-a gate a copy where a macro lies between two clusters of its registers
-(610bca0). Routed, the skew fell from 194.7 to 96.4 ps at SS (pass 10)
-and hold from -71.2 to -25.1 ps at FF. The repair round with unchanged
-cells locked (1f63f59) changes 367 instances and repairs setup, hold and
-slew on extracted wires, but its incremental route ran out of memory
-(46.7 GB). A full route of the locked round, run as a trial, kept pace
-with the first route (13,729 violations after its second round against
-13,338) but was not read to its end, so the final database is
-the routed one without repair (pass 10's unlocked round, 2,140
-instances, did not converge). Earlier passes are in
-[runs/README.rst](runs/README.rst).
-
-Pass 12 ([runs/pass12.rst](runs/pass12.rst)) started from an empty
-build folder on a slower machine; it repeated pass 11's figures through
-global route, and its detailed route was stopped after the first round,
-since the route, the repair round and the full route of the repaired
-block would not have ended within the run. The run then took a new tree
-through global and detailed route: the tree builder's delay buffers
-removed and far register clusters given gate copies (f81e52e). On the
-placement estimate the own check reads a mean insertion of 418.4 ps
-against 448.7 ps for pass 11's tree and a skew of 65.3 / 56.4 ps at
-SS / FF against 72.0 / 70.0 ps; setup on the guides is -36.8 ps against
--81.8 ps. Its detailed route ended with no violation (pass 11: 6 markers), and on
-extracted parasitics setup is -89.1 ps at SS (pass 11: -149.2 ps) and
-hold -22.9 ps at FF before any repair. Routed, the own clock check reads
-a mean insertion of 379.0 ps (bound 385.8 ps; pass 11: 417.6 ps) and a
-skew of 101.4 / 72.5 ps at SS / FF (pass 11: 96.4 / 81.5 ps), with 4
-macro leads outside 20 to 60 ps at SS. The repair round and a sign-off
-run were not run on it. Every repaired block is now routed in full
-(b59532f), which has not run yet.
+Pass 12's tree has no tree-builder delay buffers and gives far register
+clusters their own gate copy (f81e52e). Its first route ended with no
+violation; routed, the mean insertion is 379.0 ps (bound 385.8 ps) and
+the skew 101.4 / 72.5 ps at SS / FF, set by the placement estimate's
+error per gated group, which the tree stage's trim cannot see. The
+repair round on its routed database closed setup and hold on extracted
+wires (+2.4 / +5.0 ps, 587 instances), but the full route of the
+repaired block stopped converging at 2,868 violations after round 6,
+82% of them in the register list's band at (20-30, 40-50) um, where the
+round's clock-net split had put 8 BUFx12 copies. Earlier passes are in [runs/README.rst](runs/README.rst).
 
 Closed:
 - RTL of every unit, with a bit-exact reference model and a self-checking
@@ -69,68 +45,67 @@ Closed:
   exact per-kind rate run and runs from eight random starts.
 - Coverage (100% of lines and branches) and mutants (29 of 30, 19 of 20 in
   control logic with the rate run), run in CI.
-- In pass 11's sign-off run: size, structure (`inter_mb_start` read),
+- In pass 12's sign-off run: size, structure (`inter_mb_start` read),
   design, placement, crossings, bench, coverage, grid, equiv, rtl and
   gatesim on the layout netlist, parasitics, corners, macros, power, ir,
-  drc, mutants, exceptions, constrained, sdc and goals pass.
-- Own checks on pass 11: cell list (no removed cell, hold and repair
-  buffers included), Vt mix (SLVT 11.7%), 16 scan chains shifted through
-  on the final netlist, reserved M7 tracks, abstract, four-state reset on
+  drc, routing, lvs, mutants, exceptions, constrained, sdc and goals pass.
+- Own checks on pass 12: cell list (no removed cell, hold and repair
+  buffers included), Vt mix (SLVT 11.7%), 16 scan chains, reserved M7 tracks, abstract, four-state reset on
   the RTL and the netlist.
 - Pins clear of the macros (floorplan check `pins_clear`), the register
   port in the south-west.
-- Shift-mode crossings: `cfg_clk` insertion matched to `clk` (431.7 ps
-  against 417.6 ps in pass 11).
-- Hand-off views (`make views`) and the abstract check, built from pass 11.
+- Shift-mode crossings: `cfg_clk` insertion matched to `clk` (383.0 ps
+  against 379.0 ps at SS, routed, pass 12).
+- Hand-off views (`make views`) and the abstract check, built from pass 12.
 
 Open (slack, clocks and electrical with their figures in
 [signoff/pending](signoff/pending)):
-- Timing: setup -149.2 ps at SS over 14 endpoints (remap bank to sample
-  bank through a weak gate on a long net) and hold -25.1 ps at FF, both
-  modes, routed without repair. The repair round reads +3.7 and +5.0 ps
-  on extracted wires; it needs a full route of the repaired block.
-- Routing and LVS: 6 markers after the first route, 5 at one spot of the
-  register port's band at (51.3, 41.1) um, one of them a short.
-- Clock tree: skew 96.4 ps at SS and 81.5 ps at FF against 57.9 ps, mean
-  insertion 417.6 ps against 385.8 ps, 8 macro leads outside 20 to 60
-  ps, clock slew 150.9 ps at TT on 90 pins against 60 ps.
-- Electrical: 851 pins over the slew limit at SS and one over the
-  capacitance limit, on long nets that the repair round repairs.
+- Timing: setup -89.1 ps at SS over 15 endpoints (remap bank to sample
+  bank) and hold -12.7 ps at TT and -22.9 ps at FF in both modes, routed
+  without repair. The repair round reads +2.4 and +5.0 ps on extracted
+  wires; the full route of its block did not converge (pass 12).
+- Clock tree: skew 101.4 ps at SS and 72.5 ps at FF against 57.9 ps, 4
+  and 9 macro leads outside 20 to 60 ps, clock slew 116.7 ps at TT on 71
+  pins against 60 ps. Mean insertion 379.0 ps meets its bound.
+- Electrical: 777 pins over the slew limit at SS (43 at TT, 23 at FF),
+  on long nets that the repair round repairs.
+- The scan shift on the final netlist (`make scan-check`) timed out
+  after 1,800 s in pass 12, run beside the sign-off.
 - Release 1.0 has not been made, because the block is not signed off.
 
 ## Targets and results
 
 The following table compares the specification's targets with the
-measured figures. Pass 11 is the layout described above; its figures
+measured figures. Pass 12 (first route, no repair round) is the layout described above; its figures
 come from its sign-off run (`signoff run signoff/ipr.toml --record`,
 `runs/signoff.csv`) and its own checks.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, routed | WNS >= 0 | -149.2 ps, 14 endpoints, TNS -0.75 ns (pass 6: -186.8 ps) | `signoff`, pass 11, 1f63f59 |
-| Hold at SS, TT and FF, routed | WNS >= 0 | met at SS, -11.3 ps at TT and -25.1 ps at FF in both modes (pass 6: -48.2 ps at SS, -72.1 ps at FF) | `signoff`, pass 11 |
-| Global-route overflow | 0 | 0 | pass 11 |
-| Routing violations | 0 | 6 after the first route (2 shorts at one spot) | `make droute` and `signoff`, pass 11 |
-| DRC of the GDS | clean | pass (80 of 400 windows) | `signoff`, pass 11 |
-| LVS | clean | fail: 1 short (routing markers above) | `signoff`, pass 11 |
-| Static IR drop | <= 3% per rail | VDD 1.76%, VSS 2.15% (estimate) | `signoff`, pass 11 |
-| Power | reported | 92.6 mW on the workload (estimate) | `signoff`, pass 11 |
-| Throughput at 8 lanes | <= 64 cycles a macroblock | 55 (`bench_mb_cycles`), 29 to 60 by kind | `signoff` bench, pass 11; `make sim-rate`, 838caf5 |
+| Setup at SS, routed | WNS >= 0 | -89.1 ps, 15 endpoints, TNS -0.25 ns (pass 11: -149.2 ps) | `signoff`, pass 12, 313949d |
+| Hold at SS, TT and FF, routed | WNS >= 0 | met at SS, -12.7 ps at TT and -22.9 ps at FF in both modes (pass 11: -11.3 and -25.1 ps) | `signoff`, pass 12 |
+| Global-route overflow | 0 | 0 | pass 12 |
+| Routing violations | 0 | 0 after the first route (pass 11: 6); the full route of the repaired block stopped at 2,868 | `make droute` and `signoff`, pass 12 |
+| DRC of the GDS | clean | pass (80 of 400 windows) | `signoff`, pass 12 |
+| LVS | clean | pass (metal and vias traced to the cells' pins; the kit has no LVS deck) | `signoff`, pass 12 |
+| Static IR drop | <= 3% per rail | pass on both rails (estimate); pass 11: VDD 1.76%, VSS 2.15% | `signoff`, pass 12 |
+| Power | reported | 93.1 mW on the workload (estimate) | `signoff`, pass 12 |
+| Throughput at 8 lanes | <= 64 cycles a macroblock | 55 (`bench_mb_cycles`), 29 to 60 by kind | `signoff` bench, pass 12; `make sim-rate`, 838caf5 |
 | Throughput at 4 lanes | <= 96 cycles a macroblock | 94 on the workload | `make sim-lanes4`, 456a62c |
-| Cells | planned 100,000 at 8 lanes (first estimate about 50,000) | 101,714 synthesized, 104,861 placed, 113,077 after the tree, 125,903 routed (taps and macros apart), of which 15,410 hold buffers | pass 11 flow reports |
-| SLVT share of cells | <= 35% | 11.7% | `make reports`, pass 11 |
-| Removed cells, SLVT on clock nets | none | none | `make reports`, pass 11 |
-| Die area | <= 36,391 um2 | 36,391 um2 (241 x 151 um), 60.6% utilization | `signoff`, pass 11 |
-| Clock skew, SS and FF | <= 57.9 ps | 96.4 ps and 81.5 ps (pass 10: 194.7 and 158.7 ps) | `make check-clock`, pass 11 |
-| Mean insertion delay at SS | <= 385.8 ps | 417.6 ps (pass 10: 438.0 ps) | `make check-clock`, pass 11 |
-| Macro clock lead | 20 to 60 ps | 11.5 to 68.9 ps at SS, 8 of 16 pins outside | `make check-clock`, pass 11 |
-| Clock slew at TT | <= 60 ps | 150.9 ps on 90 of 16,604 pins | `signoff`, pass 11 |
-| Reserved M7 tracks | empty | 1,256 tracks empty, abstract leaves them open | `make check-m7`, `make check-abstract`, pass 11 |
-| Scan | 16 chains | 16 chains, shifted through on the final netlist | `make check-scan`, `make scan-check`, pass 11 |
-| No control output unknown after reset | passes | passes on the RTL and the final netlist | `make four-state`, `make four-state-netlist`, pass 11 |
-| Coverage | >= 90% lines and branches | 100% and 100% | `signoff`, pass 11 |
-| Mutants | >= 85% of 30, >= 70% of 20 control | 29 of 30, 19 of 20 | `signoff`, pass 11 |
-| Sign-off | SIGNOFF PASS, both modes, both corners | SIGNOFF FAIL: routing, lvs failed; slack, clocks, electrical open | `signoff run --record`, pass 11 |
+| Cells | planned 100,000 at 8 lanes (first estimate about 50,000) | 101,702 synthesized, 104,861 placed, 113,698 after the tree (3,589 hold buffers), 126,551 routed (taps and macros apart; 12,122 more hold buffers at global route) | pass 12 flow reports |
+| SLVT share of cells | <= 35% | 11.7% | `make checks`, pass 12 |
+| Removed cells, SLVT on clock nets | none | none | `make checks`, pass 12 |
+| Die area | <= 36,391 um2 | 36,391 um2 (241 x 151 um), 60.7% utilization | `signoff`, pass 12 |
+| Clock skew, SS and FF | <= 57.9 ps | 101.4 ps and 72.5 ps (pass 11: 96.4 and 81.5 ps) | `make check-clock`, pass 12 |
+| Mean insertion delay at SS | <= 385.8 ps | 379.0 ps, met (pass 11: 417.6 ps) | `make check-clock`, pass 12 |
+| Macro clock lead | 20 to 60 ps | -42.5 to 133.9 ps at SS, 4 of 16 pins outside (9 at FF) | `make check-clock`, pass 12 |
+| Clock slew at TT | <= 60 ps | 116.7 ps on 71 of 16,604 pins | `signoff`, pass 12 |
+| Reserved M7 tracks | empty | 1,256 tracks empty, abstract leaves them open | `make check-m7`, `make check-abstract`, pass 12 |
+| Scan | 16 chains | 16 chains (16,596 flops); the shift on the final netlist timed out after 1,800 s in pass 12 (passed in pass 11) | `make check-scan`, `make scan-check`, pass 12 |
+| No control output unknown after reset | passes | passes on the RTL and the final netlist | `make four-state`, `make four-state-netlist`, pass 12 |
+| Coverage | >= 90% lines and branches | 100% and 100% | `signoff`, pass 12 |
+| Mutants | >= 85% of 30, >= 70% of 20 control | 29 of 30, 19 of 20 | `signoff`, pass 12 |
+| Sign-off | SIGNOFF PASS, both modes, both corners | SIGNOFF OPEN: 25 passed; slack, clocks, electrical open | `signoff run --record`, pass 12, 313949d |
 
 ## Tools
 
