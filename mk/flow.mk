@@ -102,7 +102,7 @@ $(FLOW_DIR)/stamps/droute: $(FLOW_DIR)/stamps/grt FORCE
 	$(call flow_stamp,$@,$< flow/stages/route.tcl flow/ipr/route.tcl $(FLOW_LIBRARY) $(FLOW_CONSTRAINTS) $(FLOW_DONT_USE))
 
 $(FLOW_DIR)/stamps/route: $(FLOW_DIR)/stamps/droute FORCE
-	$(call flow_stamp,$@,$< flow/stages/eco.tcl flow/ipr/eco.tcl flow/ipr/clock_repair.tcl flow/ipr/route_clear.tcl flow/ipr/clock_trim.tcl flow/ipr/route.tcl $(FLOW_LIBRARY) $(FLOW_CONSTRAINTS) $(FLOW_DONT_USE),eco=$(FLOW_ECO) trim=$(FLOW_ECO_TRIM))
+	$(call flow_stamp,$@,$< flow/stages/eco.tcl flow/ipr/eco.tcl flow/ipr/clock_repair.tcl flow/ipr/route_clear.tcl flow/ipr/clock_trim.tcl flow/ipr/route.tcl flow/lib/spef_drop.py $(FLOW_LIBRARY) $(FLOW_CONSTRAINTS) $(FLOW_DONT_USE),eco=$(FLOW_ECO) trim=$(FLOW_ECO_TRIM))
 
 $(FLOW_DIR)/stamps/eco_route: $(FLOW_DIR)/stamps/route FORCE
 	$(call flow_stamp,$@,$< flow/stages/eco_route.tcl flow/ipr/route.tcl $(FLOW_LIBRARY) $(FLOW_CONSTRAINTS),eco_route=$(FLOW_ECO_ROUTE))

@@ -29,6 +29,44 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
+# A net whose pins the round changes keeps, in the route stage's SPEF,
+# the wires of its old pins. In pass 13 the trim and the split rewired
+# clock nets that the timer then saw with no wire at all ("no estimated
+# parasitics, using wire load models"), and a gated tree's root net that
+# came 128 ps late at FF once routed looked on time to the hold repair.
+# After each edit of the clock nets, every net is estimated from its
+# placement, and the SPEF is read again without the edited nets (see
+# lib/spef_drop.py), so those keep their estimate and all others their
+# extracted wires. Nets that the resizer changes later are estimated by
+# the resizer itself, from placement.
+proc refresh_edited_parasitics {label} {
+    set block [ord::get_db_block]
+    set edited {}
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[dict exists $::pins_before $name] && [dict get $::pins_before $name] ne [net_pin_signature $net]} {
+            lappend edited $name
+        }
+    }
+    set gone 0
+    foreach name [dict keys $::pins_before] {
+        if {[$block findNet $name] eq "NULL"} {
+            lappend edited $name
+            incr gone
+        }
+    }
+    set listing $::build/5_3_repair_$label.nets
+    write_text $listing "[join $edited \n]\n"
+    set spef $::build/5_3_repair_$label.spef
+    puts [exec python3 $::flow_root/lib/spef_drop.py [require_file $::build/5_2_route.spef] $spef $listing]
+    estimate_parasitics -placement
+    foreach corner $::corners {
+        read_spef -corner $corner $spef
+    }
+    file delete $spef
+    puts "flow: after the $label, [expr {[llength $edited] - $gone}] edited nets estimated from placement, $gone removed, the rest from the route stage's SPEF"
+}
+
 # Clock nets whose wires give too much slew are split first (see
 # ipr/clock_repair.tcl). Slew and capacitance come next, on the extracted
 # wires. Setup repair is bounded, so that a design far from closure still
@@ -42,6 +80,7 @@ if {[require_env FLOW_ECO_TRIM]} {
 } else {
     write_text $build/reports/5_3_repair.skew_trim "routed trim switched off (FLOW_ECO_TRIM=0)\n"
 }
+refresh_edited_parasitics trim
 file delete -force $build/reports/5_3_repair.clock_split
 
 # Only nets that reach a clock pin (a register, clock gate or macro) are
@@ -79,6 +118,7 @@ proc clock_net_slews {} {
     return $slews
 }
 split_clock_nets $build/reports/5_3_repair.clock_split
+refresh_edited_parasitics split
 rename clock_net_slews {}
 rename clock_net_slews_of_all clock_net_slews
 repair_design

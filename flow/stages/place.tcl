@@ -45,7 +45,45 @@ if {$place_timing} {
     lappend placement_args -timing_driven
 }
 global_placement {*}$placement_args
-odb::dbBlockage_destroy $pocket_blockage
+
+# In pass 13 the first route only just cleared the tile at x 20 to 30 um,
+# y 40 to 50 um (71% of its area in cells at global route, against 50 to
+# 60% around it, and twice the signal wire of a tile elsewhere), and
+# every cell that the repair round added there left routing, DRC and LVS
+# misses. 292 of its 302 cells at placement lie within six stages of the
+# scaling lists' register outputs: the lists' read multiplexers (AO22,
+# AO221, OR5), which the padding above does not reach, since synthesis
+# leaves them unnamed, and which global placement does not see padded in
+# any case (its cell area is the same with and without the padding). The
+# tree then puts the leaf buffers of 39 of the lists' gated groups in
+# that tile (17 um2 of BUFx12), since every group spans the same rows.
+# So the tiles that the lists' registers and logic dominate after a first
+# global placement get a density limit, clipped to stay clear of the
+# pocket, and global placement runs again.
+set list_registers {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match {u_regs.*} [$inst getName]] && [[$inst getMaster] isSequential]} {
+        lappend list_registers $inst
+    }
+}
+set list_logic [register_logic_cone $list_registers $list_logic_levels $list_logic_fanout]
+if {![llength $list_logic]} {
+    error "flow: no logic found at the scaling lists' register outputs"
+}
+set list_tiles [dominated_tiles [concat $list_registers $list_logic] $list_tile_um $list_tile_share $pocket]
+if {![llength $list_tiles]} {
+    error "flow: no tile dominated by the scaling lists after global placement"
+}
+set list_blockages {}
+foreach tile $list_tiles {
+    lappend list_blockages [create_blockage -region $tile -max_density $list_density_pct]
+}
+puts "flow: [llength $list_tiles] tiles of $list_tile_um um where the scaling lists' [llength $list_registers] registers and [llength $list_logic] logic cells make [expr {round(100 * $list_tile_share)}]% or more of the cell area held to $list_density_pct%"
+write_text $build/reports/3_place.list_tiles "[join [lmap tile $list_tiles {format {%.1f %.1f %.1f %.1f} {*}$tile}] \n]\n"
+global_placement {*}$placement_args
+foreach blockage [concat $pocket_blockage $list_blockages] {
+    odb::dbBlockage_destroy $blockage
+}
 
 # ----------------------------------------------------------------------------
 # Scan chains
