@@ -122,7 +122,12 @@ refresh_edited_parasitics split
 rename clock_net_slews {}
 rename clock_net_slews_of_all clock_net_slews
 repair_design
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_iterations 200
+# Buffer removal stays off: with the global router's incremental mode
+# open on routes loaded from the guides, the first buffer that setup
+# repair removed stopped the round on GRT-0703 (no route segment at the
+# pin) once the timer used estimates for changed nets; pass 13's round
+# removed none.
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_iterations 200 -skip_buffer_removal
 # Hold is repaired here on extracted wires, so its margin covers less
 # estimate error than the earlier stages' 10 ps: in pass 8, 559 endpoints
 # at up to -31.5 ps took 1,303 hold buffers with 10 ps, and a round that
