@@ -372,6 +372,21 @@ within 0.2 um of a new, moved or resized cell, after its incremental
 global route, and the route after the round routes only the nets without
 wires, on their guides; the other nets keep their routes.
 
+A net whose pins the round changes (the trim's and the split's clock
+nets, the repair buffers' nets) has no valid entry in the route stage's
+SPEF, and without an estimate the timer gives it no wire at all (pass 13:
+"no estimated parasitics, using wire load models" before each repair; a
+rewired gated tree's root net that came 128 ps late at FF once routed set
+the final hold miss). After the trim and after the split, the round
+therefore estimates every net from its placement and reads the SPEF again
+without the nets whose pins changed (``flow/lib/spef_drop.py``), so that
+those keep the estimate and every other net its extracted wires; the
+resizer estimates the nets that it changes later from placement as well.
+Setup repair in the round does not remove buffers: the global router's
+incremental mode, open through the round so that it routes the nets that
+the round creates, holds routes loaded from the guides, and the first
+buffer removal met them and stopped the round (GRT-0703).
+
 7 Floorplan
 ===========
 
@@ -429,6 +444,17 @@ residual-buffer macro and the first above-row macro, below the top of the
 former. Global placement holds that pocket to 55% of its area with a
 blockage of limited density, which is removed before legalization, so
 that the tree, repair buffers and routing find room there.
+
+The scaling lists' registers and their read multiplexers fill a band in
+the west above that pocket. Synthesis leaves the multiplexers unnamed, and
+global placement does not see per-cell padding, so the band is found by
+query: after a first global placement, every 10 um tile where the lists'
+registers and the cells within six stages of their outputs make 80% or
+more of the cell area is held to 70% of its area (clipped to lie above the
+pocket), and global placement runs again. In pass 13 the band's densest
+tile held 61% of its area in cells at placement and 71% at global route,
+where 39 of the lists' gated groups put their leaf buffers, and the routes
+after the repair round left their violations there.
 
 Signals route on M1 to M7. Every third M7 track (index 0, 3, 6 and so on from
 the die origin, 0.192 um apart on the 0.064 um M7 pitch) belongs to the
