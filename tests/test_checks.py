@@ -235,3 +235,45 @@ def test_abstract_unreadable_def(tmp_path):
     broken.write_text(text.replace("END PINS\n", ""))
     code, output = run("check_abstract.py", CASES / "abstract_good.lef", "--def", broken, "--work", tmp_path)
     assert code == 2 and "no complete PINS section" in output, output
+
+
+# ----------------------------------------------------------------------------
+# SPEF copy without edited nets (flow/lib/spef_drop.py)
+# ----------------------------------------------------------------------------
+
+SPEF_DROP = ROOT / "flow" / "lib" / "spef_drop.py"
+
+
+def spef_drop(*args):
+    result = subprocess.run([sys.executable, str(SPEF_DROP), *map(str, args)], cwd=ROOT,
+                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=60)
+    return result.returncode, result.stdout
+
+
+def test_spef_drop(tmp_path):
+    listing = tmp_path / "nets.txt"
+    listing.write_text("clknet_0_u.g\\[1\\]\n")
+    out = tmp_path / "out.spef"
+    code, output = spef_drop(CASES / "spef_small.spef", out, listing)
+    assert code == 0, output
+    assert "1 nets left out, 1 kept" in output
+    text = out.read_text()
+    assert "*D_NET *1 " in text and "*D_NET *2 " not in text
+    assert text.count("*END") == 1
+
+
+def test_spef_drop_unknown_net(tmp_path):
+    listing = tmp_path / "nets.txt"
+    listing.write_text("no_such_net\n")
+    code, output = spef_drop(CASES / "spef_small.spef", tmp_path / "out.spef", listing)
+    assert code != 0 and "1 nets not in" in output
+
+
+def test_spef_drop_cut_file(tmp_path):
+    cut = tmp_path / "cut.spef"
+    text = (CASES / "spef_small.spef").read_text()
+    cut.write_text(text[:text.index("*D_NET *2")] + "*D_NET *2 0.0020\n*CONN\n")
+    listing = tmp_path / "nets.txt"
+    listing.write_text("n_a\n")
+    code, output = spef_drop(cut, tmp_path / "out.spef", listing)
+    assert code != 0 and "ends inside a net" in output
