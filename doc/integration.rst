@@ -249,37 +249,36 @@ on no chain.
 8 Figures of the last layout
 ============================
 
-The figures below are those of pass 13 (main's RTL, flow of commit
-41d481f, with the repair round on the routed database and its route) and
-its sign-off run, as recorded in ``runs/pass13.rst`` and
-``runs/signoff.csv``. Power and IR drop are estimates, because the SRAM
-macros have typical-only abstract timing and power models and the drop
-assumes 3 mW for each macro. The following table lists them.
+The figures below are those of pass 14 (main's RTL, flow of commit
+405095d, on its first route with the repair round switched off, since the
+route after the round stopped) and its sign-off run at commit 39b79ea, as
+recorded in ``runs/pass14.rst`` and ``runs/signoff.csv``. Power and IR
+drop are estimates, because the SRAM macros have typical-only abstract
+timing and power models and the drop assumes 3 mW for each macro. The
+following table lists them.
 
 ===================================  ===============================================
-Figure                               Pass 13
+Figure                               Pass 14
 ===================================  ===============================================
 Die, core                            241 x 151 um, 34,692 um2
-Cells, SLVT share                    127,968, 11.6%
-Setup WNS / TNS, ``func``, SS        -16.4 ps / -0.06 ns, 9 endpoints
-Hold WNS, ``func``, SS / TT / FF     -58.7 / -68.4 / -76.8 ps
-Hold WNS, ``shift``, SS / TT / FF    -58.7 / -68.4 / -76.8 ps (the same paths as
+Cells, SLVT share                    127,325, 11.7%
+Setup WNS / TNS, ``func``, SS        -39.7 ps / -0.19 ns, 12 endpoints
+Hold WNS, ``func``, SS / TT / FF     met / -9.5 / -22.0 ps
+Hold WNS, ``shift``, SS / TT / FF    met / -9.5 / -22.0 ps (the same paths as
                                      ``func``)
-Mean insertion delay of ``clk``, SS  376.2 ps; ``cfg_clk`` 382.9 ps
-Skew of ``clk``, SS / FF             153.3 / 128.2 ps
-Power, workload at 864 MHz           93.2 mW (estimate)
+Mean insertion delay of ``clk``, SS  379.0 ps; ``cfg_clk`` 405.0 ps
+Skew of ``clk``, SS / FF             130.3 / 118.1 ps
+Power, workload at 864 MHz           93.3 mW (estimate)
 Static IR drop, worst rail           2.15% (15.1 mV) (estimate)
-Route                                50 violations in the register list's band at
-                                     (20-30, 40-50) um; routing, LVS and DRC fail
+Route                                no violation; routing, LVS and DRC pass
 ===================================  ===============================================
 
 9 Open items
 ============
 
 - The block is not signed off. The last layout misses setup at SS, hold
-  in both modes, clock slew, clock skew, insertion and macro lead, and
-  the electrical slew limit, and the route after its repair round left
-  50 violations in the register list's band (section 8).
+  at TT and FF in both modes, clock slew, clock skew and macro lead, and
+  the electrical slew limit (section 8); it has had no repair round.
   Every view above carries these misses until the next layout.
 - The SRAM timing and power views are typical only, so the figures that
   rest on them are estimates, and the GDS holds no layout of the macros.

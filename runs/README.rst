@@ -79,6 +79,11 @@ Pass 13, clock tree      clock tree  +3.7     0.0      +9.2      -         -    
 Pass 13, global route    global rt.  +4.9     0.0      -46.8     0         -     17,126     `<pass13.rst>`_
 Pass 13, detailed route  det. route  -29.1    -0.32    -30.7     0         0     17,126     `<pass13.rst>`_
 Pass 13, repair + route  det. route  -16.4    -0.06    -76.8     0         50    17,164     `<pass13.rst>`_
+Pass 14, placement       placement   -91.0    -1.12    -16.4     -         -     14,938     `<pass14.rst>`_
+Pass 14, clock tree      clock tree  +0.6     0.0      +7.4      -         -     16,084     `<pass14.rst>`_
+Pass 14, global route    global rt.  +46.8    0.0      -21.7     0         -     17,132     `<pass14.rst>`_
+Pass 14, detailed route  det. route  -39.7    -0.19    -22.0     0         0     17,132     `<pass14.rst>`_
+Pass 14, repair + route  stopped     +1.4     0.0      +5.0      0         4.0k  -          `<pass14.rst>`_
 =======================  ==========  =======  =======  ========  ========  ====  =========  =========================
 
 The timing-driven run stopped at the constraint check after 24 minutes of
@@ -154,8 +159,17 @@ The last row is the final database after the repair round and its
 16-round incremental route, on extracted parasitics; 42 of its 50
 violations lie in the register list's band.
 
+Pass 14 continues from pass 13's floorplan with the flow of commits
+3bd1bef and 405095d (the scaling lists' tiles held to 70% in a second
+global placement; the repair round's placement estimate for the nets it
+rewires, setup repair without buffer removal); record ``pass14.rst``.
+The repair round's row gives the round's own figures before its route,
+whose router stopped in round 2 (4,010 violations after round 1) on a
+pin without access point. Its detailed route row is that of the first
+route and of its sign-off run (``FLOW_ECO=0``, commit 39b79ea).
+
 ``signoff.csv`` holds the main figures of the last whole sign-off run,
-written by ``signoff run signoff/ipr.toml --record`` on pass 13. The next
+written by ``signoff run signoff/ipr.toml --record`` on pass 14. The next
 whole run is compared with it.
 
 2 Reproducing a run

@@ -10,9 +10,9 @@ on ASAP7 at 864 MHz with twelve SRAM macros. The specification is
 in [doc/interface.rst](doc/interface.rst), and the reviews of the plan are in
 [doc/design_review.rst](doc/design_review.rst).
 
-<img src="runs/layout_pass13_final.png" width="640" alt="ipr routed, pass 13: macros and the units' cells by colour">
+<img src="runs/layout_pass14_final.png" width="640" alt="ipr routed, pass 14: macros and the units' cells by colour">
 
-The picture shows the final block of pass 13 (`make flow-image FLOW_IMAGE=6_final`, flow of commit 41d481f): the above-row macros
+The picture shows the final block of pass 14, its first route (`make flow-image FLOW_IMAGE=6_final`, flow of commit 405095d): the above-row macros
 (navy) in two rows along the south edge with their two pin channels, the
 residual and inter buffers (dark red) in the west corners and at the
 north edge, each unit's cells in its own colour (legend in the picture)
@@ -21,28 +21,27 @@ and the clock tree in dark grey. Other cells are light grey.
 ## Status
 
 The block is **not signed off**. The last sign-off run is that of pass
-13 ([runs/pass13.rst](runs/pass13.rst)), main's RTL with the flow of
-commit 41d481f, including the repair round on the routed database and
-its route: **SIGNOFF FAIL**, 22 checks passed; routing, DRC and LVS
-failed; slack, clocks and electrical open. The figures below come from
-that run and from the own checks on the same database, at commit
-41d481f unless a row says otherwise. Pass 12 ([runs/pass12.rst](runs/pass12.rst),
-commit 313949d) signed off the first route without the repair round:
-SIGNOFF OPEN, routing, LVS and DRC passing, setup -89.1 ps, hold -22.9 ps.
+14 ([runs/pass14.rst](runs/pass14.rst)), main's RTL with the flow of
+commit 405095d on its first route, run at commit 39b79ea with the
+pending rows of the commit that records it: **SIGNOFF OPEN**, 25 checks passed; slack, clocks and electrical open. The figures
+below come from that run and from the own checks on the same database
+unless a row says otherwise.
 
-Pass 13 found why every route after a repair round failed since pass 6:
-the round's own extraction stripped the router's patches from every
-wire. Reading the route stage's SPEF instead, the route of the repaired
-block fits in 41.6 GB and converged to 50 violations in 16 rounds. The
-round closed setup from -68.4 ps and hold from -43.0 ps on extracted
-wires, and the sign-off's setup miss fell to -16.4 ps, clock slew to
-84.1 ps on 11 pins and slew pins to 299. The remaining misses all come
-from one tile, the register list's band at (20-30, 40-50) um, which the
-first route leaves full: the round's 8 new cells there left the 50
-violations (shorts, DRC), and a gated tree's root net routed again
-through it came 128 ps late, which sets the hold miss (-76.8 ps at FF)
-and the skew (153.3 / 128.2 ps). Earlier passes are in
-[runs/README.rst](runs/README.rst).
+Pass 14 gave the scaling lists' band room at placement (the tiles that
+the lists dominate held to 70% in a second global placement): the tile
+of pass 13's last violations went from 71% to 44% of its area at global
+route, setup at global route from +4.9 to +46.8 ps, and the first route
+ended with no violation; routing, DRC and LVS pass. The repair round now
+gives the nets that it rewires a placement estimate instead of no wire
+(setup -32.2 to +1.4 ps, hold -22.0 to +5.0 ps with 57 hold buffers),
+but the router of the route after it stopped in its round 2 with an
+internal error (DRT-1231, a pin without access point next to the
+round's cells), so the first route was signed off. Its misses: setup
+-39.7 ps and hold -22.0 ps at FF, both in the register list, clock slew
+341.0 ps at TT on 66 pins, and 689 slew pins at SS. The clock slew comes
+from register list leaf nets whose registers the placement spread
+across the above-row macros (one leaf: 8 pins over x 57.7 to 97.0 um,
+236 um of wire). Earlier passes are in [runs/README.rst](runs/README.rst).
 
 Closed:
 - RTL of every unit, with a bit-exact reference model and a self-checking
@@ -50,72 +49,73 @@ Closed:
   exact per-kind rate run and runs from eight random starts.
 - Coverage (100% of lines and branches) and mutants (29 of 30, 19 of 20 in
   control logic with the rate run), run in CI.
-- In pass 13's sign-off run: size, structure (`inter_mb_start` read),
+- In pass 14's sign-off run: size, structure (`inter_mb_start` read),
   design, placement, crossings, bench, coverage, grid, equiv, rtl and
-  gatesim on the layout netlist, parasitics, corners, macros, power, ir,
-  mutants, exceptions, constrained, sdc and goals pass.
-- Own checks on pass 13: cell list (no removed cell, hold and repair
-  buffers included), Vt mix (SLVT 11.6%), 16 scan chains and their shift
-  on the final netlist, reserved M7 tracks, abstract, four-state reset
-  on the RTL and the netlist.
+  gatesim on the layout netlist, routing, LVS, DRC, parasitics, corners,
+  macros, power, IR, mutants, exceptions, constrained and sdc pass.
+- Own checks on pass 14: cell list (no removed cell, hold buffers
+  included), Vt mix (SLVT 11.7%), 16 scan chains and their shift on the
+  final netlist, reserved M7 tracks, abstract, four-state reset on the
+  RTL and the netlist.
 - Pins clear of the macros (floorplan check `pins_clear`), the register
   port in the south-west.
-- Shift-mode crossings: `cfg_clk` insertion matched to `clk` (382.9 ps
-  against 376.2 ps at SS, routed, pass 13).
-- Hand-off views (`make views`) and the abstract check, built from pass 13.
-- The route after the repair round fits in memory (41.6 GB at 8 threads).
+- Shift-mode crossings (sign-off `crossings`, pass 14; `cfg_clk` at
+  405.0 ps against `clk` at 379.0 ps mean at SS, routed).
+- Hand-off views (`make views`) and the abstract check, built from pass 14.
+- The first route of the full block fits in memory (40.6 GB at 8 threads).
 
 Open (with their figures in [signoff/pending](signoff/pending)):
-- Routing, LVS and DRC: 50 violations, 5 shorts and 4 DRC rules, all in
-  the register list's band, after the repair round's route (pass 12's
-  first route passed all three).
-- Timing: setup -16.4 ps at SS over 9 endpoints (register list clock
-  gate enables); hold -58.7 / -68.4 / -76.8 ps at SS / TT / FF in both
-  modes, set by a register list gated tree routed again through its
-  band.
-- Clock tree: skew 153.3 ps at SS and 128.2 ps at FF against 57.9 ps, 3
-  and 6 macro leads outside 20 to 60 ps, clock slew 84.1 ps at TT on 11
-  pins against 60 ps. Mean insertion 376.2 ps meets its bound.
-- Electrical: 299 pins over the slew limit at SS (31 at TT, 18 at FF),
-  1 pin over the capacitance limit.
-- The next change is room for the register list's band at placement, and
-  a clock-only repair round routed and extracted before the timing
-  repair (runs/pass13.rst, section 8).
+- Timing: setup -39.7 ps at SS over 12 endpoints (worst a register list
+  clock gate enable); hold -22.0 ps at FF over 9 endpoints (register list
+  scan inputs), -9.5 ps at TT, in both modes. The repair round closes
+  both on its own estimate, but its route did not finish.
+- Clock tree: skew 130.3 ps at SS and 118.1 ps at FF against 57.9 ps, 6
+  and 9 macro leads outside 20 to 60 ps, clock slew 341.0 ps at TT on 66
+  pins against 60 ps (register list leaf nets across the above-row
+  macros). Mean insertion 379.0 ps meets its bound.
+- Electrical: 689 pins over the slew limit at SS (5 at TT, 4 at FF).
+- The route after the repair round: its router stopped in round 2 on a
+  pin without access point (DRT-1231), after 34,476 and 4,010 violations
+  in rounds 0 and 1.
+- The next changes: keep the scaling lists' registers on the west side
+  of the above-row macros while their tiles are held (a region or a
+  lower share threshold), and find the router's access-point stop on the
+  repaired block (runs/pass14.rst, section 8).
 - Release 1.0 has not been made, because the block is not signed off.
 
 ## Targets and results
 
 The following table compares the specification's targets with the
-measured figures. Pass 13 (repair round and its route) is the layout
+measured figures. Pass 14 (first route, repair round off) is the layout
 described above; its figures come from its sign-off run (`signoff run
 signoff/ipr.toml --record`, `runs/signoff.csv`) and its own checks.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, routed | WNS >= 0 | -16.4 ps, 9 endpoints, TNS -0.06 ns (pass 12 without repair: -89.1 ps) | `signoff`, pass 13, 41d481f |
-| Hold at SS, TT and FF, routed | WNS >= 0 | -58.7, -68.4 and -76.8 ps in both modes (pass 12 without repair: met, -12.7, -22.9 ps) | `signoff`, pass 13 |
-| Global-route overflow | 0 | 0 | pass 13 |
-| Routing violations | 0 | 0 after the first route; 50 after the repair round's route (pass 12: stopped at 2,868) | `make droute`, `make route` and `signoff`, pass 13 |
-| DRC of the GDS | clean | 4 rules fail at 2 spots in the register list's band (pass 12: pass) | `signoff`, pass 13 |
-| LVS | clean | 5 shorts (pass 12: pass; the kit has no LVS deck, metal and vias are traced to the cells' pins) | `signoff`, pass 13 |
-| Static IR drop | <= 3% per rail | pass on both rails (estimate); pass 11: VDD 1.76%, VSS 2.15% | `signoff`, pass 13 |
-| Power | reported | 93.2 mW on the workload (estimate) | `signoff`, pass 13 |
-| Throughput at 8 lanes | <= 64 cycles a macroblock | 55 (`bench_mb_cycles`), 29 to 60 by kind | `signoff` bench, pass 13; `make sim-rate`, 838caf5 |
+| Setup at SS, routed | WNS >= 0 | -39.7 ps, 12 endpoints, TNS -0.19 ns (pass 13 after its repair round: -16.4 ps) | `signoff`, pass 14, 39b79ea |
+| Hold at SS, TT and FF, routed | WNS >= 0 | met, -9.5 and -22.0 ps in both modes (pass 13: -58.7, -68.4, -76.8 ps) | `signoff`, pass 14 |
+| Global-route overflow | 0 | 0 | pass 14 |
+| Routing violations | 0 | 0 on the first route, signed off; the repair round's route stopped in round 2 (DRT-1231) | `make droute` and `signoff`, pass 14 |
+| DRC of the GDS | clean | pass (80 of 400 windows, as the deck runs) | `signoff`, pass 14 |
+| LVS | clean | pass (the kit has no LVS deck, metal and vias are traced to the cells' pins) | `signoff`, pass 14 |
+| Static IR drop | <= 3% per rail | 2.15% worst rail, 15.1 mV (estimate) | `signoff`, pass 14 |
+| Power | reported | 93.3 mW on the workload (estimate) | `signoff`, pass 14 |
+| Throughput at 8 lanes | <= 64 cycles a macroblock | 55 (`bench_mb_cycles`), 29 to 60 by kind | `signoff` bench, pass 14; `make sim-rate`, 838caf5 |
 | Throughput at 4 lanes | <= 96 cycles a macroblock | 94 on the workload | `make sim-lanes4`, 456a62c |
-| Cells | planned 100,000 at 8 lanes (first estimate about 50,000) | 101,714 synthesized, 104,862 placed, 113,281 after the tree, 127,562 after the global route (13,570 hold buffers), 127,968 final (208 hold and 141 repair buffers of the repair round); taps and macros apart | pass 13 flow reports |
-| SLVT share of cells | <= 35% | 11.6% | `make checks`, pass 13 |
-| Removed cells, SLVT on clock nets | none | none | `make checks`, pass 13 |
-| Die area | <= 36,391 um2 | 36,391 um2 (241 x 151 um), 61.0% utilization | `signoff`, pass 13 |
-| Clock skew, SS and FF | <= 57.9 ps | 153.3 ps and 128.2 ps (first route: 112.4 and 88.9 ps; pass 12: 101.4 and 72.5 ps) | `make check-clock`, pass 13 |
-| Mean insertion delay at SS | <= 385.8 ps | 376.2 ps, met | `make check-clock`, pass 13 |
-| Macro clock lead | 20 to 60 ps | -19.4 to 58.5 ps at SS, 3 of 16 pins outside (6 at FF) | `make check-clock`, pass 13 |
-| Clock slew at TT | <= 60 ps | 84.1 ps on 11 of 16,604 pins (pass 12: 116.7 ps on 71) | `signoff`, pass 13 |
-| Reserved M7 tracks | empty | empty, abstract leaves them open | `make check-m7`, `make check-abstract`, pass 13 |
-| Scan | 16 chains | 16 chains (16,595 flops), shifted through on the final netlist | `make check-scan`, `make scan-check`, pass 13 |
-| No control output unknown after reset | passes | passes on the RTL and the final netlist | `make four-state`, `make four-state-netlist`, pass 13 |
-| Coverage | >= 90% lines and branches | 100% and 100% | `signoff`, pass 13 |
-| Mutants | >= 85% of 30, >= 70% of 20 control | 29 of 30, 19 of 20 | `signoff`, pass 13 |
-| Sign-off | SIGNOFF PASS, both modes, both corners | SIGNOFF FAIL: 22 passed; routing, DRC, LVS failed; slack, clocks, electrical open (pass 12: SIGNOFF OPEN, 25 passed) | `signoff run --record`, pass 13, 41d481f |
+| Cells | planned 100,000 at 8 lanes (first estimate about 50,000) | 101,702 synthesized, 104,891 placed, 114,141 after the tree, 127,325 after the global route (12,433 hold buffers) and final; taps and macros apart | `signoff` size and pass 14 flow reports |
+| SLVT share of cells | <= 35% | 11.7% | `make checks`, pass 14 |
+| Removed cells, SLVT on clock nets | none | none | `make checks`, pass 14 |
+| Die area | <= 36,391 um2 | 36,391 um2 (241 x 151 um), 61.0% utilization | `signoff`, pass 14 |
+| Clock skew, SS and FF | <= 57.9 ps | 130.3 ps and 118.1 ps (pass 13's first route: 112.4 and 88.9 ps) | `make check-clock`, pass 14 |
+| Mean insertion delay at SS | <= 385.8 ps | 379.0 ps, met | `make check-clock`, pass 14 |
+| Macro clock lead | 20 to 60 ps | 15.4 to 44.8 ps at SS, 6 of 16 pins outside (9 at FF) | `make check-clock`, pass 14 |
+| Clock slew at TT | <= 60 ps | 341.0 ps on 66 of 16,604 pins (pass 13 after its repair round: 84.1 ps on 11) | `signoff`, pass 14 |
+| Reserved M7 tracks | empty | empty, abstract leaves them open | `make check-m7`, `make check-abstract`, pass 14 |
+| Scan | 16 chains | 16 chains (16,595 flops), shifted through on the final netlist | `make check-scan`, `make scan-check`, pass 14 |
+| No control output unknown after reset | passes | passes on the RTL and the final netlist | `make four-state`, `make four-state-netlist`, pass 14 |
+| Coverage | >= 90% lines and branches | 100% and 100% | `signoff`, pass 14 |
+| Mutants | >= 85% of 30, >= 70% of 20 control | 29 of 30, 19 of 20 | `signoff`, pass 14 |
+| Sign-off | SIGNOFF PASS, both modes, both corners | SIGNOFF OPEN: 25 passed; slack, clocks, electrical open (pass 13: SIGNOFF FAIL, 22 passed) | `signoff run --record`, pass 14, 39b79ea |
 
 ## Tools
 
