@@ -369,8 +369,19 @@ repaired block in full. The round's cells also land under wires of nets
 that it does not touch. Besides the nets whose pins changed, the round
 therefore removes the wires of every net with a wire or via on M1 to M3
 within 0.2 um of a new, moved or resized cell, after its incremental
-global route, and the route after the round routes only the nets without
-wires, on their guides; the other nets keep their routes.
+global route. Routing only the nets without wires, with the others kept,
+still stopped in pass 14: the router computes the cells' access points
+again for the repaired block, and in its third round a kept wire of an
+unchanged register's scan-enable net ended on the pin's M2 strap inside a
+routing window that held none of the pin's new access points (DRT-1231).
+The route after the round therefore removes every wire and routes the
+whole repaired block again on its guides (``FLOW_ECO_ROUTE=full``, the
+default; ``incremental`` keeps the untouched nets' routes). Since that
+route moves every net's wires, the round repairs with margins: slew by
+20% and capacitance by 10% under their limits, setup and hold by 10 ps.
+The pass 14 first route had 689 pins over the slew limit at SS on 133
+nets, 57 of them BUFx2 at fanout 10 across 50 to 60 um, which a round
+without margin had left at 299 pins after its route in pass 13.
 
 A net whose pins the round changes (the trim's and the split's clock
 nets, the repair buffers' nets) has no valid entry in the route stage's

@@ -13,7 +13,7 @@ FLOW_DONT_USE    ?= $(FLOW_BUILD)/cells/dont_use.txt
 FLOW_CLOCK_CELLS ?= $(FLOW_BUILD)/cells/clock_cells.txt
 FLOW_PARAMS      ?=
 FLOW_ECO         ?= 1
-FLOW_ECO_ROUTE   ?= incremental
+FLOW_ECO_ROUTE   ?= full
 FLOW_ECO_TRIM    ?= 1
 
 # RTL from design.json, read once

@@ -121,18 +121,26 @@ split_clock_nets $build/reports/5_3_repair.clock_split
 refresh_edited_parasitics split
 rename clock_net_slews {}
 rename clock_net_slews_of_all clock_net_slews
-repair_design
+# The repaired block is routed again in full (stages/eco_route.tcl), and
+# the round's new nets are timed on placement estimates, so slew and
+# capacitance are repaired with a margin against both. On pass 14's first
+# route 689 pins on 133 nets stood over the slew limit at SS, 57 of those
+# nets driven by BUFx2 at fanout 10 over 50 to 60 um; pass 13's round,
+# without margin, left 299 pins over after its route.
+set eco_slew_margin_pct 20
+set eco_cap_margin_pct  10
+repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_cap_margin_pct
 # Buffer removal stays off: with the global router's incremental mode
 # open on routes loaded from the guides, the first buffer that setup
 # repair removed stopped the round on GRT-0703 (no route segment at the
 # pin) once the timer used estimates for changed nets; pass 13's round
 # removed none.
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -max_iterations 200 -skip_buffer_removal
-# Hold is repaired here on extracted wires, so its margin covers less
-# estimate error than the earlier stages' 10 ps: in pass 8, 559 endpoints
-# at up to -31.5 ps took 1,303 hold buffers with 10 ps, and a round that
-# large is routed again in full.
-set eco_hold_margin_ps 5
+# Setup and hold are repaired with a margin for the full route after the
+# round, which moves every net's wires: pass 14's round closed setup at
+# +1.4 ps and hold at +5.0 ps on its estimates with 0 and 5 ps.
+set eco_setup_margin_ps 10
+repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns 100 -max_iterations 200 -skip_buffer_removal
+set eco_hold_margin_ps 10
 repair_timing -hold -hold_margin $eco_hold_margin_ps
 
 # Only new and resized cells are legalized; the others are locked where

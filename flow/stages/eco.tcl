@@ -39,9 +39,11 @@ if {![require_env FLOW_ECO]} {
     }
     set slow_clock_nets [clock_nets_over_limit]
     puts "flow: $slow_clock_nets clock nets over $clock_split_limit_ps ps of slew"
-    set repaired [expr {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || $slow_clock_nets > 0}]
+    set slew_pins [sta::max_slew_violation_count]
+    puts "flow: $slew_pins pins over the slew limit"
+    set repaired [expr {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || $slow_clock_nets > 0 || $slew_pins > 0}]
     if {!$repaired} {
-        puts "flow: no timing or clock slew miss on the routed database, no repair round"
+        puts "flow: no timing, slew or clock slew miss on the routed database, no repair round"
     }
 }
 set eco_instances 0

@@ -31,7 +31,15 @@ set_propagated_clock [all_clocks]
 # removes the wires of every net that lies over a changed cell
 # (ipr/eco.tcl). In pass 13 the route of the nets without wires then
 # peaked at 41.6 GB and took 92 minutes for 16 rounds, as long as a full
-# route. FLOW_ECO_ROUTE=full routes the whole block again.
+# route. In pass 14 that route stopped in its third round on DRT-1231 (a
+# pin without access point): the router computes the cells' access points
+# again for the repaired block, and a kept wire of an unchanged register's
+# SE net ends on the pin's M2 strap (the first route's access point there)
+# inside a routing window that held none of the access points computed
+# for the pin in this run, which is the condition that raises the error.
+# The whole repaired block is therefore routed again on its guides by
+# default (FLOW_ECO_ROUTE=full); FLOW_ECO_ROUTE=incremental keeps the
+# wires of the nets that the round did not touch.
 set eco_route_full [expr {[info exists env(FLOW_ECO_ROUTE)] && $env(FLOW_ECO_ROUTE) eq "full"}]
 if {$repaired} {
     if {$eco_route_full} {

@@ -138,7 +138,7 @@ sign-off run takes about 4.2 hours.
 | `make model` | Regenerates the cases in `tests/cases` from the reference model and runs its self-checks |
 | `make sim` | Builds the testbench in Verilator and runs every case; `make sim-lanes4` and `make sim-lanes16` run the other lane counts, `make sim-rate` the rate of each kind, `make sim-starts` every run from eight random starts |
 | `make lint` | Verilator lint of the RTL |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `droute`, `route`, `finish` | The flow stages; each saves its database in `build/flow`. `grt` repairs slew, setup and hold on the global route. `route` is the repair round on the routed database (skew trim on the extracted arrivals, clock-net split, slew, setup, hold) and the route of the nets that it changed or whose wires lie over a changed cell, on their guides; `FLOW_ECO=0` switches the round off, `FLOW_ECO_TRIM=0` leaves the trim out and `FLOW_ECO_ROUTE=full` routes the whole repaired block again |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `droute`, `route`, `finish` | The flow stages; each saves its database in `build/flow`. `grt` repairs slew, setup and hold on the global route. `route` is the repair round on the routed database (skew trim on the extracted arrivals, clock-net split, slew, setup, hold) and the route of the whole repaired block again on its guides; `FLOW_ECO=0` switches the round off, `FLOW_ECO_TRIM=0` leaves the trim out and `FLOW_ECO_ROUTE=incremental` routes only the nets that the round changed or whose wires lie over a changed cell |
 | `make views` | Hand-off views in `build/flow/views`: LEF abstract, Liberty at SS and FF (one session each), SDC of each mode, netlist, SPEF, GDS, DEF, database, pin order, cell-list and Vt-mix reports |
 | `make checks` | The project's own checks: cell list, Vt mix, scan chains, scan shift on the final netlist, four-state reset, M7 tracks, abstract, clock skew and insertion delay |
 | `make pin-order` | Copies the pin order of the views to `doc/ipr_pins.txt` |
