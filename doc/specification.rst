@@ -377,11 +377,12 @@ routing window that held none of the pin's new access points (DRT-1231).
 The route after the round therefore removes every wire and routes the
 whole repaired block again on its guides (``FLOW_ECO_ROUTE=full``, the
 default; ``incremental`` keeps the untouched nets' routes). Since that
-route moves every net's wires, the round repairs with margins: slew by
-20% and capacitance by 10% under their limits, setup and hold by 10 ps.
-The pass 14 first route had 689 pins over the slew limit at SS on 133
-nets, 57 of them BUFx2 at fanout 10 across 50 to 60 um, which a round
-without margin had left at 299 pins after its route in pass 13.
+route moves every net's wires, the round repairs setup and hold with a
+margin of 10 ps. Slew and capacitance are repaired without margin: with
+20% and 10%, the round buffered 610 nets of pass 14's first route, put
+233 of its 537 buffers into the scaling lists' band (x 20 to 80 um, y 40
+to 60 um), and the route after it had 24,404 of the 32,829 violations
+listed after its round 1 there (first route: 2,868 of 11,933).
 
 A net whose pins the round changes (the trim's and the split's clock
 nets, the repair buffers' nets) has no valid entry in the route stage's

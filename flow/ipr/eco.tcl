@@ -121,15 +121,15 @@ split_clock_nets $build/reports/5_3_repair.clock_split
 refresh_edited_parasitics split
 rename clock_net_slews {}
 rename clock_net_slews_of_all clock_net_slews
-# The repaired block is routed again in full (stages/eco_route.tcl), and
-# the round's new nets are timed on placement estimates, so slew and
-# capacitance are repaired with a margin against both. On pass 14's first
-# route 689 pins on 133 nets stood over the slew limit at SS, 57 of those
-# nets driven by BUFx2 at fanout 10 over 50 to 60 um; pass 13's round,
-# without margin, left 299 pins over after its route.
-set eco_slew_margin_pct 20
-set eco_cap_margin_pct  10
-repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_cap_margin_pct
+# Slew and capacitance are repaired without margin. On pass 14's first
+# route 689 pins on 133 nets stood over the slew limit at SS (57 of the
+# nets driven by BUFx2 at fanout 10 over 50 to 60 um). With a margin of
+# 20% (slew) and 10% (capacitance) the round found 610 nets, and 233 of
+# its 537 buffers went into the scaling lists' band at x 20 to 80 um,
+# y 40 to 60 um, where the route after the round then had 24,404 of the
+# 32,829 violations that its round-1 report lists (44,037 in all; the
+# first route: 2,868 of 11,933).
+repair_design
 # Buffer removal stays off: with the global router's incremental mode
 # open on routes loaded from the guides, the first buffer that setup
 # repair removed stopped the round on GRT-0703 (no route segment at the
