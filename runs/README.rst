@@ -84,6 +84,9 @@ Pass 14, clock tree      clock tree  +0.6     0.0      +7.4      -         -    
 Pass 14, global route    global rt.  +46.8    0.0      -21.7     0         -     17,132     `<pass14.rst>`_
 Pass 14, detailed route  det. route  -39.7    -0.19    -22.0     0         0     17,132     `<pass14.rst>`_
 Pass 14, repair + route  stopped     +1.4     0.0      +5.0      0         4.0k  -          `<pass14.rst>`_
+Pass 15, margins trial   stopped     +30.7    0.0      +10.0     0         44k   -          `<pass15.rst>`_
+Pass 15, repair round    repair      +16.1    0.0      +10.0     0         -     -          `<pass15.rst>`_
+Pass 15, full route      det. route  -30.3    -0.06    -84.2     0         0     17,183     `<pass15.rst>`_
 =======================  ==========  =======  =======  ========  ========  ====  =========  =========================
 
 The timing-driven run stopped at the constraint check after 24 minutes of
@@ -168,8 +171,18 @@ whose router stopped in round 2 (4,010 violations after round 1) on a
 pin without access point. Its detailed route row is that of the first
 route and of its sign-off run (``FLOW_ECO=0``, commit 39b79ea).
 
+Pass 15 continues from pass 14's first route with the flow of commits
+4a39c75 and 9ee42e4 (the whole repaired block routed again on its
+guides, setup and hold repaired with 10 ps of margin in the round);
+record ``pass15.rst``. The margins trial also repaired slew and
+capacitance with margin (4a39c75); its row gives the round's own
+figures and the violations after round 1 of its route, which was
+stopped in round 2. The repair round's row gives the round's figures on
+its estimate, the full route's row the routed database on extracted
+parasitics, which is the final database of its sign-off run.
+
 ``signoff.csv`` holds the main figures of the last whole sign-off run,
-written by ``signoff run signoff/ipr.toml --record`` on pass 14. The next
+written by ``signoff run signoff/ipr.toml --record`` on pass 15. The next
 whole run is compared with it.
 
 2 Reproducing a run
