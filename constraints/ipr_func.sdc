@@ -96,6 +96,12 @@ set capture [get_cells {u_reg_port?u_req_sync?sync_stage1_reg}]
 set_max_delay $crossing_bound -ignore_clock_latency -from $launch -to $capture
 # No hold relation between asynchronous clocks on the request path
 set_false_path -hold -from $launch -to $capture
+# The register-port reset gates the request at the synchronizer's input
+set launch  [get_cells {u_cfg_reset_sync?reset_stage2_reg}]
+# Bounded gate path, the synchronizer resolves its timing
+set_max_delay $crossing_bound -ignore_clock_latency -from $launch -to $capture
+# No hold relation between asynchronous clocks on the gate path
+set_false_path -hold -from $launch -to $capture
 
 # Acknowledge back to the register port, through a two-stage synchronizer
 set launch  [get_cells {u_regs?ack_reg}]

@@ -390,6 +390,11 @@ handshake registers, so ``reg_ack`` is 0 after it. An access that the core
 has already copied completes in the core, and its acknowledge is not
 delivered. The core returns to idle once the request, now 0, has crossed.
 A request raised in the first cycle after the release is served normally.
+The request into the core is held at 0 from the moment ``cfg_rst_n`` falls,
+without waiting for a ``cfg_clk`` edge. A request that the register-port
+reset clears, or the power-up state of the capture register, therefore never
+counts as held across a core reset that ends before ``cfg_clk`` has had an
+edge, and ``STATUS`` reads 0 after both resets in either order.
 
 In ``shift`` mode both clocks carry the scan clock, ``scan_en`` is 1 and both
 resets are held high. ``scan_out`` is 0 in functional mode only when the

@@ -56,11 +56,23 @@ module ipr_reg_port (
 
   // Request into the core
   // The synchronizer keeps running through a core reset, so that the core
-  // can tell at the release whether the request was already high.
+  // can tell at the release whether the request was already high. Its input
+  // is held low while the register-port reset is asserted. That reset is
+  // asserted at once by its synchronizer, while request_q clears only on a
+  // cfg_clk edge: without the gate, a request that the port reset has
+  // cleared, or a power-up value of request_q that was never raised, would
+  // reach the core through a core reset that ends before cfg_clk has had an
+  // edge, and the core would abort it.
+  // The gate adds no glitch: the port reset falls on its own, and it rises
+  // on a cfg_clk edge at which request_q is 0 before and after, having been
+  // cleared on the edge before.
+  logic request_gated;
+  assign request_gated = request_q && cfg_rst_n;
+
   ipr_sync u_req_sync (
     .clk   (clk),
     .rst_n (1'b1),
-    .d     (request_q),
+    .d     (request_gated),
     .q     (req)
   );
 

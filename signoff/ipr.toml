@@ -75,7 +75,15 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 scheme = "synchroniser"
 from   = ["u_reg_port.request_q_reg"]
 to     = ["u_reg_port.u_req_sync.sync_stage1_reg"]
-reason = "register-port request level, held until the acknowledge returns"
+gated_by = ["u_cfg_reset_sync.reset_stage2_reg"]
+reason = "register-port request level, held until the acknowledge returns; gated by the register-port reset"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_cfg_reset_sync.reset_stage2_reg"]
+to     = ["u_reg_port.u_req_sync.sync_stage1_reg"]
+modes  = ["func"]
+reason = "synchronized register-port reset, holds the request into the core at 0 from its assertion and reaches the core only through the request synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
