@@ -121,7 +121,8 @@ of the layout named in section 8, and the next layout replaces it.
 ``clk`` pin, so the chip balances its own tree to that pin and counts the
 block's insertion delay from the timing view (``max_clock_tree_path`` and
 ``min_clock_tree_path`` of ``clk``). ``cfg_clk`` is the register-port clock
-at up to 50 MHz, asynchronous to ``clk``. The timing views are written with
+at up to 50 MHz, asynchronous to ``clk``. ``cfg_clk`` may stop between
+accesses, and the core runs on. The timing views are written with
 the clock pins driven ideally, so the delay of the chip's clock driver is
 the chip's own and is not counted twice.
 
@@ -131,11 +132,12 @@ the chip's own and is not counted twice.
 ``rst_n`` and ``cfg_rst_n`` are asynchronous and active low, and each is
 released through a two-stage synchronizer in its own domain. Each reset can
 be asserted and released on its own, as specified in section 5 of
-``doc/interface.rst``. At power-up the chip must:
+``doc/interface.rst``. Every reset, also of one domain alone, is held low
+for at least three cycles of its own clock while that clock runs. At
+power-up the chip must:
 
 1. Start both clocks and hold both resets low.
-2. Hold ``rst_n`` low for at least three ``clk`` cycles and ``cfg_rst_n``
-   for at least three ``cfg_clk`` cycles while the clocks run.
+2. Keep each reset low for those three cycles of its clock.
 3. Release the two resets in either order.
 4. Keep ``reg_req`` at 0 until both resets are released, then write the
    settings and start the first picture.

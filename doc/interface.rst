@@ -181,9 +181,11 @@ macroblock that such a beat cuts short after 1 to 23 blocks is still buffered
 as one inter macroblock and is paired as in section 3.1. An unflagged beat
 that arrives where a block 0 is due, because the current macroblock already
 has 24 blocks, is discarded, and so is every further unflagged beat up to the
-next flagged one. Each discarded beat sets ``INTER_LOST``. A macroblock whose
-first beat was lost upstream is therefore dropped whole. A stream that keeps
-the order above loses no beat and sets no status bit.
+next flagged one. Each beat discarded in this way sets ``INTER_LOST``.
+Beats discarded after a core reset, up to ``inter_pic_start``, set no status
+bit. A macroblock whose first beat was lost upstream is therefore dropped
+whole. A stream that keeps the order above loses no beat and sets no status
+bit.
 
 A macroblock counts as buffered once its 24th block has arrived, or once the
 flagged beat that cuts it short has arrived. An inter macroblock is thus
@@ -211,7 +213,7 @@ its first beat. An inter or skip macroblock of picture P uses the oldest
 buffered inter macroblock, after these rules are applied to it in turn:
 
 1. A buffered macroblock of an earlier picture, that is with (P - id) mod 8
-   from 1 to 4, is discarded.
+   from 1 to 4, is discarded, without a status bit.
 2. A buffered macroblock of picture P is used. If it was cut short, its
    samples count as lost. The macroblock is then reconstructed with inter
    samples of 0, ``INTER_LOST`` is set and the blocks of the cut macroblock
@@ -247,21 +249,25 @@ The port is a four-phase handshake on ``cfg_clk``:
 
 An access is never held back by the datapath. From the rise of ``reg_req`` to
 the rise of ``reg_ack`` takes at most 4 ``cfg_clk`` cycles plus 4 ``clk``
-cycles when ``rst_n`` is high.
+cycles when ``rst_n`` is high. After a register-port reset, the time counts
+from the second rising edge of ``cfg_clk`` after ``cfg_rst_n`` rises, if
+``reg_req`` rose before it.
 
 4.2 Register map
 ----------------
 
 The registers are 32 bits wide at word addresses. A read of an address not
-listed returns 0, and a write to it is acknowledged and ignored. The
-following table lists the registers and their values after a core reset.
+listed returns 0, and a write to it is acknowledged and ignored. Bits that
+the table does not list read 0 and ignore writes. The following table lists
+the registers and their values after a core reset.
 
 =========  =============  ======  ============  ==========================================
 Address    Name           Access  Reset         Function
 =========  =============  ======  ============  ==========================================
 0x00       ``ID``         R       0x4950_5201   Identification
 0x01       ``CTRL``       W/R     0x0000_0000   Bit 0 ``START``: writing 1 arms the next
-                                                picture; reads 1 while armed
+                                                picture, and writing 0 has no effect.
+                                                It reads 1 while armed
 0x02       ``STATUS``     R/W1C   0x0000_0000   Bit 0 ``PIC_OPEN`` (R), bit 1 ``START``
                                                 (R), bit 4 ``DROPPED`` (sticky, write 1
                                                 to clear), bit 5 ``TRUNCATED`` (sticky,
@@ -271,7 +277,7 @@ Address    Name           Access  Reset         Function
 0x03       ``PIC_CFG``    R/W     0x0000_0177   Bits [6:0] ``WIDTH_M1``: picture width in
                                                 macroblocks minus 1. Bit 8 ``MBAFF``
 0x04       ``MB_COUNT``   R       0x0000_0000   Bits [15:0]: macroblocks whose last block
-                                                has left, modulo 65536
+                                                has left (section 4.3), modulo 65536
 0x40-0x57  ``SL4``        R/W     0x1010_1010   4x4 scaling lists 0 to 5, four words each
 0x58-0x67  ``SL8_INTRA``  R/W     0x1010_1010   8x8 scaling list, intra luma
 0x68-0x77  ``SL8_INTER``  R/W     0x1010_1010   8x8 scaling list, inter luma
@@ -292,19 +298,23 @@ header waits at the port while ``START`` is not armed. ``START`` may be
 written while a picture is still open, so that the next one follows without
 a gap. A picture closes when the last block of its ``pic_last`` macroblock
 has left. ``PIC_OPEN`` is 1 while any picture is open or any accepted
-macroblock has not left.
+macroblock has not left. A macroblock counts as left, for ``PIC_OPEN`` and
+``MB_COUNT``, two ``clk`` cycles after the transfer of its last block.
 
 Outside a picture, that is after a ``pic_last`` header or a reset, the
 coefficient port accepts and discards every beat until a header with
 ``pic_first``. A ``pic_first`` header that arrives before the open picture's
 ``pic_last`` header ends that picture at the input at once, whether
-``START`` is armed or not, and sets ``TRUNCATED``. The header then waits for
-``START`` as any other. The truncated picture's accepted macroblocks are
-reconstructed and leave without ``recon_pic_end``, and its missing
-macroblocks are not produced. ``PIC_OPEN`` therefore falls once they have
-left, and the host can load the next picture's settings. A picture whose
-``pic_last`` header was accepted is complete, so a ``pic_first`` header that
-arrives while its blocks drain waits for ``START`` and sets no status bit.
+``START`` is armed or not, and sets ``TRUNCATED``. A ``pic_first`` header
+that arrives where level beats of a macroblock are still due also ends
+that macroblock, which leaves with all 24 blocks and unspecified samples.
+The header then waits for ``START`` as any other. The truncated picture's
+accepted macroblocks are reconstructed and leave without ``recon_pic_end``,
+and its missing macroblocks are not produced. ``PIC_OPEN`` therefore falls
+once they have left, and the host can load the next picture's settings. A
+picture whose ``pic_last`` header was accepted is complete, so a
+``pic_first`` header that arrives while its blocks drain waits for ``START``
+and sets no status bit.
 
 ``WIDTH_M1`` and ``MBAFF`` are read when a picture opens. The unit counts
 the macroblock position from them: in an MBAFF picture the column advances
@@ -343,10 +353,11 @@ Core reset during an access                         Acknowledged after the reset
                                                     read data 0, unless its acknowledge was
                                                     already crossing (section 5)
 Request high when a core reset ends, whether or     Acknowledged without being performed,
-not it was performed before the reset               ``ABORTED`` set, read data 0, unless its
-                                                    acknowledge was already up or crossing
-                                                    (section 5). Only a request that rises
-                                                    after the release is performed
+not it was performed before the reset               ``ABORTED`` set, read data 0. Where its
+                                                    acknowledge was already up or crossing,
+                                                    ``ABORTED`` is set too (section 5). Only
+                                                    a request that rises after the release
+                                                    is performed
 ``pic_first`` header while the open picture's       The open picture ends at the input and
 ``pic_last`` header was never accepted              ``TRUNCATED`` is set, before ``START``
 Inter macroblock of another picture at the head     Section 3.1
@@ -361,11 +372,13 @@ two-stage synchronizer in their own domain.
 
 A core reset (``rst_n`` low) clears the datapath, the buffers, the open
 picture, ``START``, the status bits and the settings to the values of table
-4.2. While it is low and until its release has passed the synchronizer,
-``coef_ready`` and ``inter_ready`` are 0 and ``recon_valid`` is 0. After it
-the coefficient port discards beats up to a header with ``pic_first``, and
-the inter port discards beats up to one with ``inter_pic_start``, because
-the upstream units need not be reset with the unit. The picture numbers of
+4.2. From the first rising edge of ``clk`` after ``rst_n`` falls until its
+release has passed the synchronizer, ``coef_ready`` and ``inter_ready`` are
+0 and ``recon_valid`` is 0. A transfer on that edge counts as made before
+the reset. After it the coefficient port discards beats up to a header with
+``pic_first``, and the inter port discards beats up to one with
+``inter_pic_start``, because the upstream units need not be reset with the
+unit. The picture numbers of
 section 3.1 then pair each picture with its own inter samples.
 
 A register request that is high when a core reset ends is acknowledged
@@ -380,21 +393,26 @@ since the reset returns them to table 4.2, and repeats the access that
 
 A core reset can also fall while the acknowledge of an access that the
 core has already performed is crossing to ``cfg_clk``. ``reg_ack`` then
-still rises, with that access's read data, and stays at 1 until
-``reg_req`` falls. If ``reg_req`` is still 1 when the reset ends,
-``ABORTED`` is set as well. ``reg_ack`` never rises for a request that has
-already fallen.
+still rises and stays at 1 until ``reg_req`` falls. If ``reg_req`` is still
+1 when the reset ends, ``ABORTED`` is set as well and the read data can be
+0. Otherwise the read data is that of the access. A request counts as still
+high until its fall has been captured on ``cfg_clk``, so one dropped in the
+last ``cfg_clk`` cycle before the release also sets ``ABORTED``.
+``reg_ack`` never rises for a request that has already fallen.
 
 A register-port reset (``cfg_rst_n`` low) clears only the ``cfg_clk``
-handshake registers, so ``reg_ack`` is 0 after it. An access that the core
-has already copied completes in the core, and its acknowledge is not
-delivered. The core returns to idle once the request, now 0, has crossed.
-A request raised in the first cycle after the release is served normally.
-The request into the core is held at 0 from the moment ``cfg_rst_n`` falls,
-without waiting for a ``cfg_clk`` edge. A request that the register-port
-reset clears, or the power-up state of the capture register, therefore never
-counts as held across a core reset that ends before ``cfg_clk`` has had an
-edge, and ``STATUS`` reads 0 after both resets in either order.
+handshake registers, so ``reg_ack`` is 0 after it. The host holds
+``reg_req`` at 0 while ``cfg_rst_n`` is low. An access that the core has
+already copied completes in the core, and its acknowledge is not delivered.
+The core returns to idle once the request, now 0, has crossed. A request
+raised in the first cycle after the release is served normally, with the
+time of section 4.1 counted from the second rising edge of ``cfg_clk``
+after ``cfg_rst_n`` rises. The request into the core is held at 0 from the
+moment ``cfg_rst_n`` falls, without waiting for a ``cfg_clk`` edge. A
+request that the register-port reset clears, or the power-up state of the
+capture register, therefore never counts as held across a core reset that
+ends before ``cfg_clk`` has had an edge, and ``STATUS`` reads 0 after both
+resets in either order.
 
 In ``shift`` mode both clocks carry the scan clock, ``scan_en`` is 1 and both
 resets are held high. ``scan_out`` is 0 in functional mode only when the

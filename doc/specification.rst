@@ -207,11 +207,8 @@ keep every intermediate of the standard at full width and hold the 8x8
 transpose in flops, and the delay-driven mapping needed at 864 MHz roughly
 doubles the cell count of the adder trees against an area-driven mapping.
 
-At the frozen RTL (commit 8fdaebd, ``runs/full_pass.rst``) synthesis maps
-100,580 cells and placement holds 103,315, with the port buffers and the
-buffer tree of ``scan_en``. The clock tree and hold repair add about 7,000
-more, so the routed block stands about 10% above the ceiling. The open
-item is listed as ``cell-count`` in ``signoff/pending``.
+The cell counts of the last layout, from synthesis to the routed block,
+are given in the table of targets and results of the README.
 
 5 Memories
 ==========
@@ -562,11 +559,17 @@ The run ``make sim-rate`` replays one picture of each macroblock kind with
 every block coded and checks the rate of section 2 on each. At 8 lanes it
 also holds the cycles from the first block of macroblock 12 to that of
 macroblock 36 of each picture to the figures in the following table, which
-are those of the RTL with the residual FIFO of 10 entries. They do not move
-with the clock period or the initial state, so a change of the RTL that
-costs or saves a cycle on any kind fails the run until the table and the
-bench are updated together. The last column gives the rate of the RTL of
-commit 8fdaebd, with 8 entries, in whole cycles.
+are those of the RTL with the residual FIFO of 10 entries. Every figure
+but that of skip holds when both sources present a beat in every cycle and
+``recon_ready`` is 1, on a picture of 48 macroblocks of one kind with every
+block coded, at 8 lanes. Under these conditions a skip picture takes 672
+cycles (28.0 a macroblock) in frames, field pictures and MBAFF pictures.
+The 682 cycles of the table are those of the rate run's skip picture, which
+follows its inter 8x8 picture. The figures do not move with the clock
+period or the initial state, so a change of the RTL that costs or saves a
+cycle on any kind fails the run until the table and the bench are updated
+together. The last column gives the rate of the RTL of commit 8fdaebd, with
+8 entries, in whole cycles.
 
 =========================  ===========  ==============  ==============
 Macroblock kind            Cycles (24)  Per macroblock  8 entries
