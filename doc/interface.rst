@@ -378,16 +378,16 @@ release has passed the synchronizer, ``coef_ready`` and ``inter_ready`` are
 the reset. After it the coefficient port discards beats up to a header with
 ``pic_first``, and the inter port discards beats up to one with
 ``inter_pic_start``, because the upstream units need not be reset with the
-unit. The picture numbers of
-section 3.1 then pair each picture with its own inter samples.
+unit. The picture numbers of section 3.1 then pair each picture with its
+own inter samples.
 
 A register request that is high when a core reset ends is acknowledged
 without being performed, even where the core performed it before the
 reset, and sets ``ABORTED``. A write of ``START`` held across a core reset
 therefore arms no picture twice. A request counts as held when its capture
-on ``cfg_clk`` (step 2 of section 4.1) took place before ``rst_n`` rose, so
-a request raised in the first ``cfg_clk`` cycle after the release is
-performed. The host reloads the settings after a core reset in any case,
+on ``cfg_clk`` (step 2 of section 4.1) took place before ``rst_n`` rose and
+no register-port reset has cleared it since, so a request raised in the
+first ``cfg_clk`` cycle after the release is performed. The host reloads the settings after a core reset in any case,
 since the reset returns them to table 4.2, and repeats the access that
 ``ABORTED`` reports.
 
@@ -396,8 +396,9 @@ core has already performed is crossing to ``cfg_clk``. ``reg_ack`` then
 still rises and stays at 1 until ``reg_req`` falls. If ``reg_req`` is still
 1 when the reset ends, ``ABORTED`` is set as well and the read data can be
 0. Otherwise the read data is that of the access. A request counts as still
-high until its fall has been captured on ``cfg_clk``, so one dropped in the
-last ``cfg_clk`` cycle before the release also sets ``ABORTED``.
+high until its fall has been captured on ``cfg_clk`` or a register-port
+reset has cleared it, so one dropped in the last ``cfg_clk`` cycle before
+the release also sets ``ABORTED``.
 ``reg_ack`` never rises for a request that has already fallen.
 
 A register-port reset (``cfg_rst_n`` low) clears only the ``cfg_clk``
