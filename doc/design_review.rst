@@ -162,5 +162,9 @@ in the interface document and the runs now pass.
      - A request that is high when a core reset ends is acknowledged
        without being performed and sets ``ABORTED``.
      - Run ``+test=core_reset``, ``START`` and settings writes held across
-       a core reset, and a sweep of 40 release phases with an access in the
-       first ``cfg_clk`` cycle after the release.
+       a core reset, and an access in the first ``cfg_clk`` cycle after
+       the release. The same run starts
+       with a power-up whose core reset ends before the first ``cfg_clk``
+       edge and checks that ``ABORTED`` stays 0. Run ``+test=cfg_reset``
+       ends with 16 tries that check the same after both resets fall
+       together on a request, which the host drops with the port reset.

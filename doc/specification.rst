@@ -55,8 +55,10 @@ Reconstruction, others    24 blocks, one a cycle          24
 ========================  ==============================  ============
 
 Sustained throughput is therefore set by the coefficient port. At 4 lanes
-inverse quantization takes 96 cycles, which serves 36 channels and misses the
-target. Above 8 lanes the residual buffer's two read ports and the 4x4
+inverse quantization alone takes 96 cycles, and five kinds take 97 to 102
+cycles a macroblock (section 11.2). The 4-lane build therefore misses the
+96 cycles required of it and serves 34.6 channels at 102 cycles, not 36.
+Above 8 lanes the residual buffer's two read ports and the 4x4
 transform's input limit quantization to 8 levels a cycle, so lanes 9 to 16
 add area and no throughput. The 16-lane build is run only to show that its
 results match.
@@ -519,6 +521,19 @@ eight random initial states of the registers and memories. Every run ends
 with a STATUS read in which no bit may be set but those the run provokes,
 so ``INTER_LOST`` stays 0 on every well-formed stream.
 
+Two runs also reset both domains together and expect STATUS to read 0.
+The ``core_reset`` run starts with a power-up in place of the bench's own
+reset. Both resets fall before either clock has had an edge, ``rst_n`` rises 3 to 7 ``clk`` cycles
+later and before the first ``cfg_clk`` edge, and ``cfg_rst_n`` rises 3 to 5
+``cfg_clk`` cycles after the fall. This part depends on the initial state of
+the port's flops, so it is a full test only from the random initial states
+of ``make sim-starts`` and of the sign-off gate-level runs. The
+``cfg_reset`` run ends with 16 tries in which both resets fall just after a
+``cfg_clk`` edge while a read of ``ID`` is captured, copied by the core or
+acknowledged, and ``reg_req`` falls with the port reset. Its core reset
+lasts 3 to 6 ``clk`` cycles and ends before the next ``cfg_clk`` edge, and
+its port reset lasts 3 to 5 ``cfg_clk`` cycles.
+
 11.1 Inter framing
 ------------------
 
@@ -559,36 +574,40 @@ The run ``make sim-rate`` replays one picture of each macroblock kind with
 every block coded and checks the rate of section 2 on each. At 8 lanes it
 also holds the cycles from the first block of macroblock 12 to that of
 macroblock 36 of each picture to the figures in the following table, which
-are those of the RTL with the residual FIFO of 10 entries. Every figure
-but that of skip holds when both sources present a beat in every cycle and
-``recon_ready`` is 1, on a picture of 48 macroblocks of one kind with every
-block coded, at 8 lanes. Under these conditions a skip picture takes 672
-cycles (28.0 a macroblock) in frames, field pictures and MBAFF pictures.
-The 682 cycles of the table are those of the rate run's skip picture, which
-follows its inter 8x8 picture. The figures do not move with the clock
-period or the initial state, so a change of the RTL that costs or saves a
-cycle on any kind fails the run until the table and the bench are updated
-together. The last column gives the rate of the RTL of commit 8fdaebd, with
-8 entries, in whole cycles.
+are those of the RTL with the residual FIFO of 10 entries. ``make
+sim-rate-lanes4`` runs the same picture on the 4-lane build and holds it to
+the figures of the column for 4 lanes. Every figure but that of skip holds
+when both sources present a beat in every cycle and ``recon_ready`` is 1,
+on a picture of 48 macroblocks of one kind with every block coded. Under
+these conditions a skip picture takes 672 cycles (28.0 a macroblock) in
+frames, field pictures and MBAFF pictures. The 682 cycles of the table are
+those of the rate run's skip picture, which follows its inter 8x8 picture.
+The figures do not move with the clock period or the initial state, so a
+change of the RTL that costs or saves a cycle on any kind fails the run
+until the table and the bench are updated together. The column for 8
+entries gives the rate at 8 lanes of the RTL of commit 8fdaebd, with 8
+entries, in whole cycles.
 
-=========================  ===========  ==============  ==============
-Macroblock kind            Cycles (24)  Per macroblock  8 entries
-=========================  ===========  ==============  ==============
-Intra 4x4                  1,212        50.5            51
-Intra 8x8                  1,320        55.0            76
-Intra 16x16                1,296        54.0            54
-PCM                        1,188        49.5            50
-Inter, 4x4 transform       1,212        50.5            51
-Inter, 8x8 transform       1,440        60.0            65
-Skip                       682          28.4            29
-=========================  ===========  ==============  ==============
+=========================  ===========  ==============  =========  ==============
+Macroblock kind            Cycles (24)  Per macroblock  4 lanes    8 entries
+=========================  ===========  ==============  =========  ==============
+Intra 4x4                  1,212        50.5            2,328      51
+Intra 8x8                  1,320        55.0            2,328      76
+Intra 16x16                1,296        54.0            2,448      54
+PCM                        1,188        49.5            1,188      50
+Inter, 4x4 transform       1,212        50.5            2,328      51
+Inter, 8x8 transform       1,440        60.0            2,400      65
+Skip                       682          28.4            682        29
+=========================  ===========  ==============  =========  ==============
 
 The mixed workload takes 55 cycles a macroblock (62 with 8 entries), which
 the ``workload`` run holds only to the 64 of section 2. Sign-off runs the
 rate run as an extra bench of ``signoff/ipr.toml``, so that it counts for
-coverage and mutants, though not at a release. At 4 lanes five kinds take 97
-to 102 cycles against 96 with either depth, within the 94 to 102 of section
-4.4.
+coverage and mutants, though not at a release. At 4 lanes intra 4x4, intra
+8x8 and inter take 97 cycles a macroblock, inter 8x8 100 and intra 16x16
+102, against the 96 required of that build, so ``make sim-rate-lanes4``
+fails on these five kinds. The miss is listed as ``rate-lanes4`` in
+``signoff/pending``.
 
 11.3 Mutants
 ------------

@@ -18,7 +18,7 @@ SIM_FLAGS    := --binary --timing --timescale 1ns/1ps --top-module ipr_tb -o ben
                 --x-initial unique --x-assign unique -j $(SIM_THREADS) \
                 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 
-.PHONY: sim sim-files sim-lanes4 sim-lanes16 sim-rate sim-starts sim-inter-framing
+.PHONY: sim sim-files sim-lanes4 sim-lanes16 sim-rate sim-rate-lanes4 sim-starts sim-inter-framing
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -71,6 +71,12 @@ sim-lanes16: $(SIM_BUILD)/lanes16/bench
 sim-rate: $(SIM_BUILD)/lanes8/bench
 	python3 $(SIM_RUNNER) --bench $< --design $(SIM_DESIGN) --logs $(SIM_BUILD)/lanes8/runs \
 	  --jobs 1 --timeout $(SIM_TIMEOUT) --label "(8 lanes)" --run "+test=rate"
+
+# Rate of each kind at 4 lanes, held to that build's own figures. It fails
+# while five kinds miss the 96 cycles required at 4 lanes.
+sim-rate-lanes4: $(SIM_BUILD)/lanes4/bench
+	python3 $(SIM_RUNNER) --bench $< --design $(SIM_DESIGN) --logs $(SIM_BUILD)/lanes4/runs \
+	  --jobs 1 --timeout $(SIM_TIMEOUT) --label "(4 lanes)" --run "+test=rate"
 
 # Inter stream with broken framing alone, which the inter run ends with
 sim-inter-framing: $(SIM_BUILD)/lanes8/bench

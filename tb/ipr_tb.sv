@@ -118,6 +118,9 @@ module ipr_tb #(
   localparam int  RATE_PICTURES = 7;
   localparam int  RATE_WINDOW_CYCLES [RATE_PICTURES] = '{1212, 1320, 1296, 1188, 1212, 1440, 682};
 
+  // The same at 4 lanes, where five kinds miss the 96 cycles required
+  localparam int  RATE_WINDOW_CYCLES_4_LANES [RATE_PICTURES] = '{2328, 2328, 2448, 1188, 2328, 2400, 682};
+
   // ==========================================================================
   // Run settings and verdict
   // ==========================================================================
@@ -162,9 +165,14 @@ module ipr_tb #(
     end
   end
 
-  // Odd phase offset keeps the two clocks from lining up
+  // Odd phase offset keeps the two clocks from lining up. The clock waits
+  // for its first edge time, which the core_reset run sets later than the
+  // others do.
+  realtime cfg_phase_ns = 0.0;
+
   initial begin : register_clock
-    #(CFG_PHASE_NS);
+    wait (cfg_phase_ns > 0.0);
+    #(cfg_phase_ns);
     forever begin
       #(CFG_HALF_NS) cfg_clk = ~cfg_clk;
     end
@@ -980,6 +988,7 @@ module ipr_tb #(
   // ==========================================================================
 
   task automatic power_on();
+    cfg_phase_ns = CFG_PHASE_NS;
     #0.1;
     rst_n = 1'b0;
     cfg_rst_n = 1'b0;
@@ -994,6 +1003,57 @@ module ipr_tb #(
     #(period_ns * 0.3);
     rst_n = 1'b1;
     repeat (4) @(posedge clk);
+  endtask
+
+  // Power-up with the core released first. Both resets fall ahead of the
+  // first edge of either clock, so the flops still hold their initial state,
+  // and cfg_clk has its first edge only after rst_n has risen. No request is
+  // raised, so STATUS must read 0 once both releases have passed their
+  // synchronizers.
+  task automatic power_up_core_first();
+    int          core_cycles;
+    int          port_cycles;
+    int          late_cycles;
+    logic [31:0] value;
+
+    core_cycles = $urandom_range(7, 3);
+    port_cycles = $urandom_range(5, 3);
+    late_cycles = $urandom_range(4, 1);
+    cfg_phase_ns = 0.1 + (real'(core_cycles + late_cycles) + 0.4) * period_ns;
+    $display("power-up: rst_n rises after %0d clk cycles, cfg_clk first rises at %0.3f ns, cfg_rst_n rises after %0d cfg_clk cycles",
+             core_cycles, cfg_phase_ns, port_cycles);
+
+    #0.1;
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    fork
+      begin
+        repeat (2) @(posedge clk);
+        judge = 1'b1;
+      end
+      #(real'(core_cycles) * period_ns);
+    join
+    rst_n = 1'b1;
+    if (cfg_edges != 0) begin
+      abort("cfg_clk rose before the core reset ended, so the power-up order was not applied");
+    end
+
+    repeat (2) @(posedge cfg_clk);
+    cfg_judge = 1'b1;
+    repeat (port_cycles - 2) @(posedge cfg_clk);
+    #(CFG_HALF_NS * 0.7);
+    cfg_rst_n = 1'b1;
+
+    // Both releases past their synchronizers
+    repeat (3) @(posedge cfg_clk);
+    read_reg(ADDR_STATUS, value);
+    verdict(value == 32'h0, $sformatf("STATUS reads 0 after a power-up with the core released first (reads 0x%08h)", value));
+
+    check_reg(ADDR_ID, 32'hffff_ffff, ID_VALUE, "ID after power-up");
+    check_reg(ADDR_CTRL, 32'h1, 32'h0, "CTRL after power-up");
+    check_reg(ADDR_PIC_CFG, 32'h0000_017f, PIC_CFG_RESET, "PIC_CFG after power-up");
+    check_reg(ADDR_MB_COUNT, 32'h0000_ffff, 32'h0, "MB_COUNT after power-up");
+    check_reg(ADDR_STATUS, 32'hffff_ffff, 32'h0, "STATUS after the reads that followed power-up");
   endtask
 
   task automatic begin_stream();
@@ -1110,6 +1170,7 @@ module ipr_tb #(
   task automatic run_rate();
     int          figure;
     int          window;
+    int          recorded;
     int          count;
     macroblock_t mb;
     string       kind;
@@ -1133,11 +1194,12 @@ module ipr_tb #(
       verdict(figure > 0 && figure <= MB_CYCLES_LIMIT,
               $sformatf("picture %0d of %s macroblocks: %0d cycles per macroblock at %0d lanes, required at most %0d",
                         q, kind, figure, IQ_LANES, MB_CYCLES_LIMIT));
-      if (IQ_LANES == 8) begin
+      if (IQ_LANES == 8 || IQ_LANES == 4) begin
+        recorded = (IQ_LANES == 8) ? RATE_WINDOW_CYCLES[q] : RATE_WINDOW_CYCLES_4_LANES[q];
         window = slot_window_cycles(q, count);
-        verdict(window == RATE_WINDOW_CYCLES[q],
+        verdict(window == recorded,
                 $sformatf("picture %0d of %s macroblocks: %0d cycles over %0d macroblocks (%0.2f each), recorded %0d",
-                          q, kind, window, count, real'(window) / real'(count), RATE_WINDOW_CYCLES[q]));
+                          q, kind, window, count, real'(window) / real'(count), recorded));
       end
     end
     end_stream(1'b0);
@@ -1682,6 +1744,41 @@ module ipr_tb #(
     verdict(taken == 3, $sformatf("register port takes its first request on cfg_clk edge %0d after its release, expected 3", taken));
   endtask
 
+  // Read of ID captured on cfg_clk, then both resets fall together just
+  // after a cfg_clk edge, and the host drops reg_req as the port reset
+  // falls. The core reset ends before the next cfg_clk edge, so no request
+  // is high when it ends, and STATUS must read 0.
+  task automatic reset_with_request(input int taken_edges, input int core_cycles, input int port_cycles);
+    logic [31:0] value;
+    int          fall_edge;
+    bit          acknowledged;
+
+    raise_request(1'b0, ADDR_ID, '0);
+    repeat (taken_edges) @(posedge cfg_clk);
+    #(CFG_HALF_NS * 0.1);
+    acknowledged = reg_ack;
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    fall_edge = cfg_edges;
+    #(real'(core_cycles) * period_ns);
+    rst_n = 1'b1;
+    if (cfg_edges != fall_edge) begin
+      abort("cfg_clk rose before the core reset ended");
+    end
+    repeat (port_cycles) @(posedge cfg_clk);
+    #(CFG_HALF_NS * 0.7);
+    cfg_rst_n = 1'b1;
+
+    // Both releases past their synchronizers
+    repeat (3) @(posedge cfg_clk);
+    read_reg(ADDR_STATUS, value);
+    verdict(value == 32'h0,
+            $sformatf("STATUS reads 0 after both resets fell on cfg_clk edge %0d of a read of ID with reg_ack %b, rst_n high after %0d clk cycles and cfg_rst_n after %0d cfg_clk cycles (reads 0x%08h)",
+                      taken_edges, acknowledged, core_cycles, port_cycles, value));
+    check_reg(ADDR_ID, 32'hffff_ffff, ID_VALUE, "ID after both resets");
+  endtask
+
   task automatic run_cfg_reset();
     logic [31:0] pic_cfg;
     plan_case();
@@ -1695,6 +1792,14 @@ module ipr_tb #(
     host_slots(1, slots.size() - 1);
     await_output();
     end_stream(1'b0);
+
+    // Both resets at each step of a read and each core reset length
+    check_reg(ADDR_ID, 32'hffff_ffff, ID_VALUE, "ID before the resets");
+    for (int edges = 1; edges <= 4; edges++) begin
+      for (int core_cycles = 3; core_cycles <= 6; core_cycles++) begin
+        reset_with_request(edges, core_cycles, 3 + (edges + core_cycles) % 3);
+      end
+    end
   endtask
 
   function automatic logic [31:0] reset_value(input logic [7:0] address);
@@ -1948,7 +2053,13 @@ module ipr_tb #(
     end
 
     load_case();
-    power_on();
+
+    // The core reset run powers up with the core released first, from the initial state
+    if (test_name == "core_reset") begin
+      power_up_core_first();
+    end else begin
+      power_on();
+    end
 
     case (test_name)
       "workload": run_stream(1'b1);
