@@ -251,26 +251,26 @@ on no chain.
 8 Figures of the last layout
 ============================
 
-The figures below are those of pass 15 (main's RTL, flow of commit
-9ee42e4: the repair round on pass 14's first route, then the whole
-repaired block routed again) and its sign-off run at that commit, as
-recorded in ``runs/pass15.rst`` and ``runs/signoff.csv``. Power and IR
-drop are estimates, because the SRAM macros have typical-only abstract
-timing and power models and the drop assumes 3 mW for each macro. The
-following table lists them.
+The figures below are those of pass 16 (RTL of commit 569906b, flow of
+commit 9ee42e4 from synthesis: first route, repair round, then the whole
+repaired block routed again) and its sign-off run, as recorded in
+``runs/pass16.rst`` and ``runs/signoff.csv``. Power and IR drop are
+estimates, because the SRAM macros have typical-only abstract timing and
+power models and the drop assumes 3 mW for each macro. The following
+table lists them.
 
 ===================================  ===============================================
-Figure                               Pass 15
+Figure                               Pass 16
 ===================================  ===============================================
 Die, core                            241 x 151 um, 34,692 um2
-Cells, SLVT share                    127,727, 11.6%
-Setup WNS / TNS, ``func``, SS        -30.3 ps / -0.06 ns, 5 endpoints
-Hold WNS, ``func``, SS / TT / FF     -64.7 / -75.3 / -84.2 ps
-Hold WNS, ``shift``, SS / TT / FF    -64.7 / -75.3 / -84.2 ps (the same paths
-                                     as ``func``)
-Mean insertion delay of ``clk``, SS  380.2 ps; ``cfg_clk`` 404.9 ps
-Skew of ``clk``, SS / FF             144.8 / 119.4 ps
-Power, workload at 864 MHz           93.4 mW (estimate)
+Cells, SLVT share                    127,897, 11.9%
+Setup WNS / TNS, ``func``, SS        -66.4 ps / -0.26 ns, 7 endpoints
+Hold WNS, ``func``, SS / TT / FF     -139.0 / -136.7 / -138.6 ps
+Hold WNS, ``shift``, SS / TT / FF    -138.8 / -136.1 / -138.6 ps (the same
+                                     paths as ``func``)
+Mean insertion delay of ``clk``, SS  376.2 ps; ``cfg_clk`` 404.1 ps
+Skew of ``clk``, SS / FF             212.1 / 173.6 ps
+Power, workload at 864 MHz           93.5 mW (estimate)
 Static IR drop, worst rail           2.15% (15.1 mV) (estimate)
 Route                                no violation; routing, LVS and DRC pass
 ===================================  ===============================================

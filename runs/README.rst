@@ -87,6 +87,12 @@ Pass 14, repair + route  stopped     +1.4     0.0      +5.0      0         4.0k 
 Pass 15, margins trial   stopped     +30.7    0.0      +10.0     0         44k   -          `<pass15.rst>`_
 Pass 15, repair round    repair      +16.1    0.0      +10.0     0         -     -          `<pass15.rst>`_
 Pass 15, full route      det. route  -30.3    -0.06    -84.2     0         0     17,183     `<pass15.rst>`_
+Pass 16, placement       placement   -94.9    -2.48    -15.6     -         -     14,960     `<pass16.rst>`_
+Pass 16, clock tree      clock tree  +1.8     0.0      +7.1      -         -     16,101     `<pass16.rst>`_
+Pass 16, global route    global rt.  -3.5     -0.00    -12.3     0         -     17,129     `<pass16.rst>`_
+Pass 16, detailed route  det. route  -71.4    -0.85    -22.8     0         0     17,129     `<pass16.rst>`_
+Pass 16, repair round    repair      +10.1    0.0      +10.1     0         -     -          `<pass16.rst>`_
+Pass 16, full route      det. route  -66.4    -0.26    -139.0    0         0     17,169     `<pass16.rst>`_
 =======================  ==========  =======  =======  ========  ========  ====  =========  =========================
 
 The timing-driven run stopped at the constraint check after 24 minutes of
@@ -181,8 +187,15 @@ stopped in round 2. The repair round's row gives the round's figures on
 its estimate, the full route's row the routed database on extracted
 parasitics, which is the final database of its sign-off run.
 
+Pass 16 is the first layout of the RTL of commit 569906b (the register
+port's request gated by its reset) and runs the flow of pass 15 from
+synthesis in an empty build folder at 4 threads; record ``pass16.rst``.
+Its rows up to the detailed route are the stage reports of that run, the
+repair round's row gives the round's figures on its estimate, and the
+full route's row is the final database of its sign-off run.
+
 ``signoff.csv`` holds the main figures of the last whole sign-off run,
-written by ``signoff run signoff/ipr.toml --record`` on pass 15. The next
+written by ``signoff run signoff/ipr.toml --record`` on pass 16. The next
 whole run is compared with it.
 
 2 Reproducing a run
